@@ -1,0 +1,452 @@
+pi0_rejector: design plan
+=========================
+
+The pi0 rejector is the cluster-shape filter of the Haramosh-L1T calorimeter Level-1 trigger ASIC. It takes 5x5
+crystal clusters from the clustering neighbor, queues them, normalizes each window and fits it against 24 shower
+hypotheses held as templates in SRAM. A cluster is flagged as a merged pi0 when the best single-shower fit is worse
+than a programmable multiple of the best two-photon fit. One 32-bit decision word leaves the block for every cluster.
+The block is hardened flat in ASAP7 at 1.06 GHz (943 ps), and the ASIC carries eight copies, one per trigger region.
+
+The ports, the register map and the port protocols are specified in the interface specification (doc/interface.rst).
+This plan gives the function, the pipeline, the memories, the clocking and the floorplan, with the budgets derived
+from them.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module, level and sign-off configuration
+     - ``pi0_rejector`` (``signoff/pi0_rejector.toml``)
+   * - core clock
+     - ``clk_core``, 943 ps in ``func``
+   * - register clock
+     - ``clk_reg``, 10 ns, asynchronous to ``clk_core``
+   * - modes
+     - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+   * - resets
+     - ``rst_core_n``, ``rst_reg_n``, active low
+   * - port prefixes
+     - ``clu_`` cluster, ``dec_`` decision, ``rp_`` register port, ``scan_`` scan
+   * - supply nets
+     - ``VDD``, ``VSS``
+   * - sizing parameter
+     - ``LANES`` (3 to 5, 4 chosen), ``SLOTS`` = ceil(24 / ``LANES``)
+
+Crystal ``i`` of the window is ``row * 5 + column``, with the seed at ``i`` = 12. Rows and columns count from 0.
+
+Function
+--------
+
+Every cluster goes through the same arithmetic. All of it is integer and bit exact, and the reference model in
+``model/`` computes the same values.
+
+Normalization
+~~~~~~~~~~~~~
+
+- ``L`` is the bit length of the seed energy (0 for a seed of 0, 12 for 2048 to 4095), and ``sh = max(L - 8, 0)``.
+- Each energy is shifted by the same amount and saturated: ``n_i = min(e_i >> sh, 255)``. The seed then lies in
+  128 to 255 (or below 128 when ``L`` < 8), and a neighbor above the seed saturates at 255.
+- ``S`` is the sum of the 25 squares ``n_i^2`` (at most 1,625,625, 21 bits).
+- ``rs = max(bitlen(S) - 17, 0)`` is the residual shift of the cluster (0 to 4). All residuals of a cluster are
+  shifted by it, so that they fit 17 bits without losing the range in which good fits are compared.
+- ``E`` is the raw sum of the 25 energies (17 bits), and ``E3`` the raw sum of the 3x3 crystals around the seed
+  (16 bits).
+- Energy bin: the number of the nine bin edges that ``E`` reaches (``E >= edge_j``), 0 to 9.
+- Position class: center (0) if ``256 * e_12 >= f_center * E3``, else edge (1) if ``256 * e_12 >= f_edge * E3``,
+  else corner (2). The fractions are unsigned 0.8 values. The reference thesis (L0/L1 trigger generation by the ALICE
+  PHOS detector, section 4.2) gives about 80%, 50% and 30% of a photon's energy in the hit crystal for the three
+  classes of hit position.
+
+Orientation
+~~~~~~~~~~~
+
+A two-photon template places its second photon on one side of the seed, and a single-shower offset template moves the
+shower to one side. Each hypothesis has an axis: ``h mod 4`` for two-photon hypothesis ``t_h`` and ``j`` for
+single-shower hypothesis ``s_j``. The axes are horizontal (0), vertical (1), the main diagonal (2) and the
+anti-diagonal (3), with the directions ``(drow, dcolumn)`` = (0, 1), (1, 0), (1, 1) and (1, -1).
+
+- For axis ``a``, crystal ``i`` lies on the positive side when ``drow * (row - 2) + dcolumn * (column - 2)`` is above
+  0, and on the negative side when it is below 0.
+- ``flip_a`` is set when the sum of ``n_i`` on the negative side exceeds the sum on the positive side.
+- Templates are generated with their second photon or offset on the positive side. When ``flip_a`` is set, every
+  hypothesis of axis ``a`` is fitted to the window turned by 180 degrees (``n_i`` replaced by ``n_(24-i)``). A turn by
+  180 degrees reverses the side for every axis, and ``S`` does not change.
+
+The hardware turns the template instead of the window (``w_i`` replaced by ``w_(24-i)``), which gives the same
+correlation and leaves each lane's window register the same for all of a cluster's slots.
+
+Fit
+~~~
+
+Templates hold 25 unsigned 6-bit weights ``w_i``, scaled so that their squares sum to about 2048, and the reciprocal
+norm ``g = round(2^26 / N)``, where ``N`` is the sum of the squares of the quantized weights. A template's ``N`` must
+lie in 1792 to 2304, so ``g`` lies in 29,127 to 37,449. For each hypothesis:
+
+- ``C = sum(n'_i * w_i)`` over the oriented window ``n'``, saturated to 65,535. With ``N`` at most 2304, a valid
+  template never saturates (``C`` is at most 1275 * 48 = 61,200).
+- ``Q = C^2 >> 11`` (21 bits).
+- ``T = (Q * g) >> 15``, the squared correlation divided by the template's own norm.
+- ``R = max(S - T, 0) >> rs``, the residual (17 bits).
+
+Storing ``g`` avoids a residual floor on clean showers: a template whose rounded weights sum to 2036 instead of 2048
+would otherwise leave a clean single photon with a residual of about 0.6% of ``S``, enough to flag it at any ratio.
+
+The largest weight of a single-crystal template is 45, so no template needs a weight above 63. At a norm of 4096 a
+center hit would need a weight of 64, which does not fit in 6 bits. The template generator rejects a weight above 63
+and a norm outside 1792 to 2304, and reports each template's ``N`` and ``g``.
+
+Hypotheses and decision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Single-shower hypotheses are ``s0`` to ``s3`` (hypothesis numbers 0 to 3). Two-photon hypotheses are ``t0`` to ``t19``
+(numbers 4 to 23), with ``t = 4 * separation + axis``, separations 0.5, 1.0, 1.5, 2.0 and 2.5 crystals (codes 0 to 4)
+and the four axes above. They are issued in number order, ``LANES`` per cycle: slot ``s``, lane ``l`` carries
+hypothesis ``s * LANES + l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - slots
+     - single hypotheses in
+     - latency limit (cycles)
+     - unused lane-slots
+   * - 3
+     - 8
+     - slot 0, and lane 0 of slot 1
+     - 27
+     - none
+   * - 4
+     - 6
+     - slot 0
+     - 25
+     - none
+   * - 5
+     - 5
+     - slot 0, lanes 0 to 3
+     - 24
+     - slot 4, lane 4 (masked)
+
+- Each residual travels with its hypothesis number and its track (single or two-photon). ``R1`` is the least
+  single-shower residual and ``R2`` the least two-photon residual. A masked lane-slot never wins.
+- Ties: the lower hypothesis number wins, in the lane stage and across slots (a later residual replaces the kept one
+  only when it is strictly less).
+- The flag is ``256 * R1 > k * R2``, with ``k`` an unsigned 8.8 ratio.
+- Decision word: ``[31]`` pi0 flag, ``[30:19]`` bunch-crossing ID, ``[18:11]`` seed address, ``[10:9]`` axis of the
+  best two-photon hypothesis, ``[8:6]`` its separation code, ``[5:2]`` energy bin, ``[1:0]`` position class.
+
+Templates and addressing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane owns three 256x64 macros, which together hold one 192-bit template word per address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word bits
+     - macro
+     - content
+   * - ``[53:0]``
+     - part 0
+     - ``w_0`` to ``w_8``, weight ``i`` at ``[6i+5:6i]``
+   * - ``[63:54]``
+     - part 0
+     - 0
+   * - ``[111:64]``
+     - part 1
+     - ``w_9`` to ``w_16``, weight ``i`` at ``[64+6(i-9)+5 : 64+6(i-9)]``
+   * - ``[127:112]``
+     - part 1
+     - ``g``
+   * - ``[175:128]``
+     - part 2
+     - ``w_17`` to ``w_24``, weight ``i`` at ``[128+6(i-17)+5 : 128+6(i-17)]``
+   * - ``[191:176]``
+     - part 2
+     - 0
+
+The word of slot ``s`` for a cluster of bin ``b`` and class ``c`` is ``(b * 3 + c) * SLOTS + s``: at most 179 for 4
+lanes and 239 for 3. Lane ``l`` at word ``(b * 3 + c) * SLOTS + s`` holds the template of hypothesis
+``s * LANES + l`` for that bin and class. Bits marked 0 are stored as written and not used.
+
+Pipeline
+--------
+
+The table counts cycles from the cycle in which a cluster sits in the cluster port register, for 4 lanes, for a
+cluster that waits behind no earlier cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - unit
+   * - 0
+     - cluster port register
+     - ``cluster_fifo``
+   * - 1
+     - read-ahead register, loaded through the bypass when nothing is stored
+     - ``cluster_fifo``
+   * - 2 to 5
+     - leading one of the seed and shift, saturation, 25 squares and ``S``, ``rs``, ``E``, ``E3``, bin, class,
+       orientation, template base address
+     - ``normalizer``
+   * - 6 to 7
+     - template address of each slot, macro read, oriented template register; window copy in each lane
+     - ``hyp_lane``
+   * - 8 to 10
+     - 25 products of 8 x 6 bits, compressor tree, ``C``
+     - ``hyp_lane``
+   * - 11 to 13
+     - ``C^2``, scaling by ``g``, residual, shift by ``rs``
+     - ``hyp_lane``
+   * - 14 to 15
+     - least residual of each track across the lanes of one slot
+     - ``min_tree``
+   * - 16 to 21
+     - running minimum of each track, slot 0 to slot 5
+     - ``min_track``
+   * - 22 to 23
+     - ``k * R2`` against ``256 * R1``, decision word
+     - ``decision``
+   * - 24
+     - decision port register (head of the decision queue)
+     - ``decision``
+
+Slot ``s`` of a cluster follows slot 0 by ``s`` cycles through cycles 6 to 15. A cluster is admitted to the normalizer
+at the end of cycle 1 and occupies the lanes for ``SLOTS`` cycles, so the lanes take one cluster every 6 cycles. The
+latency from port register to decision register is 24 cycles against a limit of 25 for 4 lanes (one cycle more or
+less per slot: 27 for 3 lanes, 24 for 5). Time spent behind an earlier cluster in the FIFO does not count.
+
+The running minimum is a one-cycle loop: a 17-bit compare and select plus the hypothesis number, for each track. At
+slot 0 it loads the slot's result, and after that it replaces the kept value only on a strictly less residual.
+
+Timing hazards handled in the RTL:
+
+- The 200 normalized window bits fan out to 100 multipliers, so each lane keeps its own window register, loaded from
+  the normalizer's output one cycle before its first product.
+- 600 template bits converge from twelve macros. Each lane's template register sits at its own macro pins, and the
+  orientation mux is on the macro output ahead of it.
+- SRAM outputs arrive 218 ps after the macro clock (plus a 10% derate for the typical-only view), so the template
+  register takes them with no logic but the orientation mux.
+- SRAM inputs need 50 ps of hold at every corner, so every macro input is driven straight from a register.
+- ``clu_valid`` arrives 380 ps into the cycle and feeds the port register's clock gate and the free-count update.
+  Both are kept to a few gates.
+
+Memories and flow control
+-------------------------
+
+Seventeen ``fakeram_256x64`` macros (16.72 x 42.0 um, all pins on one 42 um edge on M4, one typical Liberty view) are
+used, each behind the wrapper ``sram_256x64``.
+
+Cluster FIFO
+~~~~~~~~~~~~
+
+- Five macros hold one 64-bit slice of ``clu_data`` each, 256 entries deep. They are single-port: a write is never
+  refused, and a read uses a cycle with no write.
+- The port register takes ``clu_data`` in every cycle in which ``clu_valid`` is high, the block is out of reset and
+  an entry is free. From there a cluster either enters the read-ahead directly (the bypass, when nothing is stored or
+  being read and the read-ahead has room) or goes through a write stage into the macros. The order of clusters is kept.
+- The read-ahead holds two clusters, and reads are issued so that it stays full while clusters are stored. A read
+  takes two cycles from the read address register to the read-ahead. The two entries hide write bursts of up to 10
+  cycles. In a longer burst the lanes wait for the first cycle without a write.
+- The free count is kept at the handshake: the port register, the write stage and the stored words all count as used,
+  and a transfer on the pins counts in the cycle in which it happens. A cluster that reaches the read-ahead, through the
+  bypass or from a read, frees its entry. There are 256 entries.
+- ``clu_ready`` is a register loaded from the next-state free count. It is high when more than 4 entries are free
+  after the cycle's transfers, so it is low in the cycle after the transfer that leaves 4 entries free. The neighbor
+  may send for up to 4 cycles after it sees ready low, and exactly those 4 fit. A cluster that arrives with no free
+  entry is dropped and counted.
+
+Admission, credits and the decision queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A cluster leaves the read-ahead for the normalizer (admission) when the lanes are free for its ``SLOTS`` cycles,
+  the control register's enable is set, no template access is waiting, and fewer than five clusters are in flight or
+  queued. A cluster counts from its admission until its decision word leaves the decision port.
+- The decision queue has five entries, and its head is the decision port register. It is bypassed when empty, so a
+  decision word reaches the port register in the cycle after it is formed. With five credits nothing after the FIFO
+  ever stalls, and under long back-pressure the FIFO fills and ``clu_ready`` falls. ``dec_ready`` drives only the
+  queue's read pointer.
+
+Template access
+~~~~~~~~~~~~~~~
+
+A template commit writes the staging register into the three macros of one lane at one word; a fetch reads them into
+the staging register. While an access waits, admission holds for one cycle, and the access takes the lane's first
+cycle with no slot read. A cluster admitted before the access uses the old contents in all its slots, and one admitted
+after it uses the new. The access waits at most ``SLOTS`` + 1 core cycles for its macro cycle. Macro contents survive
+``rst_core_n``.
+
+Register port
+-------------
+
+The register port runs on ``clk_reg``. A level request and a level acknowledge cross between the clocks through
+two-flop synchronizers (a four-phase handshake). The reg side captures address, write enable and data into holding
+registers when it takes a request, and the core copies them into its own registers in the cycle it first sees the
+synchronized request. The read data returns through a core holding register that the reg side copies when it sees the
+acknowledge. Holding and staging registers have no reset, so a reset of one domain never changes a value that the
+other side is sampling. All configuration registers live in the core domain. Because the template command carries its
+own lane and word, and staging has no reset, a command executed twice writes the same word with the same data.
+
+Resets
+------
+
+Each reset pin passes through two flops of its own clock before it reaches any logic, for assertion as well as
+release. Every flop in the block has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one.
+A reset that reached synchronous-reset logic or a clock-gate enable directly could switch some bits of a register and
+not others at the edge it arrives, for example the write enable of a template macro and not its address.
+
+- ``rst_core_n`` alone: the core domain returns to its reset state. Stored clusters, clusters in flight and queued
+  decisions are lost, the counters read 0, the thresholds return to their defaults and the core-reset flag is set.
+  Template macros and the staging register keep their contents. The reg side keeps its state, and an access that is
+  open across the reset is executed after it, possibly a second time.
+- ``rst_reg_n`` alone: the reg side returns to its reset state and drops an open access without acknowledging it.
+  The core keeps running, and may still execute the dropped access.
+
+The exact cycles, and the first access that each port accepts after each reset, are given in the interface
+specification, section Resets.
+
+Clocks, gating and scan
+-----------------------
+
+There is one level of clock gating. ``clk_core`` enters at the south edge center, and a balanced top tree feeds one
+root clock gate for each group, placed at the group's clock centroid. Every register and every macro clock sits below
+exactly one gate, and enables inside a group are muxes. Two gates in series would add 57 to 75 ps (ICGx1 at SS) to
+some registers of a group and not to others, so no further gating is inferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gate
+     - contents
+     - enable (each also with the synchronized core reset)
+   * - port
+     - ``u_gate_port``
+     - cluster port register
+     - ``clu_valid``
+   * - FIFO
+     - ``u_gate_fifo``
+     - write stage, five macros, read stage, read-ahead
+     - a cluster in the port register, write stage, macros or read-ahead
+   * - normalizer
+     - ``u_gate_norm``
+     - normalizer stages
+     - admission, or a cluster in a stage
+   * - lane ``l``
+     - ``g_lane[l].u_gate_lane``
+     - window, template and arithmetic registers of the lane, its three macros
+     - a cluster entering or inside the lane, or a template access to the lane
+   * - minimum
+     - ``u_gate_min``
+     - lane stage, running minimum, decision, decision queue
+     - a result entering or inside, or a queued decision
+   * - registers
+     - ``u_gate_regs``
+     - configuration, staging, counters, core request copy and read data
+     - a register access, a counter event or a counter clear
+   * - always
+     - ``u_gate_always``
+     - synchronizers, handshake, ready, FIFO pointers, credits, status flags
+     - functionally always (the inverted ``scan_en``)
+   * - register port
+     - ``u_gate_reg_port``
+     - reg side of the register port (``clk_reg``)
+     - functionally always (the inverted ``scan_en``)
+
+- The always-enabled gates take the inverted ``scan_en`` as enable rather than a tie cell, because static timing
+  treats an integrated clock gate with its enable tied high as a stopped clock.
+- The reset term lets the synchronous reset reach every flop of an idle block. The port gate opens on ``clu_valid``,
+  so the first cluster after idle is captured.
+- Macro clock pins are taken off before clock tree synthesis and reattached on their group's gated clock about 35 ps
+  ahead of their input registers at FF, so the 50 ps macro hold costs fewer buffers. Setup into the macros has a few
+  hundred ps to spare.
+- The flow reports each group's mean clock latency at SS and FF in both modes from the clock tree on, and a project
+  script measures skew over all registers against the 80 ps target.
+- At least 85% of flops sit behind a gate with a functional enable (the two always-enabled groups do not count). Idle
+  power, with templates loaded and no clusters, must stay within 15% of full-load standard-cell power.
+- Scan: 16 chains, each of one clock or crossing once through a lockup latch, balanced to within one flop.
+  Synchronizer first stages are not on the chains. Gate test-enable pins take ``scan_en``. Scan hold repair is
+  budgeted on its own.
+
+Floorplan
+---------
+
+The outline is square at 46% starting utilization (cells and macros over the core). The macros take
+17 x 702.24 = 11,938 um2. At about 6,000 um2 of cells the core is about 197 um on a side. Until RTL freeze the flow
+computes the side from the synthesized area, and at freeze the outline is fixed.
+
+- West: the five FIFO macros in two columns (3 and 2) whose pin edges face a 16 um channel. The channel holds the
+  cluster port register, the write path and the read-ahead. Cluster pins lie in the middle 160 um of the west edge and
+  cross the outer column on M6, since the macros block M1 to M4 only.
+- Between the FIFO and the lanes: the normalizer.
+- Lanes 0 and 1 own six macros standing on the north edge, and lanes 2 and 3 six on the south edge, each row running
+  from the FIFO region to the east edge (about 147 um). The macros stand in back-to-back pairs (3 x 33.4 um) with about
+  10 um pin channels between and beside the pairs, and each lane's logic lies directly inward of its macros, template
+  register first. The normalized window runs east along the horizontal midline into the lane window registers.
+- East: the minimum tree and the decision stage, with the decision pins in the middle of the east edge.
+- South-west: the register port, synchronizers and register file, with the register and scan pins on the south edge
+  below the FIFO. The clock and reset pins are on the south edge, ``clk_core`` at its center.
+- Channels narrower than 14 um between macros get placement blockages, and every row keeps its taps.
+
+Power grid: M1 and M2 rails, M5 and M6 stripes, and an M8 and M9 mesh whose straps are the block's supply pins. Macros
+connect on M4 and M5. Signals route on M7 and below. The static IR limit is 2% per rail, with 1.2 mW counted for every
+macro as if read in every cycle.
+
+Budgets
+-------
+
+Cells are counted at synthesis, as the specification's size is. Repair, hold buffers and the clock tree come on top
+in layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at synthesis (4 lanes)
+     - flops
+   * - four lanes
+     - 28,000
+     - 3,400
+   * - normalizer
+     - 7,000
+     - 1,000
+   * - FIFO control, bypass, read-ahead, port register
+     - 3,500
+     - 1,000
+   * - minimum tree, decision, decision queue
+     - 2,000
+     - 400
+   * - register port and file
+     - 2,500
+     - 600
+   * - clock gates, synchronizers, synthesis buffers
+     - 3,000
+     -
+   * - total
+     - 46,000
+     - 6,400
+
+A lane is about 7,000 cells, so 3 lanes give about 39,000 and 5 lanes about 53,000. The measured counts and the choice
+of ``LANES`` are recorded in ``runs/``.
+
+In layout we expect about 2,500 hold cells on the 1,258 SRAM input pins (two buffers each at FF with the macro clocked
+with its registers, fewer with the early macro clock), about 1,700 for scan shift hold, and 8 to 24% growth from
+repair.
+
+Verification
+------------
+
+- The reference model (``model/``) generates templates from a shower profile, cluster windows and expected decision
+  words, and writes the vectors in ``tests/cases/``.
+- The self-checking testbench (``tb/``) is written from this plan, the interface specification and the model.
+  Its workload run streams clusters faster than one per 6 cycles, in bursts within the 10-cycle limit, and prints
+  ``FIGURE cycles_per_cluster`` (mean decision spacing while the FIFO is never empty) and ``FIGURE latency_cycles``
+  (the largest port-register-to-decision-register latency of a cluster that enters the port register when no earlier
+  cluster is in the port register, write stage, macros or read-ahead, with ``dec_ready`` held high).
+- Sign-off is the installed ``signoff`` command with ``signoff/pi0_rejector.toml``.
