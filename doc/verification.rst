@@ -1,0 +1,220 @@
+pi0_rejector: verification
+==========================
+
+The testbench drives ``pi0_rejector`` through its ports only. It is written from the interface specification and the
+design plan, and takes its expected decision words from the reference model's vectors in ``tests/cases/``. It is
+built by Verilator (``--binary --timing``) from ``tb/pi0_rejector_bench_pkg.sv`` and ``tb/pi0_rejector_tb.sv``, which
+includes the runs from ``tb/pi0_rejector_runs.svh``. Each run is one ``+test=NAME`` entry of ``design.json`` and ends
+with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Testbench
+---------
+
+- A neighbor model sends clusters from a queue, in bursts with idle gaps. It goes on sending for a set number of
+  cycles after it sees ``clu_ready`` low, counting the first low cycle (4 by default, 5 in the turnaround run, or
+  ignoring ready).
+- A decision sink drives ``dec_ready`` high, low for set stretches, or low at random.
+- A register master runs a queue of accesses with the four-phase protocol of the specification and repeats an access
+  that a register-port reset dropped.
+- The scoreboard holds every cluster that the block must take, in order. The bench computes each expected word with
+  its own integer arithmetic from the plan (normalization, orientation, fit, decision). When a vector set is loaded,
+  this arithmetic must agree with every expected word of the set, or the run fails. Clusters that the bench makes
+  itself (orientation ties, random windows, windows on a bin edge) are checked against it alone.
+- Configuration writes and template commits are numbered changes. A word may match any version from the last change
+  acknowledged before its cluster was sent up to the newest one, and never a version older than the one the previous
+  word matched. A cluster sent after an acknowledge must therefore use the new value, and the stream switches from
+  the old value to the new one only once.
+- Pool runs reuse the clusters of the one or two most frequent (bin, class) pairs of the workload set, so that they
+  load only 24 or 48 template words. A running tag in the bunch-crossing ID and seed address, which only pass through
+  the block, makes every cluster unique in the decision stream.
+
+``clk_core`` runs at the ``+period_ns`` plusarg. ``clk_reg`` runs at 10 ns where the register bound or a power window
+is measured, and at 3.137 ns elsewhere to shorten template loading. Inputs are driven and outputs sampled 1/4 period
+after each rising edge of their clock. Both resets are applied at the start, and no output is judged before the
+reset has acted. The bench writes no file and uses its own random generator, so a run repeats exactly.
+
+Checks in every run
+-------------------
+
+- Every decision word, in order, with no word missing, added or repeated.
+- ``dec_valid`` and ``dec_data`` hold while ``dec_ready`` is low, and ``dec_valid`` is low with no cluster in the
+  block.
+- ``clu_ready`` is high while fewer than 252 clusters are between the ports.
+- ``rp_ack`` is high for one cycle, only for an open access, within 8 cycles on an idle port and 12 after another
+  access or a release (with ``clk_reg`` at 10 ns). ``rp_rdata`` is 0 with a write's acknowledge, holds between
+  acknowledges and is 0 after ``rst_reg_n``.
+- From edge 2 after ``rst_core_n`` falls, ``clu_ready`` and ``dec_valid`` are low and no cluster is taken. After the
+  release, ``dec_valid`` is low in the first cycle of operation and ``clu_ready`` is high from edge 3.
+- From edge 2 after ``rst_reg_n`` falls, ``rp_ack`` stays low until an access taken after the release completes.
+- Counters are read against the bench's own counts whenever the block is empty.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 58 20
+
+   * - run
+     - clk_reg
+     - what it checks
+     - review findings
+   * - ``workload``
+     - 10 ns
+     - All 552 template words of the workload set. 24 sparse clusters for latency, then the other 276 in bursts of
+       up to 10 back-to-back cycles with 2 to 12 idle cycles between them (about one cluster every 2.3 cycles).
+       Every word, counters, and the figures below. Activity for power.
+     - DR-1, DR-2, DR-11, DR-13, DR-14, DR-15
+   * - ``burst_empty``
+     - 3.137 ns
+     - Bursts of 1, 2, 3, 4, 8 and 10 into an empty block, 1 to 31 cycles after its last word left. Latency of the
+       first cluster at most 25 cycles, words of a burst at most 6 cycles apart. Then 400 clusters in bursts of up
+       to 9 cycles: with the FIFO never empty, words exactly 6 cycles apart.
+     - DR-2
+   * - ``long_burst``
+     - 3.137 ns
+     - Bursts of 11 to 100 back-to-back cycles, a burst of 320 in which ``clu_ready`` must fall, and 800 clusters
+       in bursts of up to 30. Nothing dropped, every word right. Then register-port resets inside template commits
+       during a stream, where the fast ``clk_reg`` drops the request while the core still waits for a lane cycle.
+     - DR-3, DR-11
+   * - ``turnaround``
+     - 3.137 ns
+     - With ``CTRL`` enable 0, ``clu_ready`` falls after exactly 254 clusters (252 entries used, 2 in the
+       read-ahead) and 258 fit. A neighbor that stops 4 cycles after ready falls loses nothing, one that stops after
+       5 loses exactly one cluster per fall. ``STATUS`` level 256, ``COUNT_IN`` and ``COUNT_DROP`` after each fall,
+       then every word after enable, then a counter clear.
+     - DR-3
+   * - ``dec_backpressure``
+     - 3.137 ns
+     - ``dec_ready`` low for stretches of 40 to 100 cycles and at random, then for 450 cycles under a dense stream
+       so that the FIFO fills and ``clu_ready`` falls. Exactly 5 words leave in the 17 cycles after a long stretch.
+       Order, hold and counters.
+     - DR-4
+   * - ``regmap``
+     - 10 ns
+     - Reset values, read and write of every register with masks, read-only bits, ``PARAMS``, 34 unmapped
+       addresses (read 0, a write changes no register, staging or template), commit and fetch of every loaded word
+       and of words 0 to 255 in all lanes with the unused bits set, lanes 4 to 7 doing nothing, command bits
+       outside the fields, ``STATUS`` level and busy, counter writes, counter clear, a clear against a drop in every
+       cycle, core-reset flag rules.
+     - DR-7, DR-10
+   * - ``tpl_stream``
+     - 10 ns
+     - Six commits of one template word, fetches and two ratio writes during a stream of 1600 clusters at about one
+       per 5.5 cycles. The bench picks the word and ratio that change most decision words, and every change must
+       show in the stream. Acknowledge bound, old word before and new word after each commit.
+     - DR-10
+   * - ``ties``
+     - 3.137 ns
+     - The ties set: equal residuals within and across slots, and ``256 * R1 == k * R2`` not flagged. Copies of its
+       clusters with the side sums of one axis differing by -1, 0 or 1 (the window is turned only when the
+       negative side is strictly heavier).
+     - DR-5
+   * - ``physics_edges``
+     - 3.137 ns
+     - The physics set (clean photons of every class not flagged, merged pairs at every separation and axis on both
+       sides of the seed) with its orientation ties, and the edges set (seed 0 and 4095, saturation, bin and class
+       boundaries). Then 1000 random windows, half with tied side sums, and three random configurations (ratio,
+       bin edges, fractions) with random windows and windows whose energy sum is on a bin edge or one off.
+     - DR-1, DR-13, DR-14, DR-15
+   * - ``reset_core``
+     - 10 ns
+     - Core reset in mid-traffic with a word held at the pin fall, a cluster and a waiting ratio write in the first
+       cycle of operation. Template commits and fetches open across a core reset at six delays, then every loaded
+       word read back. Clearing writes of the flag open across a core reset. Threshold writes open across a core
+       reset. Core reset while idle, then defaults read.
+     - DR-6, DR-7, DR-16, DR-17
+   * - ``reset_reg``
+     - 10 ns
+     - Register-port reset inside ratio writes, template commits and reads. The first access after the release goes
+       out in the first cycle of operation, within 12 cycles, and is either the repeat or a read of ``PARAMS``
+       ahead of it. Register-port resets during a stream, which must not disturb it.
+     - DR-7
+   * - ``idle``
+     - 10 ns
+     - 3000 idle cycles with templates loaded, a cluster in the first cycle after them, and accesses and a cluster on
+       the idle block.
+     - DR-6
+
+Review findings and new cases
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - finding
+     - case
+     - runs
+   * - DR-1
+     - template norm, clean photons not flagged
+     - ``physics_edges``, ``workload``
+   * - DR-2
+     - bypass, burst into an empty block
+     - ``burst_empty``, ``latency_cycles`` of ``workload``
+   * - DR-3
+     - free count at the handshake, turnaround
+     - ``turnaround``, ``long_burst``
+   * - DR-4
+     - decision back-pressure
+     - ``dec_backpressure``
+   * - DR-5
+     - lane mapping and ties
+     - ``ties``, random windows of ``physics_edges``
+   * - DR-6
+     - first cluster after idle, access on an idle block, core reset while idle
+     - ``idle``, ``reset_core``
+   * - DR-7
+     - resets in mid-access
+     - ``reset_core``, ``reset_reg``
+   * - DR-10
+     - template access during the stream
+     - ``tpl_stream``
+   * - DR-11
+     - long bursts
+     - ``long_burst``, steady stream of ``burst_empty``, ``cycles_per_cluster`` of ``workload``
+   * - DR-12
+     - ECO B sticky flag
+     - none, ECO B is not in the design
+   * - DR-13
+     - norm scaling
+     - ``physics_edges``, ``workload``
+   * - DR-14
+     - mirror (pairs on both sides of the seed)
+     - ``physics_edges``, ``workload``, orientation ties of ``ties`` and ``physics_edges``
+   * - DR-15
+     - residual shift
+     - ``workload``, ``physics_edges``, ``ties``
+   * - DR-16
+     - synchronized reset assertion
+     - ``reset_core`` (word held through edges 1 and 2, ports from edge 2, commit at reset, read-back)
+   * - DR-17
+     - clearing write across a core reset
+     - ``reset_core``
+
+Figures
+-------
+
+The workload run prints the figures that the goals take.
+
+- ``cycles_per_cluster``: mean spacing of decision words over the longest stretch in which more than 5 clusters are
+  between the ports, from 30 cycles into it. No more than 5 clusters are admitted without their word having left,
+  so such a stretch always has a cluster in the FIFO. ``steady_start_ns`` and ``steady_end_ns`` give its first and
+  last word.
+- ``latency_cycles``: the largest number of cycles from the cycle a cluster sits in the port register (the cycle
+  after its ``clu_valid``) to the first cycle its word is in the decision port register. It is taken over clusters
+  that enter an empty block, and over clusters sent 6 or more cycles after such a cluster (the lanes take one
+  cluster every 6 cycles), with ``dec_ready`` high.
+
+The idle run prints ``idle_start_ns`` and ``idle_end_ns`` around its idle window.
+
+Limits of the bench
+-------------------
+
+- The cycle in which a counter clear acts is not visible at the ports. A clear that drops the event of its own cycle
+  looks the same as one that acts a cycle later, so the run checks only that ``COUNT_DROP`` after a clear during
+  drops lies between the drops after the acknowledge and those after the request.
+- The steady stream of ``burst_empty`` keeps bursts to 9 cycles. Bursts of 10 cycles, which the read-ahead must also
+  hide, are judged only through ``cycles_per_cluster`` of the workload and its goal of 6.0.
+- Scan ports are held at 0 and ``scan_out`` is not checked.
+- The 3- and 5-lane builds are not simulated. The bench reads ``PARAMS`` and expects 4 lanes.
