@@ -195,7 +195,7 @@ Register port
 - The master raises ``rp_req`` with ``rp_we``, ``rp_addr`` and (for a write) ``rp_wdata``, and holds all of them until
   it sees ``rp_ack`` high. ``rp_ack`` is high for exactly one ``clk_reg`` cycle, and ``rp_rdata`` holds the read value
   in that cycle. After a write's acknowledge ``rp_rdata`` is 0.
-- ``rp_rdata`` holds its value between acknowledges.
+- ``rp_rdata`` holds its value between acknowledges, and is 0 after ``rst_reg_n``.
 - The master may lower ``rp_req`` in the cycle after ``rp_ack``, or keep it high for a new access with new fields.
 - Bound: on an idle port, ``rp_ack`` is high no later than the 8th ``clk_reg`` cycle after the first edge that samples
   ``rp_req`` high, for every register and template command, with ``clk_core`` at 943 ps. For an access that
@@ -258,7 +258,7 @@ Addresses are word addresses. Reset values apply after ``rst_core_n``. Bits not 
      - ``PARAMS``
      - ``[3:0]`` ``LANES``, ``[7:4]`` ``SLOTS``
      - RO
-     - 0x64 at 4 lanes
+     - 0x83 (3 lanes, 8 slots)
      - build parameters
    * - 0x10 to 0x15
      - ``TPL_DATA0`` to ``TPL_DATA5``
@@ -318,7 +318,7 @@ Concurrent events
    * - case
      - outcome
    * - template command against clusters in flight
-     - the command runs in a lane cycle with no slot read, at most ``SLOTS`` + 1 core cycles after the core sees it.
+     - the command runs in a lane cycle with no slot read, at most ``SLOTS`` + 4 core cycles after the core sees it.
        Clusters admitted before it use the old word in all their slots, clusters admitted after it the new word
    * - template command against the stream
      - admission holds for one cycle while a command waits, so a command never waits for the FIFO to empty

@@ -34,7 +34,7 @@ Names
    * - supply nets
      - ``VDD``, ``VSS``
    * - sizing parameter
-     - ``LANES`` (3 to 5, 4 chosen), ``SLOTS`` = ceil(24 / ``LANES``)
+     - ``LANES`` (3 to 5; 3 chosen after trial synthesis), ``SLOTS`` = ceil(24 / ``LANES``)
 
 Crystal ``i`` of the window is ``row * 5 + column``, with the seed at ``i`` = 12. Rows and columns count from 0.
 
@@ -176,8 +176,8 @@ lanes and 239 for 3. Lane ``l`` at word ``(b * 3 + c) * SLOTS + s`` holds the te
 Pipeline
 --------
 
-The table counts cycles from the cycle in which a cluster sits in the cluster port register, for 4 lanes, for a
-cluster that waits behind no earlier cluster.
+The table counts cycles from the cycle in which a cluster sits in the cluster port register, for 3 lanes (8 slots),
+for a cluster that waits behind no earlier cluster.
 
 .. list-table::
    :header-rows: 1
@@ -196,40 +196,43 @@ cluster that waits behind no earlier cluster.
        orientation, template base address
      - ``normalizer``
    * - 6 to 7
-     - template address of each slot, macro read, oriented template register; window copy in each lane
+     - template address of each slot at the macro pins, macro read, oriented template register; window copy in each
+       lane
      - ``hyp_lane``
    * - 8 to 10
-     - 25 products of 8 x 6 bits, compressor tree, ``C``
+     - 25 products of 8 x 6 bits in two compressor stages, then the carry-propagate add and saturation of ``C``
      - ``hyp_lane``
-   * - 11 to 13
-     - ``C^2``, scaling by ``g``, residual, shift by ``rs``
+   * - 11 to 14
+     - ``C^2`` (tree, then add), ``Q * g`` tree, one subtraction that gives both the clamp and the residual, shift by
+       ``rs``
      - ``hyp_lane``
-   * - 14 to 15
-     - least residual of each track across the lanes of one slot
+   * - 15
+     - least residual of each track across the lanes of one slot, all lanes compared in pairs at once
      - ``min_tree``
-   * - 16 to 21
-     - running minimum of each track, slot 0 to slot 5
+   * - 16 to 23
+     - running minimum of each track, slot 0 to slot 7
      - ``min_track``
-   * - 22 to 23
+   * - 24 to 25
      - ``k * R2`` against ``256 * R1``, decision word
      - ``decision``
-   * - 24
+   * - 26
      - decision port register (head of the decision queue)
      - ``decision``
 
-Slot ``s`` of a cluster follows slot 0 by ``s`` cycles through cycles 6 to 15. A cluster is admitted to the normalizer
-at the end of cycle 1 and occupies the lanes for ``SLOTS`` cycles, so the lanes take one cluster every 6 cycles. The
-latency from port register to decision register is 24 cycles against a limit of 25 for 4 lanes (one cycle more or
-less per slot: 27 for 3 lanes, 24 for 5). Time spent behind an earlier cluster in the FIFO does not count.
+Slot ``s`` of a cluster follows slot 0 by ``s`` cycles through cycles 6 to 15. The normalizer issues the slot 0
+command in cycle 5. A cluster is admitted to the normalizer at the end of cycle 1 and occupies the lanes for
+``SLOTS`` cycles, so the lanes take one cluster every 8 cycles. The latency from port register to decision register is
+``18 + SLOTS`` cycles: 26 against the limit of 27 for 3 lanes (24 against 25 at 4 lanes, 23 against 24 at 5). Time
+spent behind an earlier cluster in the FIFO does not count.
 
 The running minimum is a one-cycle loop: a 17-bit compare and select plus the hypothesis number, for each track. At
 slot 0 it loads the slot's result, and after that it replaces the kept value only on a strictly less residual.
 
 Timing hazards handled in the RTL:
 
-- The 200 normalized window bits fan out to 100 multipliers, so each lane keeps its own window register, loaded from
+- The 200 normalized window bits fan out to 25 multipliers in each lane, so each lane keeps its own window register, loaded from
   the normalizer's output one cycle before its first product.
-- 600 template bits converge from twelve macros. Each lane's template register sits at its own macro pins, and the
+- 192 template bits converge from three macros in each lane, 576 in all. Each lane's template register sits at its own macro pins, and the
   orientation mux is on the macro output ahead of it.
 - SRAM outputs arrive 218 ps after the macro clock (plus a 10% derate for the typical-only view), so the template
   register takes them with no logic but the orientation mux.
@@ -240,7 +243,7 @@ Timing hazards handled in the RTL:
 Memories and flow control
 -------------------------
 
-Seventeen ``fakeram_256x64`` macros (16.72 x 42.0 um, all pins on one 42 um edge on M4, one typical Liberty view) are
+Fourteen ``fakeram_256x64`` macros (5 for the FIFO and 3 for each lane) (16.72 x 42.0 um, all pins on one 42 um edge on M4, one typical Liberty view) are
 used, each behind the wrapper ``sram_256x64``.
 
 Cluster FIFO
@@ -277,10 +280,11 @@ Template access
 ~~~~~~~~~~~~~~~
 
 A template commit writes the staging register into the three macros of one lane at one word; a fetch reads them into
-the staging register. While an access waits, admission holds for one cycle, and the access takes the lane's first
-cycle with no slot read. A cluster admitted before the access uses the old contents in all its slots, and one admitted
-after it uses the new. The access waits at most ``SLOTS`` + 1 core cycles for its macro cycle. Macro contents survive
-``rst_core_n``.
+the staging register. A waiting access takes the place of one admission: admission holds for that one cycle, and the
+access reaches the macros in the free lane cycle that the hold creates, which follows it by the same 5 cycles as a
+cluster's first slot read. A cluster admitted before the access uses the old contents in all its slots, and one
+admitted after it uses the new. The access therefore waits at most ``SLOTS`` + 4 core cycles for its macro cycle. Macro
+contents survive ``rst_core_n``.
 
 Register port
 -------------
@@ -348,11 +352,12 @@ some registers of a group and not to others, so no further gating is inferred.
      - a result entering or inside, or a queued decision
    * - registers
      - ``u_gate_regs``
-     - configuration, staging, counters, core request copy and read data
-     - a register access, a counter event or a counter clear
+     - configuration, staging, template command, counters
+     - a register access, a template command, a counter event
    * - always
      - ``u_gate_always``
-     - synchronizers, handshake, ready, FIFO pointers, credits, status flags
+     - synchronizers, handshake with the core copy of the request and the read-data holding register, ready, FIFO
+       pointers and valid bits, credits, status flags
      - functionally always (the inverted ``scan_en``)
    * - register port
      - ``u_gate_reg_port``
@@ -378,16 +383,17 @@ Floorplan
 ---------
 
 The outline is square at 46% starting utilization (cells and macros over the core). The macros take
-17 x 702.24 = 11,938 um2. At about 6,000 um2 of cells the core is about 197 um on a side. Until RTL freeze the flow
+14 x 702.24 = 9,831 um2. With the 8,161 um2 of cells of the trial synthesis (section Budgets) the core is about
+197 um on a side. Until RTL freeze the flow
 computes the side from the synthesized area, and at freeze the outline is fixed.
 
 - West: the five FIFO macros in two columns (3 and 2) whose pin edges face a 16 um channel. The channel holds the
   cluster port register, the write path and the read-ahead. Cluster pins lie in the middle 160 um of the west edge and
   cross the outer column on M6, since the macros block M1 to M4 only.
 - Between the FIFO and the lanes: the normalizer.
-- Lanes 0 and 1 own six macros standing on the north edge, and lanes 2 and 3 six on the south edge, each row running
-  from the FIFO region to the east edge (about 147 um). The macros stand in back-to-back pairs (3 x 33.4 um) with about
-  10 um pin channels between and beside the pairs, and each lane's logic lies directly inward of its macros, template
+- Lanes 0 and 1 own six macros standing on the north edge, and lane 2 three on the south edge, each row running from
+  the FIFO region to the east edge (about 150 um). The macros stand in back-to-back pairs (33.4 um) with pin channels
+  between and beside the pairs, and each lane's logic lies directly inward of its macros, template
   register first. The normalized window runs east along the horizontal midline into the lane window registers.
 - East: the minimum tree and the decision stage, with the decision pins in the middle of the east edge.
 - South-west: the register port, synchronizers and register file, with the register and scan pins on the south edge
@@ -402,40 +408,34 @@ Budgets
 -------
 
 Cells are counted at synthesis, as the specification's size is. Repair, hold buffers and the clock tree come on top
-in layout.
+in layout. The plan's first estimate was 46,000 cells and 6,400 flops at 4 lanes, with a lane at about 7,000 cells.
+The trial synthesis with the flow's settings gave more (trial record in ``runs/lanes.rst``):
 
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - cells at synthesis (4 lanes)
+   * - ``LANES``
+     - cells at synthesis
      - flops
-   * - four lanes
-     - 28,000
-     - 3,400
-   * - normalizer
-     - 7,000
-     - 1,000
-   * - FIFO control, bypass, read-ahead, port register
-     - 3,500
-     - 1,000
-   * - minimum tree, decision, decision queue
-     - 2,000
-     - 400
-   * - register port and file
-     - 2,500
-     - 600
-   * - clock gates, synchronizers, synthesis buffers
-     - 3,000
-     -
-   * - total
-     - 46,000
-     - 6,400
+     - cell area (um2)
+   * - 3
+     - 64,466
+     - 6,585
+     - 8,161
+   * - 4
+     - 77,137
+     - 7,570
+     - 9,700
+   * - 5
+     - 89,890
+     - 8,554
+     - 11,255
 
-A lane is about 7,000 cells, so 3 lanes give about 39,000 and 5 lanes about 53,000. The measured counts and the choice
-of ``LANES`` are recorded in ``runs/``.
+A lane takes about 12,700 cells, mostly the full adders of its product, square and scaling trees, and the
+normalizer's 25 squares take about as much again. Three lanes come nearest the specification's 50,000 cells, so
+``LANES`` is 3, with 8 cycles per cluster and a latency limit of 27 cycles.
 
-In layout we expect about 2,500 hold cells on the 1,258 SRAM input pins (two buffers each at FF with the macro clocked
+In layout we expect about 2,000 hold cells on the 1,036 SRAM input pins (two buffers each at FF with the macro clocked
 with its registers, fewer with the early macro clock), about 1,700 for scan shift hold, and 8 to 24% growth from
 repair.
 
@@ -445,7 +445,7 @@ Verification
 - The reference model (``model/``) generates templates from a shower profile, cluster windows and expected decision
   words, and writes the vectors in ``tests/cases/``.
 - The self-checking testbench (``tb/``) is written from this plan, the interface specification and the model.
-  Its workload run streams clusters faster than one per 6 cycles, in bursts within the 10-cycle limit, and prints
+  Its workload run streams clusters faster than one per ``SLOTS`` cycles, in bursts within the 10-cycle limit, and prints
   ``FIGURE cycles_per_cluster`` (mean decision spacing while the FIFO is never empty) and ``FIGURE latency_cycles``
   (the largest port-register-to-decision-register latency of a cluster that enters the port register when no earlier
   cluster is in the port register, write stage, macros or read-ahead, with ``dec_ready`` held high).

@@ -302,7 +302,7 @@ class Decision:
     word: int
 
 
-def decide(cluster, templates, config, lanes=4, tie_rule=BASE):
+def decide(cluster, templates, config, lanes=3, tie_rule=BASE):
     """Fits one cluster. The call templates(lane, word) returns the Template stored at that lane and word."""
     window = normalize(cluster.energies, config)
     residuals = [None] * HYPOTHESES

@@ -1,4 +1,4 @@
-"""Usage: python3 -m model.generate --out tests/cases [--lanes 4] [--tie-rule base|eco_a] [--report]"""
+"""Usage: python3 -m model.generate --out tests/cases [--lanes 3] [--tie-rule base|eco_a] [--report]"""
 
 import argparse
 import functools
@@ -52,7 +52,7 @@ class VectorSet:
     def group(self, energies):
         return clusters.group_of(energies, self.config)
 
-    def fit(self, energies, lanes=4, tie_rule=BASE):
+    def fit(self, energies, lanes=3, tie_rule=BASE):
         lookup = template_lookup(self.templates, lanes)
         return arithmetic.decide(Cluster(tuple(energies)), lookup, self.config, lanes, tie_rule)
 
@@ -573,7 +573,7 @@ def build_sets(lanes):
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Write the test vector sets.")
     parser.add_argument("--out", required=True, type=pathlib.Path)
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--tie-rule", choices=TIE_RULES, default=BASE)
     parser.add_argument("--report", action="store_true", help="print N and g of every template")
     options = parser.parse_args(arguments)

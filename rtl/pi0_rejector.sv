@@ -1,6 +1,6 @@
 // Cluster-shape pi0 rejector: cluster FIFO, normalizer, hypothesis lanes, minimum tree and decision.
 module pi0_rejector #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -13,10 +13,11 @@ def window_of(values):
     return tuple(energies)
 
 
-def uniform_lookup(single, pair):
+def uniform_lookup(single, pair, lanes=3):
     def lookup(lane, word):
-        slot = word % arithmetic.slot_count(4)
-        return single if arithmetic.hypothesis_at(slot, lane, 4) < arithmetic.SINGLES else pair
+        slot = word % arithmetic.slot_count(lanes)
+        hypothesis = arithmetic.hypothesis_at(slot, lane, lanes)
+        return single if hypothesis is not None and hypothesis < arithmetic.SINGLES else pair
 
     return lookup
 

@@ -34,7 +34,7 @@ class VectorFilesTest(unittest.TestCase):
 
     def test_committed_vectors_match_the_generator(self):
         self.assertTrue(COMMITTED.is_dir(), f"{COMMITTED} is missing")
-        fresh = self.root / "lanes4"
+        fresh = self.root / "lanes3"
         names = ["README.rst"] + [f"{name}/{file}" for name in generate.SET_NAMES for file in vectors.FILES]
         for name in names:
             self.assertTrue((COMMITTED / name).is_file(), f"{name} is not committed")
@@ -42,10 +42,10 @@ class VectorFilesTest(unittest.TestCase):
 
     def test_generator_is_deterministic(self):
         again = self.root / "again"
-        run_generator(again, 4)
+        run_generator(again, 3)
         for name in generate.SET_NAMES:
             for file in vectors.FILES:
-                self.assertTrue(filecmp.cmp(again / name / file, self.root / "lanes4" / name / file, shallow=False))
+                self.assertTrue(filecmp.cmp(again / name / file, self.root / "lanes3" / name / file, shallow=False))
 
     def test_stored_decisions_match_the_model(self):
         for lanes in (3, 4, 5):
