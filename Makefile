@@ -1,0 +1,76 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR = build/flow
+RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/base
+REPORTS = $(FLOW_DIR)/reports/asap7/pi0_rejector/base
+
+# The platform sets DONT_USE_CELLS after the design's config, so it is given here. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
+	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth cells floorplan place ci-flow early
+
+# FLOW
+synth:
+	$(ORFS) synth
+
+cells:
+	$(ORFS) run-yosys RUN_YOSYS_ARGS="-c flow/unit_cells.tcl"
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=flow/placed_reports.tcl RUN_LOG_NAME_STEM=3_placed_reports
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS)/placed_boxes.txt \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+	PICTURE_BOXES=$(REPORTS)/placed_boxes.txt PICTURE=$(REPORTS)/placed.png klayout -zz -r flow/picture.py
+
+# CHECKS
+ci-flow: place
+	for mode in flow func shift; do \
+		CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/check_mode.tcl RUN_LOG_NAME_STEM=3_check_$$mode || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=3_checks
+	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
+	signoff run signoff/pi0_rejector.toml --early $(RESULTS)/3_place.odb
+
+early:
+	signoff run signoff/pi0_rejector.toml --early $(RESULTS)/3_place.odb
+
+# TARGETS
+# Every check runs, and the target fails at the end if any of them failed.
+TARGET_RESULTS ?= $(RESULTS)
+TARGET_LAYOUT = $(or $(firstword $(wildcard $(addprefix $(TARGET_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))),$(TARGET_RESULTS)/3_place.odb)
+
+.PHONY: targets
+targets:
+	status=0; \
+	python3 scripts/targets/four_state.py || status=1; \
+	python3 scripts/targets/gated_flops.py $(TARGET_RESULTS)/1_2_yosys.v || status=1; \
+	python3 scripts/targets/slvt_share.py $(TARGET_LAYOUT) || status=1; \
+	python3 scripts/targets/utilization.py $(TARGET_RESULTS)/2_floorplan.odb --synth $(TARGET_RESULTS)/1_synth.odb || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The function checks run beside the flow, each into its own log, and the summary line counts the three steps.
+.PHONY: ci ci-model ci-function
+ci:
+	@mkdir -p build
+	@status_model=0; status_function=0; status_flow=0; \
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-model || status_model=1; \
+	$(MAKE) --no-print-directory ci-flow || status_flow=1; \
+	wait $$function_pid || status_function=1; \
+	cat build/ci-function.log; \
+	failed=$$((status_model + status_function + status_flow)); \
+	echo "$$((3 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m unittest discover -s model/tests -t .
+	python3 -m unittest discover -s scripts/targets
+
+ci-function:
+	signoff run signoff/pi0_rejector.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
