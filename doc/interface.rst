@@ -186,6 +186,7 @@ Decision port
 
 - A word transfers in every cycle in which ``dec_valid`` and ``dec_ready`` are both high.
 - ``dec_valid`` and ``dec_data`` come from registers. While ``dec_valid`` is high and ``dec_ready`` is low they hold.
+  ``dec_data`` is 0 from a core reset until the first decision word.
 - Up to five decision words wait in the block. While they wait, admission stops, the FIFO fills and ``clu_ready``
   falls. No decision word is lost or reordered.
 

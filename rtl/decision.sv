@@ -55,12 +55,12 @@ module decision (
   // RATIO PRODUCT
   // k * R2 - 256 * R1 is the sixteen rows of k * R2, the complement of
   // 256 * R1 and a carry-in of one. Its sign is the flag.
-  logic [33:0] ratio_rows [17];
-  logic [33:0] ratio_pair [2];
-  logic [33:0] ratio_pair_q [2];
-  logic        compare_valid_q;
-  logic [4:0]  hypothesis_q;
-  logic [25:0] fields_q;
+  logic [33:0]      ratio_rows [17];
+  logic [33:0]      ratio_pair [2];
+  logic [1:0][33:0] ratio_pair_q;
+  logic             compare_valid_q;
+  logic [4:0]       hypothesis_q;
+  logic [25:0]      fields_q;
 
   for (genvar j = 0; j < 16; j++) begin : g_ratio
     assign ratio_rows[j] = cfg_ratio[j] ? 34'(pair_residual) << j : 34'd0;
@@ -86,7 +86,9 @@ module decision (
   end
 
   always_ff @(posedge clk_min) begin
-    ratio_pair_q <= ratio_pair;
+    for (int r = 0; r < 2; r++) begin
+      ratio_pair_q[r] <= ratio_pair[r];
+    end
     if (result_valid) begin
       hypothesis_q <= pair_hypothesis;
       fields_q <= meta_q[meta_read_pointer_q];
@@ -140,7 +142,14 @@ module decision (
     if (store) begin
       queue_q[queue_write_pointer_q] <= word;
     end
-    if (from_queue) begin
+  end
+
+  // The port register is reset although dec_valid qualifies it, so that
+  // dec_data reads 0 rather than X until the first decision word.
+  always_ff @(posedge clk_min) begin
+    if (reset) begin
+      dec_data_q <= '0;
+    end else if (from_queue) begin
       dec_data_q <= queue_q[queue_read_pointer_q];
     end else if (bypass) begin
       dec_data_q <= word;

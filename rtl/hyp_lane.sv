@@ -50,12 +50,12 @@ module hyp_lane #(
   endfunction
 
   // COMMAND AT THE MACRO PINS
-  logic       chip_enable_q;
-  logic       write_enable_q;
-  logic [7:0] address_q;
-  logic       flip_q;
-  logic       fetch_q;
-  tag_t       tag_q [STAGES];
+  logic              chip_enable_q;
+  logic              write_enable_q;
+  logic [7:0]        address_q;
+  logic              flip_q;
+  logic              fetch_q;
+  tag_t [STAGES-1:0] tag_q;
 
   always_ff @(posedge clk_lane) begin
     if (reset) begin
@@ -75,27 +75,23 @@ module hyp_lane #(
   end
 
   // SLOT TAGS
-  always_ff @(posedge clk_lane) begin
-    if (reset) begin
-      for (int k = 0; k < STAGES; k++) begin
-        tag_q[k].valid <= 1'b0;
-      end
-    end else begin
-      tag_q[0].valid <= issue_read;
-      for (int k = 1; k < STAGES; k++) begin
-        tag_q[k].valid <= tag_q[k-1].valid;
-      end
-    end
-  end
+  // Each stage is written in its own generate block, because Icarus does
+  // not take a member of a variably indexed struct as a target. Only the
+  // valid bits are reset.
+  tag_t [STAGES-1:0] tag_next;
 
-  always_ff @(posedge clk_lane) begin
-    tag_q[0].first <= issue_first;
-    tag_q[0].last <= issue_last;
-    tag_q[0].slot <= issue_slot;
-    for (int k = 1; k < STAGES; k++) begin
-      tag_q[k].first <= tag_q[k-1].first;
-      tag_q[k].last <= tag_q[k-1].last;
-      tag_q[k].slot <= tag_q[k-1].slot;
+  assign tag_next = {tag_q[STAGES-2:0], issue_read, issue_first, issue_last, issue_slot};
+
+  for (genvar k = 0; k < STAGES; k++) begin : g_tag
+    always_ff @(posedge clk_lane) begin
+      if (reset) begin
+        tag_q[k].valid <= 1'b0;
+      end else begin
+        tag_q[k].valid <= tag_next[k].valid;
+      end
+      tag_q[k].first <= tag_next[k].first;
+      tag_q[k].last <= tag_next[k].last;
+      tag_q[k].slot <= tag_next[k].slot;
     end
   end
 
@@ -187,11 +183,13 @@ module hyp_lane #(
   );
 
   always_ff @(posedge clk_lane) begin
-    product_part_q <= product_part;
+    for (int r = 0; r < SPLIT; r++) begin
+      product_part_q[r] <= product_part[r];
+    end
   end
 
-  logic [18:0] product_pair [2];
-  logic [18:0] product_pair_q [2];
+  logic [18:0]      product_pair [2];
+  logic [1:0][18:0] product_pair_q;
 
   carry_save_tree #(
     .ROWS    (SPLIT),
@@ -203,7 +201,9 @@ module hyp_lane #(
   );
 
   always_ff @(posedge clk_lane) begin
-    product_pair_q <= product_pair;
+    for (int r = 0; r < 2; r++) begin
+      product_pair_q[r] <= product_pair[r];
+    end
   end
 
   // CORRELATION
@@ -218,11 +218,11 @@ module hyp_lane #(
 
   // SQUARE
   // C^2 = sum over j of C[j] * (4^j + 2^(2j+2) * (C >> (j+1))).
-  logic [31:0] square_rows [16];
-  logic [31:0] square_pair [2];
-  logic [31:0] square_pair_q [2];
-  logic [31:0] square;
-  logic [20:0] square_q;
+  logic [31:0]      square_rows [16];
+  logic [31:0]      square_pair [2];
+  logic [1:0][31:0] square_pair_q;
+  logic [31:0]      square;
+  logic [20:0]      square_q;
 
   for (genvar j = 0; j < 16; j++) begin : g_square
     logic [31:0] cross_products;
@@ -246,7 +246,9 @@ module hyp_lane #(
   );
 
   always_ff @(posedge clk_lane) begin
-    square_pair_q <= square_pair;
+    for (int r = 0; r < 2; r++) begin
+      square_pair_q[r] <= square_pair[r];
+    end
   end
 
   assign square = square_pair_q[0] + square_pair_q[1];
@@ -258,14 +260,14 @@ module hyp_lane #(
   // NORM SCALING
   // The reciprocal norm and the sum of squares travel beside the slot until
   // they are used.
-  logic [15:0] norm_q [5];
-  logic [36:0] scale_rows [16];
-  logic [36:0] scale_pair [2];
-  logic [36:0] scale_pair_q [2];
-  logic [20:0] cluster_sum_q;
-  logic [2:0]  cluster_shift_q;
-  logic [20:0] residual_sum_q;
-  logic [2:0]  residual_shift_q;
+  logic [15:0]      norm_q [5];
+  logic [36:0]      scale_rows [16];
+  logic [36:0]      scale_pair [2];
+  logic [1:0][36:0] scale_pair_q;
+  logic [20:0]      cluster_sum_q;
+  logic [2:0]       cluster_shift_q;
+  logic [20:0]      residual_sum_q;
+  logic [2:0]       residual_shift_q;
 
   always_ff @(posedge clk_lane) begin
     norm_q[0] <= template_q[127:112];
@@ -288,7 +290,9 @@ module hyp_lane #(
   );
 
   always_ff @(posedge clk_lane) begin
-    scale_pair_q <= scale_pair;
+    for (int r = 0; r < 2; r++) begin
+      scale_pair_q[r] <= scale_pair[r];
+    end
   end
 
   // The normalizer holds the sum of squares only until the next cluster

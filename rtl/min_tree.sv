@@ -49,12 +49,12 @@ module min_tree #(
   // LANE STAGE
   // Every pair of lanes is compared at once and the lane that wins all its
   // compares is selected, so the stage is one compare deep.
-  candidate_t best_q [2];
+  candidate_t [1:0] best_q;
 
   for (genvar t = 0; t < 2; t++) begin : g_track
-    candidate_t       candidate [LANES];
-    logic [LANES-1:0] beats [LANES];    // beats[i][j]: lane i precedes lane j
-    candidate_t       best;
+    candidate_t [LANES-1:0] candidate;
+    logic [LANES-1:0]       beats [LANES];    // beats[i][j]: lane i precedes lane j
+    candidate_t             best;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       // Hypothesis 24 (lane 4 of the last slot at five lanes) never wins.

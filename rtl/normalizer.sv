@@ -128,17 +128,17 @@ module normalizer #(
   assign tpl_done = access_done_q[2];
 
   // STAGE 0: LEADING ONE, SATURATION, ENERGY SUMS
-  logic [299:0] cluster_q;
-  logic [3:0]   seed_high;
-  logic [2:0]   shift;
-  logic [199:0] normalized;
-  logic [199:0] window_q;
-  logic [16:0]  energy_rows [25];
-  logic [16:0]  energy_pair [2];
-  logic [16:0]  energy_pair_q [2];
-  logic [15:0]  core_rows [9];
-  logic [15:0]  core_pair [2];
-  logic [15:0]  core_pair_q [2];
+  logic [299:0]     cluster_q;
+  logic [3:0]       seed_high;
+  logic [2:0]       shift;
+  logic [199:0]     normalized;
+  logic [199:0]     window_q;
+  logic [16:0]      energy_rows [25];
+  logic [16:0]      energy_pair [2];
+  logic [1:0][16:0] energy_pair_q;
+  logic [15:0]      core_rows [9];
+  logic [15:0]      core_pair [2];
+  logic [15:0]      core_pair_q [2];
 
   logic [11:0]  seed_q;
   logic [19:0]  label_q;           // bunch crossing and seed address
@@ -211,26 +211,29 @@ module normalizer #(
     if (stage_q[0]) begin
       window_q <= normalized;
     end
-    energy_pair_q <= energy_pair;
-    core_pair_q <= core_pair;
+    for (int r = 0; r < 2; r++) begin
+      energy_pair_q[r] <= energy_pair[r];
+      core_pair_q[r] <= core_pair[r];
+    end
   end
 
   assign window = window_q;
 
   // STAGE 1: SQUARES, SIDES, BIN EDGES, CLASS PRODUCTS
-  logic [18:0] square_part [5][3];
-  logic [18:0] square_part_q [5][3];
-  logic [8:0]  reached;
-  logic [8:0]  reached_q;
-  logic [24:0] center_part [3];
-  logic [24:0] edge_part [3];
-  logic [24:0] center_part_q [3];
-  logic [24:0] edge_part_q [3];
-  logic [12:0] side_pair [4][2];
-  logic [12:0] side_pair_q [4][2];
+  logic [4:0][2:0][18:0] square_part;
+  logic [4:0][2:0][18:0] square_part_q;
+  logic [8:0]            reached;
+  logic [8:0]            reached_q;
+  logic [24:0]           center_part [3];
+  logic [24:0]           edge_part [3];
+  logic [2:0][24:0]      center_part_q;
+  logic [2:0][24:0]      edge_part_q;
+  logic [3:0][1:0][12:0] side_pair;
+  logic [3:0][1:0][12:0] side_pair_q;
 
   for (genvar p = 0; p < 5; p++) begin : g_square
     logic [18:0] rows [40];
+    logic [18:0] part [3];
 
     for (genvar q = 0; q < 5; q++) begin : g_crystal
       localparam int I = 5 * p + q;
@@ -251,14 +254,19 @@ module normalizer #(
       .OUTPUTS (3)
     ) u_tree (
       .rows    (rows),
-      .reduced (square_part[p])
+      .reduced (part)
     );
+
+    for (genvar r = 0; r < 3; r++) begin : g_part
+      assign square_part[p][r] = part[r];
+    end
   end
 
   // Positive side minus negative side is the positive values plus the
   // complemented negative values (255 - n) minus 2550, taken modulo 2^13.
   for (genvar a = 0; a < 4; a++) begin : g_axis
     logic [12:0] rows [21];
+    logic [12:0] pair [2];
 
     always_comb begin
       int count;
@@ -281,8 +289,12 @@ module normalizer #(
       .OUTPUTS (2)
     ) u_tree (
       .rows    (rows),
-      .reduced (side_pair[a])
+      .reduced (pair)
     );
+
+    for (genvar r = 0; r < 2; r++) begin : g_pair
+      assign side_pair[a][r] = pair[r];
+    end
   end
 
   // Bin edges are compared on the carry-save energy. E - edge is the sum,
@@ -323,25 +335,27 @@ module normalizer #(
   always_ff @(posedge clk_norm) begin
     square_part_q <= square_part;
     reached_q <= reached;
-    center_part_q <= center_part;
-    edge_part_q <= edge_part;
+    for (int r = 0; r < 3; r++) begin
+      center_part_q[r] <= center_part[r];
+      edge_part_q[r] <= edge_part[r];
+    end
     side_pair_q <= side_pair;
   end
 
   // STAGE 2: SQUARE MERGE, BIN, CLASS, BASE ADDRESS, ORIENTATION
-  logic [20:0] merge_rows [15];
-  logic [20:0] merge_pair [2];
-  logic [20:0] merge_pair_q [2];
-  logic [24:0] center_difference;
-  logic [24:0] edge_difference;
-  logic [3:0]  bin;
-  logic [1:0]  position;
-  logic [7:0]  base;
-  logic [3:0]  side_negative;
-  logic [3:0]  bin_q;
-  logic [1:0]  position_q;
-  logic [7:0]  base_q;
-  logic [3:0]  flip_q;
+  logic [20:0]      merge_rows [15];
+  logic [20:0]      merge_pair [2];
+  logic [1:0][20:0] merge_pair_q;
+  logic [24:0]      center_difference;
+  logic [24:0]      edge_difference;
+  logic [3:0]       bin;
+  logic [1:0]       position;
+  logic [7:0]       base;
+  logic [3:0]       side_negative;
+  logic [3:0]       bin_q;
+  logic [1:0]       position_q;
+  logic [7:0]       base_q;
+  logic [3:0]       flip_q;
 
   for (genvar p = 0; p < 5; p++) begin : g_merge
     for (genvar r = 0; r < 3; r++) begin : g_row
@@ -388,7 +402,9 @@ module normalizer #(
   end
 
   always_ff @(posedge clk_norm) begin
-    merge_pair_q <= merge_pair;
+    for (int r = 0; r < 2; r++) begin
+      merge_pair_q[r] <= merge_pair[r];
+    end
     bin_q <= bin;
     position_q <= position;
     base_q <= base;
