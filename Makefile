@@ -74,3 +74,31 @@ ci-model:
 
 ci-function:
 	signoff run signoff/pi0_rejector.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
+
+# CLOCK TREE AND GLOBAL ROUTE
+# The stage hooks write the slack, clock group and cell summaries. Skew is measured at both corners by the project
+# script, and the target fails if either corner misses. The script estimates wires from placement, also after global
+# routing, because the flow writes no parasitics before extraction.
+.PHONY: cts groute
+cts:
+	$(ORFS) cts
+	PICTURE_ODB=$(RESULTS)/4_cts.odb PICTURE_BOXES=$(REPORTS)/clock_boxes.txt \
+		openroad -no_init -no_splash -exit flow/cts_picture.tcl
+	PICTURE_BOXES=$(REPORTS)/clock_boxes.txt PICTURE=$(REPORTS)/clock_tree.png klayout -zz -r flow/picture.py
+	status=0; \
+	for corner in slow fast; do \
+		SKEW_DB=$(RESULTS)/4_cts.odb SKEW_CORNER=$$corner openroad -no_init -no_splash -exit \
+			scripts/targets/clock_skew.tcl > $(REPORTS)/4_cts_skew_$$corner.txt 2>&1 || status=1; \
+		grep '^clock_skew' $(REPORTS)/4_cts_skew_$$corner.txt; \
+	done; \
+	exit $$status
+
+groute:
+	$(ORFS) grt
+	status=0; \
+	for corner in slow fast; do \
+		SKEW_DB=$(RESULTS)/5_1_grt.odb SKEW_CORNER=$$corner openroad -no_init -no_splash -exit \
+			scripts/targets/clock_skew.tcl > $(REPORTS)/5_1_grt_skew_$$corner.txt 2>&1 || status=1; \
+		grep '^clock_skew' $(REPORTS)/5_1_grt_skew_$$corner.txt; \
+	done; \
+	exit $$status

@@ -43,9 +43,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/supply_connect.tcl
 
+# CLOCK TREE
+# Timing is repaired in the post-tree hook, after the constraints are read again against the built tree.
+export PRE_CTS_TCL = flow/cts_gates.tcl
+export POST_CTS_TCL = flow/cts_repair.tcl
+export CTS_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = flow/grt_reports.tcl
 
 # RUN
 export NUM_CORES ?= 8

@@ -3,3 +3,6 @@ flow_01_first_place,0680c6b+,place,25.7,0.0,-81334.1,n/a,n/a,10650,81888,"flow c
 flow_02_place,3acdb56+,place,22.8,0.0,-11.4,n/a,n/a,10652,82229,"flow constraints at SS and FF with ideal clocks; hold before repair; 16 chains of 472-473"
 flow_03_ci_flow,e320676+,place,-1.0,-1.8,-11.4,n/a,n/a,8995,68488,"LANES 3; make ci-flow passed; flow constraints at SS and FF with ideal clocks; hold before repair; + means uncommitted RTL edits in the tree"
 synth_units,e320676+,synth,n/a,n/a,n/a,n/a,n/a,8161,64466,"LANES 3; flat netlist; split per unit from a hierarchical synthesis of 93618 cells"
+flow_04_cts,e320676+,cts,0.3,0.0,6.5,n/a,n/a,9522,72742,"LANES 3; flow constraints at SS and FF, propagated clocks, placement parasitics; 3348 hold buffers; skew script 189 ps SS and 139 ps FF (limit 80); lane 0 late behind its loaded gate"
+flow_05_cts,e320676+,cts,0.1,0.0,-0.1,n/a,n/a,9668,74725,"LANES 3; as flow_04 with the macro clock buffer beside its gate; 5331 hold buffers; register spread 54 ps SS and 43 ps FF; skew script 184 ps SS and 192 ps FF (limit 80) on late lane macros"
+flow_05_grt,e320676+,groute,1.5,0.0,9.9,0,n/a,9691,75039,"LANES 3; global-route parasitics after the stage's repair; 311 more hold buffers (5642); register spread 64 ps SS and 52 ps FF; lane macros 17 to 70 ps late; no detailed route"
