@@ -33,6 +33,45 @@ is measured, and at 3.137 ns elsewhere to shorten template loading. Inputs are d
 after each rising edge of their clock. Both resets are applied at the start, and no output is judged before the
 reset has acted. The bench writes no file and uses its own random generator, so a run repeats exactly.
 
+Vector sets
+-----------
+
+The model writes each set with its configuration, the template words its clusters read and the expected words
+(``python3 -m model.generate --out tests/cases``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - set
+     - clusters
+   * - ``workload``
+     - 300 single showers and pairs of every geometry, in every bin and class, with noise
+   * - ``physics``
+     - clean photons of every class, merged pairs at every separation and axis on both sides of the seed, and the
+       norm, scaling and mirror cases
+   * - ``ties``
+     - equal residuals within and across slots, and ``256 * R1 == k * R2``
+   * - ``edges``
+     - seed 0 and 4095, saturation, residual shift, bin and class boundaries
+   * - ``regmap``
+     - a few clusters, and read-back words that no cluster uses
+   * - ``sides``
+     - 160 windows per axis whose side sums differ by less than 2, 8 or 64 counts (exact ties included), built from
+       a pair on the axis, random outer-ring energy of random size and a balance on the lighter side. Each one is
+       kept only if the opposite orientation of its axis would change its decision word, so a wrong carry in the
+       side sums shows in the stream
+   * - ``overfit``
+     - exact multiples of templates whose ``g`` rounds up, so that ``T`` exceeds ``S`` and only the clamp at 0 gives
+       the residual. The hypotheses (``t0``, ``t1``, ``t8``, ``t9``, ``t16`` to ``t19`` and ``s3``) cover every lane
+       at 3, 4 and 5 lanes, and each one wins its track, so that an unclamped residual would change the word
+   * - ``rounding``
+     - exact flag ties (``256 * R1 == k * R2``, ``k`` = 1.5) and copies with ``S`` one lower, 8 of each for each
+       lane. The residual under test has ``X = Q * g`` on a multiple of 2^15 or at most 64 below one, and
+       its partner in the other track comes from another lane, so an error in the norm scaling or the residual of
+       that lane moves ``T`` by one count and flips the flag. The templates are made for the set (centrally
+       symmetric, ``g`` chosen), and the other hypotheses miss the window
+
 Checks in every run
 -------------------
 
@@ -44,7 +83,8 @@ Checks in every run
   access or a release (with ``clk_reg`` at 10 ns). ``rp_rdata`` is 0 with a write's acknowledge, holds between
   acknowledges and is 0 after ``rst_reg_n``.
 - From edge 2 after ``rst_core_n`` falls, ``clu_ready`` and ``dec_valid`` are low and no cluster is taken. After the
-  release, ``dec_valid`` is low in the first cycle of operation and ``clu_ready`` is high from edge 3.
+  release, ``dec_valid`` is low in the first cycle of operation and ``clu_ready`` is high from edge 3. ``dec_data``
+  is 0 from edge 3 until the first decision word.
 - From edge 2 after ``rst_reg_n`` falls, ``rp_ack`` stays low until an access taken after the release completes.
 - Counters are read against the bench's own counts whenever the block is empty.
 
@@ -68,15 +108,17 @@ Runs
    * - ``burst_empty``
      - 3.137 ns
      - Bursts of 1, 2, 3, 4, 8 and 10 into an empty block, 1 to 31 cycles after its last word left. Latency of the
-       first cluster at most 25 cycles, words of a burst at most 6 cycles apart. Then 400 clusters in bursts of up
-       to 9 cycles: with the FIFO never empty, words exactly 6 cycles apart.
+       first cluster at most 27 cycles, words of a burst at most 8 cycles apart. Then 400 clusters in bursts of up
+       to 10 cycles: with the FIFO never empty, words exactly 8 cycles apart.
      - DR-2
    * - ``long_burst``
      - 3.137 ns
      - Bursts of 11 to 100 back-to-back cycles, a burst of 320 in which ``clu_ready`` must fall, and 800 clusters
        in bursts of up to 30. Nothing dropped, every word right. Then register-port resets inside template commits
        during a stream, where the fast ``clk_reg`` drops the request while the core still waits for a lane cycle.
-     - DR-3, DR-11
+       Then core resets inside 48 commits and 48 fetches during a stream, 4 to 27 cycles after the request, with
+       the pin low for 5 cycles and for 1, each command checked by a fetch or a staging read.
+     - DR-3, DR-7, DR-11
    * - ``turnaround``
      - 3.137 ns
      - With ``CTRL`` enable 0, ``clu_ready`` falls after exactly 254 clusters (252 entries used, 2 in the
@@ -94,7 +136,7 @@ Runs
      - 10 ns
      - Reset values, read and write of every register with masks, read-only bits, ``PARAMS``, 34 unmapped
        addresses (read 0, a write changes no register, staging or template), commit and fetch of every loaded word
-       and of words 0 to 255 in all lanes with the unused bits set, lanes 4 to 7 doing nothing, command bits
+       and of words 0 to 255 in all lanes with the unused bits set, lanes 3 to 7 doing nothing, command bits
        outside the fields, ``STATUS`` level and busy, counter writes, counter clear, a clear against a drop in every
        cycle, core-reset flag rules.
      - DR-7, DR-10
@@ -102,20 +144,22 @@ Runs
      - 10 ns
      - Six commits of one template word, fetches and two ratio writes during a stream of 1600 clusters at about one
        per 5.5 cycles. The bench picks the word and ratio that change most decision words, and every change must
-       show in the stream. Acknowledge bound, old word before and new word after each commit.
+       show in the stream. Acknowledge bound, old word before and new word after each commit. Each command
+       takes the place of one admission, so the lanes wait no more than one cycle per command in all.
      - DR-10
    * - ``ties``
      - 3.137 ns
      - The ties set: equal residuals within and across slots, and ``256 * R1 == k * R2`` not flagged. Copies of its
        clusters with the side sums of one axis differing by -1, 0 or 1 (the window is turned only when the
-       negative side is strictly heavier).
+       negative side is strictly heavier). Then the rounding and sides sets.
      - DR-5
    * - ``physics_edges``
      - 3.137 ns
      - The physics set (clean photons of every class not flagged, merged pairs at every separation and axis on both
-       sides of the seed) with its orientation ties, and the edges set (seed 0 and 4095, saturation, bin and class
-       boundaries). Then 1000 random windows, half with tied side sums, and three random configurations (ratio,
-       bin edges, fractions) with random windows and windows whose energy sum is on a bin edge or one off.
+       sides of the seed) with its orientation ties, the edges set (seed 0 and 4095, saturation, bin and class
+       boundaries) and the overfit set. Then 1000 random windows, half with tied side sums, and three random
+       configurations (ratio, bin edges, fractions) with random windows and windows whose energy sum is on a bin
+       edge or one off.
      - DR-1, DR-13, DR-14, DR-15
    * - ``reset_core``
      - 10 ns
@@ -166,7 +210,7 @@ Review findings and new cases
      - ``idle``, ``reset_core``
    * - DR-7
      - resets in mid-access
-     - ``reset_core``, ``reset_reg``
+     - ``reset_core``, ``reset_reg``, ``long_burst``
    * - DR-10
      - template access during the stream
      - ``tpl_stream``
@@ -181,7 +225,7 @@ Review findings and new cases
      - ``physics_edges``, ``workload``
    * - DR-14
      - mirror (pairs on both sides of the seed)
-     - ``physics_edges``, ``workload``, orientation ties of ``ties`` and ``physics_edges``
+     - ``physics_edges``, ``workload``, orientation ties and the sides set of ``ties``
    * - DR-15
      - residual shift
      - ``workload``, ``physics_edges``, ``ties``
@@ -203,8 +247,8 @@ The workload run prints the figures that the goals take.
   last word.
 - ``latency_cycles``: the largest number of cycles from the cycle a cluster sits in the port register (the cycle
   after its ``clu_valid``) to the first cycle its word is in the decision port register. It is taken over clusters
-  that enter an empty block, and over clusters sent 6 or more cycles after such a cluster (the lanes take one
-  cluster every 6 cycles), with ``dec_ready`` high.
+  that enter an empty block, and over clusters sent 8 or more cycles after such a cluster (the lanes take one
+  cluster every ``SLOTS`` cycles), with ``dec_ready`` high.
 
 The idle run prints ``idle_start_ns`` and ``idle_end_ns`` around its idle window.
 
@@ -214,7 +258,40 @@ Limits of the bench
 - The cycle in which a counter clear acts is not visible at the ports. A clear that drops the event of its own cycle
   looks the same as one that acts a cycle later, so the run checks only that ``COUNT_DROP`` after a clear during
   drops lies between the drops after the acknowledge and those after the request.
-- The steady stream of ``burst_empty`` keeps bursts to 9 cycles. Bursts of 10 cycles, which the read-ahead must also
-  hide, are judged only through ``cycles_per_cluster`` of the workload and its goal of 6.0.
 - Scan ports are held at 0 and ``scan_out`` is not checked.
-- The 3- and 5-lane builds are not simulated. The bench reads ``PARAMS`` and expects 4 lanes.
+- The 4- and 5-lane builds are not simulated. The bench reads ``PARAMS`` and expects 3 lanes.
+- A register access acknowledged one core cycle late is not detected, because the acknowledge bound has several
+  ``clk_reg`` cycles of margin. A template command acknowledged before it has run is caught by the core resets
+  during commits of ``long_burst``.
+
+Mutants that no run catches
+---------------------------
+
+The mutation check of the sign-off leaves these mutants alive. No port-level test can tell them from the design
+within the specification, for the reasons given.
+
+- The template command fields (lane, word, commit) loaded in every cycle except the one that writes ``TPL_CMD``,
+  which is the condition of their load inverted. They then load one cycle after the command flag rises, from the
+  core copy of the write data, which holds until the next access starts. The normalizer reads them no earlier than
+  the fourth cycle after the flag rises, and no other access can start while the command runs, so every command uses
+  the same fields.
+- The dropped flag of the register port cleared when an access completes. It is read only in the cycle in which an
+  access completes, and every new access clears it first, so the change is never seen.
+- The valid bits of the slot tags in a lane other than lane 0, not reset or held at 1 at the result stage. Lane 0's
+  valid bit qualifies every slot in the minimum tree, and at 3 lanes every slot fills every lane. After a short
+  core reset the stale bits leave within 10 cycles, before a new cluster's slots arrive, and every register that
+  they load is loaded again by the next cluster's own slot 0.
+- A register bit inverted both when it loads and when it holds, where the value is read exactly two cycles after
+  the load: the registered seed in the normalizer, and the first copy of ``S`` in a lane. The two inversions cancel.
+- The read-ahead reservation one higher when it is even, which delays the read issued in the cycle of an admission
+  by one cycle. The specification promises that the read-ahead hides write bursts of up to 10 cycles. At 3 lanes
+  the design and the mutant both hide longer bursts than that, so only bursts above the promise show it.
+- Mutants that only keep a clock running or a macro reading: a clock gate's enable stuck at 1, a term of a group's
+  activity (a lane's tags, the tree or the admission) stuck at 1 or a redundant one lost, and a lane macro's chip
+  enable stuck at 1. Every register behind such a gate either has its own enable or loads a value that is used only
+  under a valid bit, and extra macro reads go to a template register that the next slot read or fetch loads again,
+  so only power changes. The mutation check does not prove this within its time limit.
+- A clock gate's test enable inverted. The pin is then high in ``func`` and the gate never stops the clock, which
+  again changes power alone. The sign-off sets aside a mutant that shows only in scan mode, and this one shows in
+  ``func``. Holding the gate cells' ``SE`` pin at 0 in the ``[[inserted]]`` entry does not set it aside either, so
+  the entry holds ``scan_en`` alone.

@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 # GEOMETRY
 CRYSTALS = 25
@@ -221,12 +221,16 @@ def correlation(values, weights):
     return min(total, CORRELATION_MAX)
 
 
-def residual(window, template, axis):
+def fitted_energy(window, template, axis):
+    """T, the squared correlation over the template's norm, which may exceed S for a template whose g rounds up."""
     values = oriented(window.values, window.flips[axis])
     c = correlation(values, template.weights)
     q = (c * c) >> 11
-    t = (q * template.g) >> 15
-    return max(window.sum_squares - t, 0) >> window.residual_shift
+    return (q * template.g) >> 15
+
+
+def residual(window, template, axis):
+    return max(window.sum_squares - fitted_energy(window, template, axis), 0) >> window.residual_shift
 
 
 # MINIMA
@@ -302,9 +306,14 @@ class Decision:
     word: int
 
 
-def decide(cluster, templates, config, lanes=3, tie_rule=BASE):
-    """Fits one cluster. The call templates(lane, word) returns the Template stored at that lane and word."""
+def decide(cluster, templates, config, lanes=3, tie_rule=BASE, flips=None):
+    """Fits one cluster. The call templates(lane, word) returns the Template stored at that lane and word.
+
+    flips, when given, replaces the orientation that the window's side sums choose.
+    """
     window = normalize(cluster.energies, config)
+    if flips is not None:
+        window = replace(window, flips=tuple(flips))
     residuals = [None] * HYPOTHESES
 
     for slot in range(slot_count(lanes)):

@@ -17,10 +17,10 @@ sdc = ["constraints/shift.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, "ICGx2_ASAP7_75t_R/SE" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after floorplan and the chains are stitched in layout; the RTL ties scan_out low. Every clock gate's test enable is scan_en, so it is 0 in func"
+reason = "scan flops replace the plain flops after floorplan and the chains are stitched in layout; the RTL ties scan_out low"
 
 [[allow]]
 what = "latch"

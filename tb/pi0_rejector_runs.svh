@@ -4,6 +4,7 @@
 // templates with clk_reg at REG_FAST_NS to save simulation time. It is not a multiple of the core period.
 localparam real REG_NS = 10.0;
 localparam real REG_FAST_NS = 3.137;
+localparam int CORE_RESET_DELAYS = 24;
 
 task automatic wait_until_ready_low(input int cycles, input int max_cycles);
   longint start;
@@ -120,24 +121,28 @@ task automatic run_burst_empty();
   check_counters("burst_empty");
 
   // STEADY STREAM
-  // Bursts of up to 9 back-to-back cycles, within the 10 that the read-ahead hides, keep the FIFO from running
-  // empty, so the decision words must come exactly SLOTS cycles apart.
+  // Bursts of up to 10 back-to-back cycles, which the read-ahead hides, keep the FIFO from running empty, so the
+  // decision words must come exactly SLOTS cycles apart.
   best_words = 0;
   steady_waits = 0;
-  bench.queue_pool_stream(400, 9, 2, 8);
+  bench.queue_pool_stream(400, 10, 2, 8);
   drain(6000);
   measure_on = 0;
   $display("steady stream: %0d words, %0d waits of the lanes", best_words, steady_waits);
   if (best_words < 200)
     bench.fail($sformatf("bench: only %0d words in the steady stream", best_words));
   if (steady_waits > 0)
-    bench.fail($sformatf("the lanes waited %0d times in a stream of bursts of up to 9 cycles", steady_waits));
+    bench.fail($sformatf("the lanes waited %0d times in a stream of bursts of up to 10 cycles", steady_waits));
   check_counters("steady stream");
 endtask
 
 // LONG BURSTS
 task automatic run_long_burst();
   int sizes [6] = '{11, 16, 24, 40, 64, 100};
+  int lane;
+  int word;
+  bit fetch;
+  logic [191:0] data;
   start_run(REG_FAST_NS, 1.0e6);
   prepare("workload", 2);
   junk_data = 1;
@@ -184,6 +189,44 @@ task automatic run_long_burst();
   end
   drain(20000);
   check_counters("register-port resets during the stream");
+
+  // CORE RESETS DURING COMMITS AND FETCHES IN THE STREAM
+  // A template command is acknowledged only after it has run, so a core reset that meets it either finds it done
+  // or leaves the request open to run again. The reset delays step through the cycles between the core taking the
+  // request and the lane cycle in which a busy lane runs the command, with the pin low for 5 cycles and then for
+  // 1, the shortest reset, which leaves the command pipeline one cycle to clear. The commits go to words that no
+  // cluster reads, and every command is checked by a fetch or a staging read.
+  for (int k = 0; k < 4 * CORE_RESET_DELAYS; k++) begin
+    lane = k % LANES;
+    word = WORDS - 1 - k % 16;
+    fetch = (k / CORE_RESET_DELAYS) % 2 == 1;
+    bench.queue_pool_stream(40, 10, 0, 3);
+    wait_core(30);
+    if (!fetch) begin
+      data = bench.random_template_word();
+      bench.op_commit(lane, word, data, 0);
+    end else begin
+      bench.op_staging(bench.random_template_word());
+      bench.op_write(ADDR_TPL_CMD, bench.tpl_command(0, lane, word));
+    end
+    fork
+      reg_run();
+      begin
+        wait_access_open(ADDR_TPL_CMD);
+        wait_core(4 + k % CORE_RESET_DELAYS);
+        core_reset_pulse((k < 2 * CORE_RESET_DELAYS) ? 5 : 1);
+      end
+    join
+    bench.rebase();
+    if (!fetch)
+      bench.op_fetch_check(lane, word);
+    else
+      bench.op_staging_check(bench.hw_tpl[lane][word], 1,
+                             $sformatf("fetch of lane %0d word %0d open across a core reset", lane, word));
+    reg_run();
+  end
+  drain(20000);
+  check_counters("core resets during the stream");
 endtask
 
 // TURNAROUND
@@ -513,6 +556,7 @@ task automatic run_tpl_stream();
   logic [31:0] ratios [8] = '{32'h0, 32'h80, 32'h100, 32'h180, 32'h300, 32'h400, 32'h800, 32'hFFFF};
   logic [31:0] ratio_new;
   logic [31:0] ratio_old;
+  int commands;
   int ratio_count;
   start_run(REG_NS, 4.0e6);
   prepare("workload", 2);
@@ -561,8 +605,13 @@ task automatic run_tpl_stream();
     bench.fail("bench: no template change alters a decision word of the pool");
 
   // STREAM WITH COMMITS, FETCHES AND A RATIO WRITE
-  // About one cluster every 5.5 cycles keeps clusters in the FIFO through every access.
+  // About one cluster every 5.5 cycles keeps clusters in the FIFO through every access. Each template command
+  // takes the place of one admission, so the lanes wait one cycle for each command and for nothing else.
   bench.queue_pool_stream(1600, 10, 20, 30);
+  measure_on = 1;
+  steady_waits = 0;
+  steady_excess = 0;
+  commands = 0;
   wait_core(300);
   for (int k = 0; k < 6; k++) begin
     bench.op_commit(best.lane, best.word, (k % 2 == 0) ? best.new_value : best.old_value, 1);
@@ -570,6 +619,7 @@ task automatic run_tpl_stream();
     wait_core(150);
     bench.op_fetch_check(best.lane, best.word);
     reg_run();
+    commands += 2;
     wait_core(100);
     if (k == 2) begin
       bench.op_cfg_write(0, ratio_new, ratio_count > 0);
@@ -583,6 +633,11 @@ task automatic run_tpl_stream();
   if (bench.source_queue.size() == 0)
     bench.fail("bench: the stream ended before the last template access");
   drain(30000);
+  measure_on = 0;
+  $display("template commands in the stream: %0d, lanes waited %0d cycles", commands, steady_excess);
+  if (steady_excess > commands)
+    bench.fail($sformatf("the lanes waited %0d cycles in the stream, expected at most %0d, one per command",
+                         steady_excess, commands));
   check_counters("template access during the stream");
 endtask
 
@@ -619,6 +674,8 @@ task automatic run_ties();
   start_run(REG_FAST_NS, 1.0e6);
   run_vector_set("ties");
   orientation_ties();
+  run_vector_set("rounding");
+  run_vector_set("sides");
 endtask
 
 task automatic run_physics_edges();
@@ -630,6 +687,7 @@ task automatic run_physics_edges();
   run_vector_set("physics");
   orientation_ties();
   run_vector_set("edges");
+  run_vector_set("overfit");
 
   // RANDOM WINDOWS
   // Checked against the bench's own arithmetic, which agrees with every expected word of the sets. Each window is

@@ -90,6 +90,7 @@ module pi0_rejector_tb;
   longint core_fall_cycle;
   longint core_rise_cycle;
   bit hold_armed;
+  bit dec_zero_armed;                // no decision word since the core reset acted
   logic [31:0] held_word;
   bit prev_dec_valid;
   bit prev_transfer;
@@ -115,6 +116,7 @@ module pi0_rejector_tb;
   real best_last_ns;
   int best_words;
   int steady_waits;
+  int steady_excess;                 // cycles that the lanes waited, over all waits
 
   // REGISTER MASTER
   bit reg_active;
@@ -160,6 +162,12 @@ module pi0_rejector_tb;
       hold_armed = 0;
       last_alone = 0;
     end
+    if (core_fall_cycle >= 0 && bench.core_cycle == core_fall_cycle + 3)
+      dec_zero_armed = 1;
+    if (dec_zero_armed && dec_valid === 1'b1)
+      dec_zero_armed = 0;
+    if (dec_zero_armed && dec_data !== 32'h0 && core_monitor_on)
+      bench.fail($sformatf("dec_data %h before the first decision word after a core reset", dec_data));
     if (!core_monitor_on)
       return;
     if (core_in_reset(bench.core_cycle)) begin
@@ -329,6 +337,7 @@ module pi0_rejector_tb;
       if (transfer && bench.core_cycle >= run_start_cycle + 30) begin
         if (run_words > 0 && bench.core_cycle - run_last_cycle > SLOTS) begin
           steady_waits++;
+          steady_excess += int'(bench.core_cycle - run_last_cycle) - SLOTS;
           if (steady_waits <= 3)
             $display("lanes waited: decision word %0d cycles after the previous one, in core cycle %0d",
                      bench.core_cycle - run_last_cycle, bench.core_cycle);
@@ -630,6 +639,7 @@ module pi0_rejector_tb;
     core_fall_cycle = -1;
     core_rise_cycle = -1;
     hold_armed = 0;
+    dec_zero_armed = 0;
     held_word = '0;
     prev_dec_valid = 0;
     prev_transfer = 0;
@@ -653,6 +663,7 @@ module pi0_rejector_tb;
     best_last_ns = 0.0;
     best_words = 0;
     steady_waits = 0;
+    steady_excess = 0;
     reg_active = 0;
     reg_cur_we = 0;
     reg_start_cycle = 0;

@@ -132,6 +132,28 @@ class FitTest(unittest.TestCase):
         window = normalize(window_of({12: 200}), Config())
         self.assertEqual(residual(window, Template((63,) * 25, 0xFFFF), 0), 0)
 
+    def test_fitted_energy_can_exceed_sum_of_squares(self):
+        weights = (10,) * 20 + (7,) * 5
+        norm = sum(weight * weight for weight in weights)
+        g = ((1 << 26) + norm // 2) // norm
+        self.assertGreater(g * norm, 1 << 26)
+        template = Template(weights, g)
+        window = normalize(tuple(25 * weight for weight in weights), Config())
+        self.assertFalse(window.flips[0])
+        self.assertEqual(arithmetic.fitted_energy(window, template, 0) - window.sum_squares, 18)
+        self.assertEqual(residual(window, template, 0), 0)
+
+    def test_given_flips_replace_the_window_orientation(self):
+        energies = window_of({12: 200, 13: 90})
+        lookup = uniform_lookup(cases.MIRROR_PAIR, cases.MIRROR_PAIR)
+        own = arithmetic.decide(Cluster(energies), lookup, Config())
+        self.assertEqual(own.window.flips, (False, False, False, True))
+        turned = arithmetic.decide(Cluster(energies), lookup, Config(), flips=(True, False, False, True))
+        self.assertEqual(turned.window.flips, (True, False, False, True))
+        for hypothesis in range(arithmetic.HYPOTHESES):
+            changed = own.residuals[hypothesis] != turned.residuals[hypothesis]
+            self.assertEqual(changed, arithmetic.axis_of(hypothesis) == 0, hypothesis)
+
     def test_norm_case(self):
         self.assertEqual(cases.NORM_SINGLE.norm, 2036)
         self.assertEqual(cases.NORM_PAIR.norm, 2058)

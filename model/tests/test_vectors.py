@@ -210,6 +210,66 @@ class SetContentsTest(unittest.TestCase):
         self.assertEqual(by_label["seed 0 beside a photon"].window.shift, 0)
         self.assertEqual(by_label["neighbor above seed, saturated"].window.values[13], 255)
 
+    def test_sides(self):
+        vector_set, results = self.results("sides")
+        counts = {}
+        targets = set()
+        for cluster, label, result in zip(vector_set.clusters, vector_set.labels, results):
+            axis, target = (int(field) for field in label.split()[2:])
+            self.assertEqual(generate.side_difference(result.window.values, axis), target)
+            self.assertEqual(result.window.flips[axis], target > 0)
+            self.assertLess(abs(target), max(generate.SIDES_MARGINS) + 1)
+            flips = list(result.window.flips)
+            flips[axis] = not flips[axis]
+            self.assertNotEqual(vector_set.fit(cluster.energies, 4, flips=flips).word, result.word, label)
+            counts[axis] = counts.get(axis, 0) + 1
+            targets.add(target)
+        self.assertEqual(counts, {axis: generate.SIDES_PER_AXIS for axis in range(4)})
+        self.assertTrue({-2, -1, 0, 1} <= targets)
+        self.assertEqual({(result.window.energy_bin, result.window.position_class) for result in results},
+                         set(generate.SIDES_GROUPS))
+
+    def test_overfit(self):
+        vector_set, results = self.results("overfit")
+        hypotheses = set()
+        for cluster, label, result in zip(vector_set.clusters, vector_set.labels, results):
+            hypothesis = int(label.split()[1][1:])
+            window = result.window
+            group = (window.energy_bin, window.position_class)
+            template = vector_set.templates[(*group, hypothesis)]
+            fitted = arithmetic.fitted_energy(window, template, arithmetic.axis_of(hypothesis))
+            self.assertGreater(fitted, window.sum_squares, label)
+            self.assertEqual(result.residuals[hypothesis], 0)
+            best = result.single if hypothesis < SINGLES else result.pair
+            self.assertEqual(best.hypothesis, hypothesis)
+            self.assertTrue(generate.overfits(vector_set, cluster.energies, group, hypothesis, 4))
+            hypotheses.add(hypothesis)
+        for lanes in (3, 4, 5):
+            self.assertEqual({hypothesis % lanes for hypothesis in hypotheses}, set(range(lanes)))
+
+    def test_rounding(self):
+        vector_set, results = self.results("rounding")
+        ratio = vector_set.config.ratio
+        seen = set()
+        for cluster, label, result in zip(vector_set.clusters, vector_set.labels, results):
+            target = int(label.split()[1][1:])
+            below = label.endswith("below")
+            window = result.window
+            self.assertEqual(window.residual_shift, 0)
+            margin = 256 * result.single.residual - ratio * result.pair.residual
+            self.assertEqual(margin, 128 if below else 0, label)
+            best = result.single if target < SINGLES else result.pair
+            self.assertEqual(best.hypothesis, target)
+            template = vector_set.templates[(window.energy_bin, window.position_class, target)]
+            correlation = arithmetic.correlation(window.values, template.weights)
+            fraction = (((correlation * correlation) >> 11) * template.g) % (1 << 15)
+            if (target < SINGLES) != below:
+                self.assertEqual(fraction, 0, label)
+            else:
+                self.assertGreaterEqual(fraction, (1 << 15) - generate.ROUNDING_SLACK, label)
+            seen.add((target % 4, below))
+        self.assertEqual(seen, {(lane, below) for lane in range(4) for below in (False, True)})
+
 
 if __name__ == "__main__":
     unittest.main()
