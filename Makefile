@@ -1,4 +1,6 @@
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 FLOW_DIR = build/flow
 RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/base
 REPORTS = $(FLOW_DIR)/reports/asap7/pi0_rejector/base
@@ -8,7 +10,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth cells floorplan place ci-flow early
+.PHONY: synth cells floorplan place route finish ci-flow early
 
 # FLOW
 synth:
@@ -102,3 +104,47 @@ groute:
 		grep '^clock_skew' $(REPORTS)/5_1_grt_skew_$$corner.txt; \
 	done; \
 	exit $$status
+
+# ROUTING AND FINISHING
+# finish writes 6_final.odb, its extracted 6_final.spef, the netlist and the merged GDS.
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+	$(PYTHON_EXE) flow/gds_picture.py $(RESULTS)/6_final.gds $(REPORTS)/routed.png
+
+# SIGN-OFF
+# The whole sign-off run, the idle power run and the project's own scripts on the final results. Every step runs,
+# and the target fails at the end if any of them failed. The figures are recorded into runs/signoff.csv by
+# 'make record' once a run is accepted.
+SIGNOFF_OUT = build/signoff
+FINAL_SCRIPTS = $(addprefix $(REPORTS)/final_,skew_slow.txt skew_fast.txt scan_shift.txt idle_power.txt)
+
+.PHONY: signoff record final-targets
+signoff: finish
+	status=0; \
+	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT)/pi0_rejector \
+		> $(SIGNOFF_OUT)/pi0_rejector.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_OUT)/pi0_rejector.log; \
+	$(MAKE) --no-print-directory final-targets || status=1; \
+	exit $$status
+
+final-targets:
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/pi0_rejector_idle.toml -D results=$(RESULTS) --only power --out $(SIGNOFF_OUT)/idle \
+		> $(SIGNOFF_OUT)/idle.log 2>&1 || status=1; \
+	python3 scripts/targets/idle_power.py $(SIGNOFF_OUT)/idle/report.json $(SIGNOFF_OUT)/pi0_rejector/report.json \
+		| tee $(REPORTS)/final_idle_power.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for corner in slow fast; do \
+		SKEW_DB=$(RESULTS)/6_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+			openroad -no_init -no_splash -exit scripts/targets/clock_skew.tcl > $(REPORTS)/final_skew_$$corner.txt 2>&1 \
+			|| status=1; \
+		grep '^clock_skew' $(REPORTS)/final_skew_$$corner.txt; \
+	done; \
+	$(MAKE) --no-print-directory targets TARGET_RESULTS=$(RESULTS) || status=1; \
+	exit $$status
+
+record:
+	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --record --out $(SIGNOFF_OUT)/pi0_rejector

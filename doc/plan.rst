@@ -370,9 +370,13 @@ some registers of a group and not to others, so no further gating is inferred.
   treats an integrated clock gate with its enable tied high as a stopped clock.
 - The reset term lets the synchronous reset reach every flop of an idle block. The port gate opens on ``clu_valid``,
   so the first cluster after idle is captured.
-- Macro clock pins are taken off before clock tree synthesis and reattached on their group's gated clock about 35 ps
-  ahead of their input registers at FF, so the 50 ps macro hold costs fewer buffers. Setup into the macros has a few
-  hundred ps to spare.
+- Each group with macros has a second root gate, a copy of its own gate (ICGx4) with the same clock, enable and test
+  enable, placed beside its macros. The copy is a sink of the top tree like the group's gate, so it sees the same
+  edge, and the macro clock pins are taken off before clock tree synthesis and reattached on its output afterwards,
+  each through a buffer of its own beside the pin (a clock pin loads 25 fF). The macros then skip the group's subtree
+  and run about 35 ps ahead of their input registers at FF, so the 50 ps macro hold costs fewer buffers. Setup into
+  the macros has a few hundred ps to spare. On the group's own net, behind a long wire from the gate, the lane macros
+  came 50 to 70 ps after their registers (``runs/flow_05_cts.rst``).
 - The flow reports each group's mean clock latency at SS and FF in both modes from the clock tree on, and a project
   script measures skew over all registers against the 80 ps target.
 - At least 85% of flops sit behind a gate with a functional enable (the two always-enabled groups do not count). Idle
@@ -384,10 +388,28 @@ some registers of a group and not to others, so no further gating is inferred.
 Floorplan
 ---------
 
-The outline is square at 46% starting utilization (cells and macros over the core). The macros take
-14 x 702.24 = 9,831 um2. With the 8,161 um2 of cells of the trial synthesis (section Budgets) the core is about
-197 um on a side. Until RTL freeze the flow
-computes the side from the synthesized area, and at freeze the outline is fixed.
+The outline is square at 46% starting utilization (cells and macros over the core). The RTL was frozen with the
+sources of commit 025ab6f, and the outline was fixed then from that RTL's synthesized area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells of the synthesized netlist (64,818 cells)
+     - 8,371 um2
+   * - 14 macros at 16.72 x 42.0 um
+     - 9,831 um2
+   * - cells and macros
+     - 18,203 um2
+   * - core area at 46%
+     - 39,571 um2, a 198.9 um square
+   * - core side, rounded up to 1.08 um (four rows, twenty sites)
+     - 199.80 um (45.6% utilization)
+   * - die side, with 1.08 um on every side
+     - 201.96 um, 40,788 um2
+
+Later RTL changes need a reason from a report, a review or a failing test, and keep this outline.
 
 - West: the five FIFO macros in two columns (3 and 2) whose pin edges face a 16 um channel. The channel holds the
   cluster port register, the write path and the read-ahead. Cluster pins lie in the middle 160 um of the west edge and
@@ -396,7 +418,8 @@ computes the side from the synthesized area, and at freeze the outline is fixed.
 - Lanes 0 and 1 own six macros standing on the north edge, and lane 2 three on the south edge, each row running from
   the FIFO region to the east edge (about 150 um). The macros stand in back-to-back pairs (33.4 um) with pin channels
   between and beside the pairs, and each lane's logic lies directly inward of its macros, template
-  register first. The normalized window runs east along the horizontal midline into the lane window registers.
+  register first. The north row is mirrored top to bottom, so that every macro's clock pin is at the end next to the
+  logic rather than at the die edge. The normalized window runs east along the horizontal midline into the lane window registers.
 - East: the minimum tree and the decision stage, with the decision pins in the middle of the east edge.
 - South-west: the register port, synchronizers and register file, with the register and scan pins on the south edge
   below the FIFO. The clock and reset pins are on the south edge, ``clk_core`` at its center.
@@ -405,6 +428,16 @@ computes the side from the synthesized area, and at freeze the outline is fixed.
 Power grid: M1 and M2 rails, M5 and M6 stripes, and an M8 and M9 mesh whose straps are the block's supply pins. Macros
 connect on M4 and M5. Signals route on M7 and below. The static IR limit is 2% per rail, with 1.2 mW counted for every
 macro as if read in every cycle.
+
+The M9 straps (1.6 um wide, VDD and VSS alternating every 10 um) are fed in the chip from flip-chip bumps, and the
+drop analysis at sign-off is fed where those bumps will be rather than over the whole length of every strap, which
+would hide the mesh's own drop:
+
+- The bumps stand on a 40 um grid from (20, 20) um, VDD and VSS alternating like a checkerboard, so 13 VDD and 12 VSS
+  bumps fall on the block and each rail has a bump every 57 um on the diagonal.
+- A 16 um bump pad covers exactly one M9 strap of each rail. The rail of the bump is fed on that strap at three
+  points, the pad's center and 6 um either side.
+- ``scripts/power_sources.py`` writes the points into ``signoff/pi0_rejector.sources.toml`` from the placed database.
 
 Budgets
 -------

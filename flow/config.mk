@@ -56,6 +56,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = flow/grt_reports.tcl
 
+# FINISHING
+export PRE_FINAL_REPORT_TCL = flow/final_hooks.tcl
+
 # RUN
 export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1

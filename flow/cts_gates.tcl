@@ -34,11 +34,14 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 
 # MACRO CLOCKS
-# The tree builder would put the SRAMs on a macro tree of their own. Their clock pins are taken off here and hung
-# on their group's gated clock after the tree, ahead of the group's registers, so that the SRAM input hold needs
-# fewer buffers.
+# On its group's gated net an SRAM came 50 to 70 ps after the lane's registers, behind a long wire from the root
+# gate. Each group with macros gets a copy of its root gate, on the same clock, enable and test enable, beside its
+# macros. The copy is a sink of the top tree like the group's own gate, so the macros, hung on it after the tree,
+# run ahead of the group's registers by about the depth of the group's subtree. The macro clock pins are taken off
+# here, so that the tree builder does not put its buffers into the macro rows.
 global cts_macro_clocks
 set cts_macro_clocks {}
+set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -48,7 +51,33 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || ![string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
     utl::error FLW 932 "[$inst getName]/clk is not on a gated clock"
   }
-  lappend cts_macro_clocks $clock_pin $net
-  $clock_pin disconnect
+  dict lappend macro_pins $net $clock_pin
 }
-utl::info FLW 933 "[expr {[llength $cts_macro_clocks] / 2}] macro clock pins taken off before the tree"
+
+set macro_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+dict for {net pins} $macro_pins {
+  set gate [[$net getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block $macro_gate "[$gate getName]_macro"]
+  foreach term {CLK ENA SE} {
+    [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+  }
+  set macro_net [odb::dbNet_create $block "[$net getName]_macro"]
+  $macro_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $macro_net
+
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach clock_pin $pins {
+    $clock_pin disconnect
+    set box [$clock_pin getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  $copy setLocation [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]
+  $copy setPlacementStatus PLACED
+  lappend cts_macro_clocks $macro_net $pins
+  utl::info FLW 933 [format "%d macro clock pins of %s taken off, for %s at (%.2f, %.2f)" [llength $pins] \
+    [$net getName] [$copy getName] [ord::dbu_to_microns [lindex [$copy getLocation] 0]] \
+    [ord::dbu_to_microns [lindex [$copy getLocation] 1]]]
+}
+detailed_placement

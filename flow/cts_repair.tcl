@@ -1,28 +1,24 @@
 # MACRO CLOCKS
-# The gated clock net now drives the root of the group's subtree. A gate's ICGx2 cannot also drive 25 fF a macro
-# over the wire to the macro row (820 ps of slew at SS), so each group's macros hang on a clock buffer of their own.
-# The buffer stands beside the gate and drives the long wire itself. A buffer out at the macros left that wire on
-# the gate and made the whole lane 60 ps late.
+# Each macro clock pin (25 fF) gets a buffer of its own beside it, on the output of the copy of its group's root
+# gate. The copy alone drove three to five of them at 340 to 600 ps of slew.
 global cts_macro_clocks
 set block [ord::get_db_block]
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set macro_pins {}
-foreach {clock_pin net} $cts_macro_clocks {
-  dict lappend macro_pins $net $clock_pin
-}
-dict for {net pins} $macro_pins {
-  set name [string map {. _ [ _ ] _ \\ ""} [$net getName]]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-  set macro_net [odb::dbNet_create $block clk_macro_$name]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $macro_net
+foreach {macro_net pins} $cts_macro_clocks {
   foreach clock_pin $pins {
-    $clock_pin connect $macro_net
+    set macro [$clock_pin getInst]
+    set name [$macro getName]
+    set buffer [odb::dbInst_create $block $macro_buffer "${name}_clkbuf"]
+    set pin_net [odb::dbNet_create $block "${name}_clk"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $macro_net
+    [$buffer findITerm Y] connect $pin_net
+    $clock_pin connect $pin_net
+    set box [$clock_pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   }
-  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 934 "[llength $pins] macro clock pins on [$net getName] reattached through [$buffer getName]"
+  utl::info FLW 934 "[llength $pins] macro clock pins reattached on [$macro_net getName] through a buffer each"
 }
 detailed_placement
 

@@ -1,6 +1,7 @@
 # MACROS
-# The SRAMs are found by master and name. Their pins lie on the west edge in R0 and on the east edge in MY. Every y is
-# rounded down to a multiple of 0.048 um so that the M4 pins sit on tracks.
+# The SRAMs are found by master and name. Their pins lie on the west edge in R0 and MX and on the east edge in MY and
+# R180, with the clock pin at the top end in R0 and MY. Every y is rounded down to a multiple of 0.048 um so that the
+# M4 pins sit on tracks.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -52,7 +53,8 @@ foreach slice {3 4} {
 # LANES
 # The first half of the lanes stand on the north edge and the rest on the south edge, each row running from the
 # FIFO region to the east edge. Neighbouring macros stand back to back in pairs, with equal pin channels between and
-# beside the pairs.
+# beside the pairs. The north row is mirrored top to bottom, so that every clock pin lies at the end next to the
+# logic and its buffer can stand in the rows there.
 set lane_count [dict size $lanes]
 set north_count [expr {($lane_count + 1) / 2}]
 set rows [dict create north {} south {}]
@@ -72,11 +74,13 @@ foreach row {north south} {
   }
   set y [expr {$row eq "north" ? $core_top - $sram_height : $core_bottom + 0.048}]
   set x [expr {$row_left + $channel}]
+  set west_orient [expr {$row eq "north" ? "MX" : "R0"}]
+  set east_orient [expr {$row eq "north" ? "R180" : "MY"}]
   foreach {west east} $insts {
-    place_sram $west $x $y R0
+    place_sram $west $x $y $west_orient
     set x [expr {$x + $sram_width}]
     if {$east ne ""} {
-      place_sram $east $x $y MY
+      place_sram $east $x $y $east_orient
       set x [expr {$x + $sram_width}]
     }
     set x [expr {$x + $channel}]

@@ -1,6 +1,12 @@
 # OUTLINE
-# A square core at the target utilization, cells and macros counted from the synthesized netlist. Sides are whole
-# multiples of 1.08 um (four rows, twenty sites), and the die adds 1.08 um on every side.
+# The core side was fixed at RTL freeze from the synthesized area at 46% utilization (plan, section Floorplan). Sides
+# are whole multiples of 1.08 um (four rows, twenty sites), and the die adds 1.08 um on every side.
+set side 199.80
+set margin 1.08
+set die_side [expr {$side + 2 * $margin}]
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
+set ::env(DIE_AREA) [list 0 0 $die_side $die_side]
+
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -9,11 +15,5 @@ foreach inst [$block getInsts] {
   set height [ord::dbu_to_microns [$master getHeight]]
   set cell_area [expr {$cell_area + $width * $height}]
 }
-set grid 1.08
-set side [expr {$grid * ceil(sqrt($cell_area / ($::env(CORE_UTILIZATION_TARGET) / 100.0)) / $grid)}]
-set margin 1.08
-set die_side [expr {$side + 2 * $margin}]
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
-set ::env(DIE_AREA) [list 0 0 $die_side $die_side]
 puts [format "Outline: %.1f um2 of cells and macros, core %.2f um square, %.1f%% utilization" \
   $cell_area $side [expr {100.0 * $cell_area / ($side * $side)}]]

@@ -54,7 +54,7 @@ foreach clock_name [dict keys $latencies] {
 }
 foreach macro [get_cells -quiet -filter "ref_name == fakeram_256x64" *] {
   set pin [get_pins -of_objects $macro -filter "name == clk"]
-  set gate [dict get $group_of [[sta::sta_to_db_inst $macro] getName]]
+  regsub {_macro$} [dict get $group_of [[sta::sta_to_db_inst $macro] getName]] "" gate
   dict for {clock_name corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
     dict for {corner time} $corners {
       dict lappend macro_times $gate,$corner $time
@@ -69,6 +69,9 @@ proc mean {values} {
 puts $report [format "\n%-32s %6s %9s %9s %9s %9s %9s %9s" gate sinks "SS mean" "SS min" "SS max" "FF mean" \
   "FF min" "FF max"]
 foreach gate [lsort [lsort -unique [dict values $group_of]]] {
+  if {![dict exists $group_times $gate,slow]} {
+    continue
+  }
   set line [format "%-32s %6d" $gate [llength [dict get $group_times $gate,slow]]]
   foreach corner {slow fast} {
     set times [dict get $group_times $gate,$corner]

@@ -1,0 +1,5 @@
+# SUPPLY MESH RESISTANCE
+# The platform gives M8 and M9 no resistance, and the flow's drop analysis stops on the straps there (PSM-0021).
+# The values are the platform extraction rules' sheet resistances of the two layers.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
