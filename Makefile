@@ -119,10 +119,10 @@ finish:
 # and the target fails at the end if any of them failed. The figures are recorded into runs/signoff.csv by
 # 'make record' once a run is accepted.
 SIGNOFF_OUT = build/signoff
-FINAL_SCRIPTS = $(addprefix $(REPORTS)/final_,skew_slow.txt skew_fast.txt scan_shift.txt idle_power.txt)
 
 .PHONY: signoff record final-targets
 signoff: finish
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT)/pi0_rejector \
 		> $(SIGNOFF_OUT)/pi0_rejector.log 2>&1 || status=1; \
@@ -143,6 +143,8 @@ final-targets:
 			|| status=1; \
 		grep '^clock_skew' $(REPORTS)/final_skew_$$corner.txt; \
 	done; \
+	python3 scripts/targets/scan_shift.py $(RESULTS)/6_final.v --work build/targets/scan_shift \
+		| tee $(REPORTS)/final_scan_shift.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) --no-print-directory targets TARGET_RESULTS=$(RESULTS) || status=1; \
 	exit $$status
 

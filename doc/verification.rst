@@ -252,6 +252,25 @@ The workload run prints the figures that the goals take.
 
 The idle run prints ``idle_start_ns`` and ``idle_end_ns`` around its idle window.
 
+Netlist simulation
+------------------
+
+The sign-off runs every run of the bench on the synthesized and the final netlist, from three random starts and from
+all ones, with memories and the bench's own uninitialised variables filled at random. The first such run found a
+bench fault, not a design fault: the fetches across a core reset in ``long_burst`` read words that no earlier
+command had written, and the bench expected the contents that its own model held for them. In an RTL run the two
+agreed only because Verilator starts both at zero. Each of those fetches now follows a commit of a random word to the
+same address.
+
+Scan chains are checked by ``scripts/targets/scan_shift.py`` on a netlist written by the flow. It traces the 16 chains
+from ``scan_in`` to ``scan_out`` through the scan flops, buffers, inverters and the lockup latch, builds the netlist
+with Verilator and cell models taken from the Liberty files (the clock gates have hand-written models), holds
+``scan_en`` high and shifts a distinct pattern through every chain at once. It fails unless each ``scan_out`` shows its
+own chain's pattern after exactly the traced length and with the traced polarity. ``clk_core`` rises 2 ns after
+``clk_reg``, so chain 0, which crosses from ``clk_reg`` to ``clk_core`` flops, comes out one cycle short without its
+lockup latch. Its unit tests show the failures on a broken chain, two swapped chains, a missing lockup latch and a
+clock gate whose test enable is not ``scan_en``. The simulation has no delays, so scan hold is left to static timing.
+
 Limits of the bench
 -------------------
 

@@ -6,3 +6,6 @@ synth_units,e320676+,synth,n/a,n/a,n/a,n/a,n/a,8161,64466,"LANES 3; flat netlist
 flow_04_cts,e320676+,cts,0.3,0.0,6.5,n/a,n/a,9522,72742,"LANES 3; flow constraints at SS and FF, propagated clocks, placement parasitics; 3348 hold buffers; skew script 189 ps SS and 139 ps FF (limit 80); lane 0 late behind its loaded gate"
 flow_05_cts,e320676+,cts,0.1,0.0,-0.1,n/a,n/a,9668,74725,"LANES 3; as flow_04 with the macro clock buffer beside its gate; 5331 hold buffers; register spread 54 ps SS and 43 ps FF; skew script 184 ps SS and 192 ps FF (limit 80) on late lane macros"
 flow_05_grt,e320676+,groute,1.5,0.0,9.9,0,n/a,9691,75039,"LANES 3; global-route parasitics after the stage's repair; 311 more hold buffers (5642); register spread 64 ps SS and 52 ps FF; lane macros 17 to 70 ps late; no detailed route"
+flow_06_macro_clock,f65e0ab+,cts,3.9,0.0,9.8,n/a,n/a,9607,73870,"LANES 3; copy of each group's root gate beside its macros and a BUFx12f per macro clock pin; 4460 hold buffers; lane macros 26 to 45 ps early at FF; north buffers legalised up to 42 um from their pins; two earlier versions stopped at slew and DPL-0036"
+flow_07_cts,992ce34,cts,-0.1,-0.1,9.0,n/a,n/a,9442,72025,"LANES 3; flow rerun from synthesis (64818 cells) with the north macro row mirrored; 2386 hold buffers; register spread 42 ps SS and 37 ps FF; macros 42 to 52 ps early at FF"
+flow_07_grt,992ce34,groute,2.3,0.0,10.0,0,n/a,9455,72203,"LANES 3; global-route parasitics after the stage's repair; 2561 hold buffers; skew script 46 ps SS and 41 ps FF over registers (placement estimate, M5 clock wires)"

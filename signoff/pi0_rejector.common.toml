@@ -67,3 +67,8 @@ reason = "read data holding register, stable while the acknowledge is high; the 
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
+
+# SYNTHESIS
+[[retimed]]
+registers = ["u_reg_file.staging_q"]
+reason = "Yosys merges the six 32-bit template staging words into three 64-bit memory words, so their flops carry other names and bit positions than the RTL's"

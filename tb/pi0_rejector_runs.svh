@@ -206,6 +206,9 @@ task automatic run_long_burst();
       data = bench.random_template_word();
       bench.op_commit(lane, word, data, 0);
     end else begin
+      // The word is committed first, so that the fetch reads a known value and not the macro's power-up contents.
+      bench.op_commit(lane, word, bench.random_template_word(), 0);
+      reg_run();
       bench.op_staging(bench.random_template_word());
       bench.op_write(ADDR_TPL_CMD, bench.tpl_command(0, lane, word));
     end
