@@ -121,7 +121,7 @@ finish:
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff record final-targets
-signoff: finish
+signoff: place cts groute finish
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT)/pi0_rejector \
@@ -150,3 +150,37 @@ final-targets:
 
 record:
 	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --record --out $(SIGNOFF_OUT)/pi0_rejector
+
+# HAND-OFF VIEWS
+# The integration views of the final layout. The constraints are func as signed off, written out flat by write_sdc,
+# because 6_final.sdc holds the flow's own constraints with scan_en free. Each Liberty model is written in an openroad
+# session of its own with only that corner's libraries, because with both corners loaded the fast model takes the
+# slow corner's clock-to-output times and hides hold at the top. The Liberty lists are the flow's own.
+VIEWS = build/views
+VIEWS_LOGS = $(VIEWS)/logs
+VIEWS_INPUTS = $(addprefix $(RESULTS)/6_final.,odb gds v spef)
+VIEWS_FILES = pi0_rejector.gds pi0_rejector.v pi0_rejector.spef pi0_rejector.sdc pi0_rejector.lef \
+	pi0_rejector_slow.lib pi0_rejector_fast.lib
+
+.PHONY: views
+views: finish
+	@for input in $(VIEWS_INPUTS); do \
+		test -s $$input || { echo "views: missing $$input"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS) $(VIEWS_LOGS)
+	rm -f $(addprefix $(VIEWS)/,$(VIEWS_FILES))
+	cp $(RESULTS)/6_final.gds $(VIEWS)/pi0_rejector.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/pi0_rejector.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/pi0_rejector.spef
+	slow=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
+	fast=$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p'); \
+	for step in abstract slow fast; do \
+		VIEWS_STEP=$$step VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
+		VIEWS_SLOW_LIBERTY="$$slow" VIEWS_FAST_LIBERTY="$$fast" \
+			openroad -no_init -no_splash -threads 2 -exit flow/views.tcl > $(VIEWS_LOGS)/$$step.log 2>&1 \
+			|| { tail -3 $(VIEWS_LOGS)/$$step.log; echo "views: $$step failed, see $(VIEWS_LOGS)/$$step.log"; exit 1; }; \
+	done
+	@cd $(VIEWS) && for file in $(VIEWS_FILES); do \
+		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
+		printf 'views: %-24s %12d bytes\n' $$file $$(stat -c %s $$file); \
+	done

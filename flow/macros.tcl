@@ -1,7 +1,8 @@
 # MACROS
 # The SRAMs are found by master and name. Their pins lie on the west edge in R0 and MX and on the east edge in MY and
-# R180, with the clock pin at the top end in R0 and MY. Every y is rounded down to a multiple of 0.048 um so that the
-# M4 pins sit on tracks.
+# R180, with the clock pin at the top end in R0 and MY. The M4 pins sit 0.012 um above a multiple of 0.048 um in the
+# macro, so y is rounded down to a multiple of 0.048 um, and in the orientations mirrored top to bottom to 0.024 um
+# above one, to keep every pin on a track.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -13,7 +14,8 @@ set sram_height 42.0
 set fifo_channel 16.0
 
 proc place_sram {inst x y orient} {
-  set snapped_y [expr {0.048 * floor($y / 0.048 + 1e-6)}]
+  set offset [expr {$orient in {MX R180} ? 0.024 : 0.0}]
+  set snapped_y [expr {0.048 * floor(($y - $offset) / 0.048 + 1e-6) + $offset}]
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $snapped_y]
   $inst setPlacementStatus FIRM

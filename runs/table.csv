@@ -9,3 +9,4 @@ flow_05_grt,e320676+,groute,1.5,0.0,9.9,0,n/a,9691,75039,"LANES 3; global-route 
 flow_06_macro_clock,f65e0ab+,cts,3.9,0.0,9.8,n/a,n/a,9607,73870,"LANES 3; copy of each group's root gate beside its macros and a BUFx12f per macro clock pin; 4460 hold buffers; lane macros 26 to 45 ps early at FF; north buffers legalised up to 42 um from their pins; two earlier versions stopped at slew and DPL-0036"
 flow_07_cts,992ce34,cts,-0.1,-0.1,9.0,n/a,n/a,9442,72025,"LANES 3; flow rerun from synthesis (64818 cells) with the north macro row mirrored; 2386 hold buffers; register spread 42 ps SS and 37 ps FF; macros 42 to 52 ps early at FF"
 flow_07_grt,992ce34,groute,2.3,0.0,10.0,0,n/a,9455,72203,"LANES 3; global-route parasitics after the stage's repair; 2561 hold buffers; skew script 46 ps SS and 41 ps FF over registers (placement estimate, M5 clock wires)"
+flow_07_route,992ce34,route,n/a,n/a,n/a,0,n/a,n/a,n/a,"LANES 3; detailed routing stopped in its first pass with DRT-0255 on 13 nets of the mirrored north macros, whose pins were half an M4 pitch off track"

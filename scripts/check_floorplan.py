@@ -121,9 +121,17 @@ def check_macros(block):
             if a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3:
                 overlaps.append(f"{clean(first)} / {clean(second)}")
     report(not overlaps, "macro overlaps", ", ".join(overlaps) or "none")
-    off_track = [clean(inst.getName()) for inst in srams
-                 if round(microns(block, inst.getBBox().yMin()) * 1000) % 48]
-    report(not off_track, "macro pins on M4 tracks", ", ".join(off_track) or "every y a multiple of 0.048 um")
+    # Every signal pin's center on an M4 track, in every orientation.
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
+    origin, _, step = grid.getGridPatternY(0)
+    off_track = []
+    for inst in srams:
+        pins = [iterm.getBBox() for iterm in inst.getITerms()
+                if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+        missed = sum(1 for box in pins if ((box.yMin() + box.yMax()) // 2 - origin) % step)
+        if missed:
+            off_track.append(f"{clean(inst.getName())} ({inst.getOrient()}, {missed} of {len(pins)} pins)")
+    report(not off_track, "macro pins on M4 tracks", ", ".join(off_track) or "every signal pin on a track")
 
     # Pin edges face a channel: never the core edge, never an abutting macro.
     facing = []
