@@ -79,18 +79,17 @@ found DR-13 to DR-17. The plan carries every fix below. The state column says wh
      - One gating level, each root gate at its group's clock centroid on a balanced top tree, no inferred gating
        below, a mean-latency report per group.
      - floorplan and settings check (one gate level); skew script after the first clock tree
-     - closed at global route: one gate level checked at placement; skew over registers 46 ps at SS and 41 ps at FF
-       after the clock tree and global route of run 07 (placement parasitics). The figure on extracted parasitics
-       stands in the README.
+     - closed: one gate level checked at placement; skew over registers 43.6 ps at SS and 40.5 ps at FF
+       on the extracted parasitics of run 08 (``runs/signoff.rst``).
    * - DR-9
      - minor
      - About 1,258 SRAM input pins at 50 ps hold need about 2,500 hold cells and scan shift about 1,700 more, against
        a budget of 1,500. The flop count was 600 low.
      - Budgets revised (6,400 flops), macro clock reattached about 35 ps early, scan hold budgeted apart.
      - hold cell count logged for every layout run
-     - closed at global route: with the macros clocked from a copy of their gate 42 to 52 ps early at FF, run 07
-       took 2,386 hold buffers at the clock tree and 2,561 after global routing, against 5,642 in run 05. Every
-       layout run logs its count in ``runs/table.csv``.
+     - closed: with the macros clocked from a copy of their gate 44 to 52 ps early at FF, run 08 took 2,472 hold
+       buffers at the clock tree and 2,743 after global routing, against 5,642 in run 05. Every layout run logs its
+       count in ``runs/table.csv``.
    * - DR-10
      - minor
      - Under a stream that never empties the FIFO, a template fetch waits for an idle lane forever, and ``rp_ack``
@@ -146,8 +145,8 @@ found DR-13 to DR-17. The plan carries every fix below. The state column says wh
        specification gives the cycles between the pin and the ports.
      - crossings check (raw reset reaches only the synchronizers); bench run ``reset_core`` (reset just before a
        commit, all words read back; port behaviour from edge 2)
-     - bench at e320676 checks the port cycles; the crossings check passed 8 of 8 items on the globally routed
-       netlist of run 07, whose cells are those of the final netlist but fill and taps
+     - closed: bench at e320676 checks the port cycles; the crossings check passed 8 of 8 items on the final
+       netlist of run 08 (``runs/signoff.rst``)
    * - DR-17
      - serious
      - A clearing write of the core-reset flag open across a second core reset is executed again after it, clears

@@ -472,7 +472,8 @@ normalizer's 25 squares take about as much again. Three lanes come nearest the s
 
 In layout we expect about 2,000 hold cells on the 1,036 SRAM input pins (two buffers each at FF with the macro clocked
 with its registers, fewer with the early macro clock), about 1,700 for scan shift hold, and 8 to 24% growth from
-repair.
+repair. With the early macro clock, run 08 took 2,743 hold buffers in all through global routing, and its cells grew
+from 64,818 at synthesis to 67,775 in the final database (``runs/flow_08_route.rst``).
 
 Verification
 ------------

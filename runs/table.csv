@@ -10,3 +10,6 @@ flow_06_macro_clock,f65e0ab+,cts,3.9,0.0,9.8,n/a,n/a,9607,73870,"LANES 3; copy o
 flow_07_cts,992ce34,cts,-0.1,-0.1,9.0,n/a,n/a,9442,72025,"LANES 3; flow rerun from synthesis (64818 cells) with the north macro row mirrored; 2386 hold buffers; register spread 42 ps SS and 37 ps FF; macros 42 to 52 ps early at FF"
 flow_07_grt,992ce34,groute,2.3,0.0,10.0,0,n/a,9455,72203,"LANES 3; global-route parasitics after the stage's repair; 2561 hold buffers; skew script 46 ps SS and 41 ps FF over registers (placement estimate, M5 clock wires)"
 flow_07_route,992ce34,route,n/a,n/a,n/a,0,n/a,n/a,n/a,"LANES 3; detailed routing stopped in its first pass with DRT-0255 on 13 nets of the mirrored north macros, whose pins were half an M4 pitch off track"
+flow_08_cts,8cfa446,cts,0.2,0.0,9.7,n/a,n/a,9444,72119,"LANES 3; north macros mirrored with pins on M4 tracks; 2472 hold buffers; register spread 35 ps SS and 34 ps FF; macros 44 to 52 ps early at FF"
+flow_08_grt,8cfa446,groute,0.9,0.0,9.9,0,n/a,9464,72393,"LANES 3; global-route parasitics after the stage's repair; 2743 hold buffers; skew script 39 ps SS and 38 ps FF over registers (placement estimate, M5 clock wires)"
+flow_08_route,8cfa446,final,-25.3,-99.5,-0.9,0,3,9464,67775,"LANES 3; signoff slack with extracted parasitics (setup SS func, hold FF); 3 M4 spacing markers at abutting FIFO macros; 44 slew misses on one FIFO select net; IR 7.7% VDD and 5.0% VSS; skew 43.6 ps SS and 40.5 ps FF; cells without fill and taps"

@@ -5,34 +5,41 @@ crystal clusters, normalizes each window, fits it against 24 shower templates he
 merged pi0 when the best single-shower fit is worse than a programmable multiple of the best two-photon fit. The block
 is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 14 single-port SRAMs.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The design is not signed off. It has been taken through detailed placement, a first clock tree and global routing;
-detailed routing, GDS and the whole sign-off run are open. Figures come from commit e320676 (RTL, bench, synthesis),
-19eaad1 (flow through placement) and b3bbd31 (clock tree and global route), with the run that gave each.
+The design is not signed off. The RTL is frozen (sources of commit 025ab6f) and the outline is fixed at a 199.80 um
+square core, 201.96 um die (plan, section Floorplan). The committed flow at 8cfa446 takes it from synthesis to GDS
+(run 08, `runs/flow_08_route.rst`), and the whole sign-off run in both modes has been made on that GDS. Its misses
+stand in `signoff/pending` and in the table below. Figures come from run 08 and the sign-off run on its results,
+with the bench and model figures from ea3419d, unless a row says otherwise.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| function: bench runs | all pass | 12 of 12 BENCH PASS | signoff `bench`, e320676 | met |
-| line and branch coverage | 90% | 100% and 100% | signoff `coverage`, e320676 | met |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 (default draw); 28 to 29 and 17 to 18 with seeds 1 to 3; survivors listed in doc/verification.rst | signoff `mutants`, 025ab6f with the bench of the next commit | met, survivors listed |
-| cells at synthesis | about 50,000 | 64,466 at `LANES` = 3 | runs/lanes.rst | nearest of 3 to 5 lanes |
-| cycles per cluster | 6.0 in the lock; 8 at 3 lanes in the specification | 8 | bench `workload`, e320676 | open (pending, lock written for 4 lanes) |
-| latency, port register to decision register | 25 in the lock; 27 at 3 lanes in the specification | 26 | bench `workload`, e320676 | open (pending, lock written for 4 lanes) |
-| placed setup at SS, `func`, 943 ps | within 5% (-47 ps) | -1.0 ps WNS, -1.8 ps TNS | runs/flow_03_ci_flow.rst | met at placement |
-| setup and hold at global route, flow constraints | 0 ps | +1.5 ps at SS, +9.9 ps at FF, no overflow | runs/flow_05_cts.rst | met before extraction |
-| setup and hold after routing, SS and FF, both modes | 0 ps | not run | | open |
-| starting utilization | 46% | 45.6% (199.8 um square core) | runs/flow_03_ci_flow.rst | met |
-| flops behind a functional gate | 85% | 97.0% (6,385 of 6,585) | scripts/targets/gated_flops.py, e320676 | met at synthesis |
-| SLVT share of cells | 28% | 6.8% at placement | scripts/targets/slvt_share.py, runs/flow_03_ci_flow.rst | met at placement |
-| clock skew | 80 ps | 184 ps at SS over registers and macro clock pins (registers alone 54 ps) | runs/flow_05_cts.rst | open |
-| idle power against full-load cell power | 15% | not measured | | open |
-| static IR drop per rail | 2% | not measured | | open |
-| DRC, LVS, antennas | clean | not run | | open |
-| no output unknown after reset (four-state simulation) | none | 0 of 840 output samples unknown | scripts/targets/four_state.py, 025ab6f | met |
+| function: bench runs | all pass | 12 of 12 BENCH PASS | signoff `bench` | met |
+| gate-level simulation, synthesized and final netlists | all pass | 24 of 24 (12 runs from random starts and all ones) | signoff `gatesim` | met |
+| line and branch coverage | 90% | 100% and 100% (529 lines, 224 branches) | signoff `coverage` | met |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 (default draw); survivors listed in doc/verification.rst | signoff `mutants` | met, survivors listed |
+| equivalence, final netlist against synthesized and RTL | proved | equiv 6 of 6; rtl 7 of 7, 3 of 21,277 points on random cycles | signoff `equiv`, `rtl` | met, 3 points on random cycles |
+| crossings on the final netlist | every crossing listed and built | 8 of 8 | signoff `crossings` | met |
+| cells at synthesis | about 50,000 | 64,818 at `LANES` = 3 (ceiling 100,000) | signoff `size`, runs/lanes.rst | nearest of 3 to 5 lanes |
+| cycles per cluster | 6.0 in the lock; 8 at 3 lanes in the specification | 8 | bench `workload` | open (pending, lock written for 4 lanes) |
+| latency, port register to decision register | 25 in the lock; 27 at 3 lanes in the specification | 26 | bench `workload` | open (pending, lock written for 4 lanes) |
+| setup, SS, `func` at 943 ps, extracted | 0 ps | -25.3 ps, 13 of 14,185 endpoints, -99.5 ps in all | signoff `slack` | open (pending) |
+| hold, FF, both modes, extracted | 0 ps | -0.8 ps (`func`) and -0.9 ps (`shift`), one scan input path each | signoff `slack` | open (pending) |
+| slew, capacitance, fanout | Liberty's | 44 to 45 pins over 320 ps slew (worst 416 ps) on one FIFO select net; three scan ports without a buffer | signoff `electrical` | open (pending) |
+| starting utilization | 46% | 45.6% (199.80 um square core) | scripts/targets/utilization.py | met |
+| flops behind a functional gate | 85% | 97.0% (6,385 of 6,585) | scripts/targets/gated_flops.py | met |
+| SLVT share of cells | at most 28% | 6.1% of 67,775 cells | scripts/targets/slvt_share.py on the final database | met |
+| clock skew over registers | 80 ps | 43.6 ps at SS, 40.5 ps at FF (extracted); macros lead their input registers by 45 to 61 ps at FF | scripts/targets/clock_skew.tcl on 6_final.spef | met |
+| idle power against full-load cell power | at most 15% | 3.1% (0.816 mW idle, 26.65 mW at full load, macros aside) | scripts/targets/idle_power.py on two signoff `power` runs | met |
+| static IR drop per rail | 2% | VDD 7.68% (53.8 mV), VSS 5.00% (35 mV), at 85.4 mW of which 58.8 mW in the macros | signoff `ir`, fed at the bump points of the plan | open (pending) |
+| routing, DRC, LVS | clean | 3 M4 spacing markers at abutting FIFO macros; DRC 94 M6 width and 13 V7 enclosure markers in the grid's via stacks (89 of 441 windows drawn); LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | open (pending); LVS met |
+| scan chains shift through the final netlist | 16 chains | 16 of 16, 411 and 412 flops | scripts/targets/scan_shift.py on 6_final.v | met |
+| no output unknown after reset (four-state simulation) | none | 0 unknown | scripts/targets/four_state.py | met |
 
-Open items that the sign-off command will judge stand in `signoff/pending`. The locked throughput and latency goals
-were written for 4 lanes; at 3 lanes the specification allows 8 cycles per cluster and 27 cycles of latency.
+The whole run's verdict and every item are in `runs/signoff.rst`, and its figures in `runs/signoff.csv`. The locked
+throughput and latency goals were written for 4 lanes; at 3 lanes the specification allows 8 cycles per cluster and
+27 cycles of latency.
 
 ## Documents
 
@@ -52,12 +59,19 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
     make ci
 
-This runs the model's unit tests, `signoff run signoff/pi0_rejector.toml --only lock,design,bench,mutants`, the flow
-from synthesis through global placement with its own checks, `signoff run --early` on the placed database and the
-floorplan and scan settings check. `.ci/run` installs what it needs and calls it.
+This runs the model's and the target scripts' unit tests, `signoff run signoff/pi0_rejector.toml --only
+lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement with its own checks,
+`signoff run --early` on the placed database and the floorplan and scan settings check. `.ci/run` installs what it
+needs and calls it.
 
 ## Building
 
-    make synth floorplan place    # the flow through detailed placement, in build/flow
-    make targets                  # the project's own target checks on build/flow
+    make synth floorplan place cts groute    # the flow through global routing, in build/flow
+    make finish                               # detailed routing, fill, extraction and GDS
+    make signoff                              # the above, the whole sign-off run and the project's own scripts
+    make record                               # the sign-off run again, recording its figures in runs/signoff.csv
+    make views                                # GDS, netlist, SPEF, SDC, LEF and a Liberty model per corner
+    make targets                              # the project's own target checks on the latest stage
     python3 -m model.generate --out tests/cases --lanes 3    # regenerate the vectors
+
+`make signoff` runs outside CI and takes about three hours on eight threads, most of it in detailed routing.
