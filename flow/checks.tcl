@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin - m4_step
 set illegal 0
 foreach inst $macros {
   set box [$inst getBBox]
@@ -33,8 +34,18 @@ foreach inst $macros {
     fail "macro $name" "outside the core"
     incr illegal
   }
-  if {[$box yMin] % 48 != 0} {
-    fail "macro $name" "pins off the M4 tracks"
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_step != 0} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    fail "macro $name" "$off_track pins off the M4 tracks"
     incr illegal
   }
   foreach other $macros {
