@@ -1,7 +1,7 @@
 # pi0_rejector: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                     # about 50,000 planned; the ceiling allows for synthesis settings
+cells = 100000                     # about 65,000 planned at three lanes; the ceiling allows for synthesis settings
 
 [limits]
 ir_drop_pct = 2.0                  # static drop per rail
@@ -72,10 +72,18 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # THROUGHPUT AND LATENCY
+# Three lanes, eight hypothesis slots: one cluster every 8 cycles, and 25 cycles of latency plus one per slot above six.
 [[goal]]
 figure = "bench_cycles_per_cluster"
-max = 6.0
+max = 8.0
 
 [[goal]]
 figure = "bench_latency_cycles"
-max = 25.0
+max = 27.0
+
+# OUTLINE
+# Fixed at RTL freeze: a 201.96 um square die around a 199.80 um core, 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 40787.0
+max = 40788.0
