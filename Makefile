@@ -29,6 +29,21 @@ place:
 		openroad -no_init -no_splash -exit flow/picture.tcl
 	PICTURE_BOXES=$(REPORTS)/placed_boxes.txt PICTURE=$(REPORTS)/placed.png klayout -zz -r flow/picture.py
 
+# DROP ESTIMATE
+# The static drop at placement, fed at the bump points with the sign-off's power figures of run 08: 26.65 mW in the
+# cells and 4.2 mW in each macro. It judges the grid before routing and stops nothing: sign-off's figure on the routed
+# block is the one that counts.
+IR_CELL_POWER_MW = 26.65
+IR_MACRO_POWER_MW = 4.2
+
+.PHONY: ir-estimate
+ir-estimate:
+	openroad -python -no_init -no_splash -exit scripts/power_sources.py $(RESULTS)/3_place.odb $(REPORTS)/3_ir_points.txt
+	IR_DB=$(RESULTS)/3_place.odb IR_POINTS=$(REPORTS)/3_ir_points.txt IR_CELL_POWER_MW=$(IR_CELL_POWER_MW) \
+		IR_MACRO_POWER_MW=$(IR_MACRO_POWER_MW) IR_REPORT=$(REPORTS)/3_ir_estimate.rpt IR_VOLTAGES=$(REPORTS)/3_ir_voltage \
+		openroad -no_init -no_splash -threads 8 -exit flow/ir_estimate.tcl > $(FLOW_DIR)/logs/asap7/pi0_rejector/base/3_ir_estimate.log 2>&1
+	@grep '^ir_drop\|^M7' $(REPORTS)/3_ir_estimate.rpt
+
 # CHECKS
 ci-flow: place
 	for mode in flow func shift; do \
@@ -56,16 +71,18 @@ targets:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The function checks run beside the flow, each into its own log, and the summary line counts the three steps.
+# The model and function checks run beside the flow, each into its own log, and the summary line counts the three
+# steps. Synthesis and global placement take most of the time, so the flow stops after detailed placement.
 .PHONY: ci ci-model ci-function
 ci:
 	@mkdir -p build
 	@status_model=0; status_function=0; status_flow=0; \
 	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
-	$(MAKE) --no-print-directory ci-model || status_model=1; \
+	$(MAKE) --no-print-directory ci-model > build/ci-model.log 2>&1 & model_pid=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status_flow=1; \
+	wait $$model_pid || status_model=1; \
 	wait $$function_pid || status_function=1; \
-	cat build/ci-function.log; \
+	cat build/ci-model.log build/ci-function.log; \
 	failed=$$((status_model + status_function + status_flow)); \
 	echo "$$((3 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -121,7 +138,7 @@ finish:
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff record final-targets
-signoff: place cts groute finish
+signoff: place ir-estimate cts groute finish
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT)/pi0_rejector \

@@ -25,6 +25,11 @@ source constraints/decision_port.sdc
 source constraints/register_port.sdc
 source constraints/scan.sdc
 
+# FANOUT
+# repair_design builds a buffer tree under every net above this fanout. One FIFO select of 69 loads, repaired on
+# placement estimates alone, slewed to 416 ps on extracted wires (run 08).
+set_max_fanout 24 [current_design]
+
 # The chains, and with them the lockup latch, are stitched after global placement.
 if {[llength [get_cells -quiet scan_lockup]]} {
   source constraints/scan_lockup.sdc

@@ -374,16 +374,71 @@ some registers of a group and not to others, so no further gating is inferred.
   enable, placed beside its macros. The copy is a sink of the top tree like the group's gate, so it sees the same
   edge, and the macro clock pins are taken off before clock tree synthesis and reattached on its output afterwards,
   each through a buffer of its own beside the pin (a clock pin loads 25 fF). The macros then skip the group's subtree
-  and run about 35 ps ahead of their input registers at FF, so the 50 ps macro hold costs fewer buffers. Setup into
-  the macros has a few hundred ps to spare. On the group's own net, behind a long wire from the gate, the lane macros
-  came 50 to 70 ps after their registers (``runs/flow_05_cts.rst``).
-- The flow reports each group's mean clock latency at SS and FF in both modes from the clock tree on, and a project
-  script measures skew over all registers against the 80 ps target.
+  and run about 35 ps ahead of their input registers at FF, so the 50 ps macro hold costs fewer buffers. On the
+  group's own net, behind a long wire from the gate, the lane macros came 50 to 70 ps after their registers
+  (``runs/flow_05_cts.rst``).
+- The flow reports each group's mean clock latency at SS and FF in both modes from the clock tree on. A project
+  script measures skew over all registers against the 80 ps target and checks every macro's lead against the window
+  below.
 - At least 85% of flops sit behind a gate with a functional enable (the two always-enabled groups do not count). Idle
   power, with templates loaded and no clusters, must stay within 15% of full-load standard-cell power.
 - Scan: 16 chains, each of one clock or crossing once through a lockup latch, balanced to within one flop.
   Synchronizer first stages are not on the chains. Gate test-enable pins take ``scan_en``. Scan hold repair is
   budgeted on its own.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+A macro's lead is the mean clock arrival of the registers that drive its inputs, less the arrival at its own clock
+pin. We plan for 35 ps at FF. Every macro must lead by 30 to 130 ps at both SS and FF, and the skew script fails a
+macro outside this window. The lower edge is set by the macro's 50 ps hold on its inputs, which binds at FF where
+the paths are fastest. The upper edge is set by hold on the macro's read data, because a macro clocked too early
+delivers the new word to its output register before that register's hold has closed at the same edge. Setup into
+the macros at SS leaves 443 ps at the pin (a 943 ps cycle less 30 ps of uncertainty, the 50 ps macro setup and the
+slowest input path of 420 ps, from the staging register to a lane's write data), or about 420 ps on the measured
+lead, so it does not bind.
+
+The pin-level limits come from the macro and cell Liberty files and the constraints. The lead is measured on late
+arrivals against the mean of the input registers, so the window also allows for the derates on the clock paths below
+the top tree and for the one register that sits furthest from that mean. Those two allowances are taken from run 08
+(final database, extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - lower edge (hold into the macro, FF)
+     - upper edge (hold on the read data, SS)
+   * - required after the edge
+     - 50 ps macro hold, 8 ps uncertainty
+     - 5 ps register hold (SDFHx1), 8 ps uncertainty
+   * - fastest path
+     - 49 ps, clock to QN of the FIFO write-data register and one inverter
+     - 199 ps, 218 ps clock to ``rd_out`` less the 10% early derate, and 3 ps of wire to the template register
+   * - lead at the pin
+     - at least 9 ps
+     - at most 186 ps
+   * - early and late derates on the clock paths
+     - 18 ps
+     - 24 ps
+   * - register furthest from the mean
+     - 4 ps early (FIFO write data)
+     - 22 ps late (lane 0 template register)
+   * - limit on the measured lead
+     - 31 ps
+     - 140 ps
+   * - window
+     - 30 ps
+     - 130 ps
+
+At the lower edge the fastest inputs just meet hold without buffers, and a lead of 30 ps costs about a picosecond
+on them, which the hold repair covers with a few buffers. The upper edge keeps 10 ps below the read-data limit. The
+SRAM has only a typical view, so its real clock-to-output at FF would be shorter than 218 ps and the read-data limit
+lower. The upper edge has to be derived again once a corner view of the SRAM is available.
+
+In run 08 the macros lead by 55 to 75 ps at SS and 45 to 61 ps at FF, inside the window at both corners. The script
+also reports the spread over all clock sinks of ``clk_core`` with each macro moved 35 ps later. It is 71.2 ps at SS
+and 50.3 ps at FF, against 43.6 and 40.5 ps over the registers alone.
 
 Floorplan
 ---------
@@ -425,19 +480,49 @@ Later RTL changes need a reason from a report, a review or a failing test, and k
   below the FIFO. The clock and reset pins are on the south edge, ``clk_core`` at its center.
 - Channels narrower than 14 um between macros get placement blockages, and every row keeps its taps.
 
-Power grid: M1 and M2 rails, M5 and M6 stripes, and an M8 and M9 mesh whose straps are the block's supply pins. Macros
-connect on M4 and M5. Signals route on M7 and below. The static IR limit is 2% per rail, with 1.2 mW counted for every
-macro as if read in every cycle.
+Power grid: M1 and M2 rails, M5 and M6 stripes, M7 straps, and an M8 and M9 mesh whose straps are the block's supply
+pins. Every via joins two neighbouring layers of the grid. Signals route on M7 and below. The static IR limit is 2%
+per rail, with 1.2 mW counted for every macro as if read in every cycle.
 
-The M9 straps (1.6 um wide, VDD and VSS alternating every 10 um) are fed in the chip from flip-chip bumps, and the
-drop analysis at sign-off is fed where those bumps will be rather than over the whole length of every strap, which
-would hide the mesh's own drop:
+The grid is sized from the current that each region draws at full load (run 08's sign-off power, 85.4 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - power
+     - current at 0.7 V
+     - grid
+   * - logic, 40,000 um2
+     - 26.7 mW
+     - 38 mA, about 1 uA per um2
+     - M5 (0.12 um) and M6 (0.288 um) every 5.4 um, M7 (0.544 um) every 20 um
+   * - each of 14 macros, 702 um2
+     - 4.2 mW
+     - 6 mA, about 9 uA per um2
+     - over the macro M5 (0.12 um) every 2.4 um across every M4 supply bar, M6 (0.608 um) every 2.69 um and M7
+       (0.544 um) every 4 um
+   * - mesh
+     - 85.4 mW
+     - 122 mA, 9.4 mA per VDD bump
+     - M8 and M9, 2 um straps, VDD and VSS alternating every 5 um
+
+All metal from M7 to M9 has 0.4 ohm per square, so the mesh is wide rather than thick: each rail covers 20% of M8 and
+of M9, at the 2 um width limit of both. The M7 straps over the logic take 6% of the M7 tracks. The first grid (run
+08) joined M5 to M8 by stacked vias, which left M6 pads of 1.6 um against the 640 nm width limit and short V7
+enclosures, and fed each macro through three 0.12 um M5 stripes. It dropped 7.68% on VDD at a lane macro.
+
+The M9 straps are fed in the chip from flip-chip bumps, and the drop analysis at sign-off is fed where those bumps
+will be rather than over the whole length of every strap, which would hide the mesh's own drop:
 
 - The bumps stand on a 40 um grid from (20, 20) um, VDD and VSS alternating like a checkerboard, so 13 VDD and 12 VSS
   bumps fall on the block and each rail has a bump every 57 um on the diagonal.
-- A 16 um bump pad covers exactly one M9 strap of each rail. The rail of the bump is fed on that strap at three
-  points, the pad's center and 6 um either side.
+- The M9 straps are offset so that a 16 um bump pad covers two straps of each rail, 2.5 um and 7.5 um from its
+  center. The rail of the bump is fed on each such strap at three points, the pad's center row and 6 um either side.
 - ``scripts/power_sources.py`` writes the points into ``signoff/pi0_rejector.sources.toml`` from the placed database.
+- ``make ir-estimate`` computes the drop on the placed block with these points and sign-off's layer resistances. The
+  cells share run 08's 26.65 mW in proportion to their area and each macro draws 4.2 mW. On run 08's own grid it
+  gave 7.57% and 4.62% against sign-off's 7.68% and 5.00%.
 
 Budgets
 -------

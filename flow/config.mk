@@ -3,7 +3,7 @@ export DESIGN_NAME = pi0_rejector
 export DESIGN_NICKNAME = pi0_rejector
 
 # SYNTHESIS
-export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
@@ -13,7 +13,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA ?= 0
+export ABC_AREA = 0
 
 # LIBRARIES
 export CORNER = WC
@@ -49,7 +49,13 @@ export PRE_CTS_TCL = flow/cts_gates.tcl
 export POST_CTS_TCL = flow/cts_repair.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+
+# MARGINS
+# Run 08 met setup at global route by 0.9 ps and missed it by 25.3 ps on extracted wires, and met hold at FF by 9.9 ps
+# and missed it by 0.8 ps. The margins cover those gaps, and repair_design keeps slews 20% under the limit.
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -12,6 +12,7 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set sram_width 16.72
 set sram_height 42.0
 set fifo_channel 16.0
+set stack_gap 0.96
 
 proc place_sram {inst x y orient} {
   set offset [expr {$orient in {MX R180} ? 0.024 : 0.0}]
@@ -42,14 +43,17 @@ if {[dict size $fifo] != 5} {
 
 # FIFO
 # Slices 0 to 2 in the outer column and 3 to 4 in the inner one, both centred on the die's middle. The outer column is
-# mirrored, so that both pin edges face the channel between the columns.
+# mirrored, so that both pin edges face the channel between the columns. Stacked macros stand 20 M4 pitches apart,
+# because a pin 0.048 um from one macro's edge cannot keep its spacing to the M4 of an abutting one.
 set middle [expr {($core_bottom + $core_top) / 2}]
 set inner_left [expr {$core_left + $sram_width + $fifo_channel}]
+set step [expr {$sram_height + $stack_gap}]
 foreach slice {0 1 2} {
-  place_sram [dict get $fifo $slice] $core_left [expr {$middle - 1.5 * $sram_height + $slice * $sram_height}] MY
+  place_sram [dict get $fifo $slice] $core_left [expr {$middle - 1.5 * $sram_height - $stack_gap + $slice * $step}] MY
 }
 foreach slice {3 4} {
-  place_sram [dict get $fifo $slice] $inner_left [expr {$middle - $sram_height + ($slice - 3) * $sram_height}] R0
+  place_sram [dict get $fifo $slice] $inner_left [expr {$middle - $sram_height - $stack_gap / 2 + ($slice - 3) * $step}] \
+    R0
 }
 
 # LANES

@@ -84,19 +84,40 @@ proc remove_constant {net} {
   odb::dbNet_destroy $net
 }
 
+# The flow buffers the ports before the chains exist, so every scan port gets its own buffer here, placed at the pin.
+proc port_buffer {block bterm name input output} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
 proc drive_port {block port net} {
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
+  set name [string map {\[ _ \] {}} $port]
   $bterm disconnect
-  $bterm connect $net
+  set output [odb::dbNet_create $block ${name}_port]
+  $bterm connect $output
+  port_buffer $block $bterm ${name}_buffer $net $output
   remove_constant $old
+}
+
+proc take_port {block port} {
+  set bterm [$block findBTerm $port]
+  set name [string map {\[ _ \] {}} $port]
+  set output [odb::dbNet_create $block ${name}_buffered]
+  port_buffer $block $bterm ${name}_buffer [$bterm getNet] $output
+  return $output
 }
 
 set start 0
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$shortest + ($chain < $longer)}]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [take_port $block "scan_in\[$chain\]"]
   set previous_port [clock_port [[[lindex $flops $start] findITerm CLK] getNet]]
   foreach inst [lrange $flops $start [expr {$start + $length - 1}]] {
     set clock_net [[$inst findITerm CLK] getNet]

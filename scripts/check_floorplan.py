@@ -7,6 +7,7 @@ import odb
 UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 1.0
 NARROW_CHANNEL_UM = 14.0
+STACK_GAP_UM = 0.48
 CLUSTER_SPAN_UM = 160.0
 TOP_LAYER = "M7"
 CHAINS = 16
@@ -121,6 +122,16 @@ def check_macros(block):
             if a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3:
                 overlaps.append(f"{clean(first)} / {clean(second)}")
     report(not overlaps, "macro overlaps", ", ".join(overlaps) or "none")
+    # Macros stacked in a column keep a gap, so that no pin near an edge meets the other macro's M4.
+    stacked = []
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3:
+                gap = max(b[1] - a[3], a[1] - b[3])
+                if -1e-3 < gap < STACK_GAP_UM - 1e-3:
+                    stacked.append(f"{clean(first)} / {clean(second)} ({gap:.3f} um)")
+    report(not stacked, "gap between stacked macros", ", ".join(stacked) or f"every gap at least {STACK_GAP_UM} um")
     # Every signal pin's center on an M4 track, in every orientation.
     grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
     origin, _, step = grid.getGridPatternY(0)

@@ -1,4 +1,6 @@
 set limit_ps 80.0
+set planned_lead_ps 35.0
+set lead_window_ps {30.0 130.0}            ;# hold into the macros at FF, hold on their read data at SS
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
 set_thread_count 2
@@ -128,7 +130,7 @@ if {$spef ne ""} {
 }
 
 # REGISTERS AND MACROS
-# Macros are clocked sinks for static timing but are reported apart from the registers and never judged.
+# Macros run ahead of their registers on purpose, so they are kept out of the register skew and judged on their lead.
 set register_pins {}
 set macro_pins {}
 foreach clock $clocks {
@@ -362,11 +364,13 @@ foreach name [dict keys $register_pins] {
 # MACRO CLOCKS
 # A macro's lead is the mean arrival of the registers one stage back on its inputs, less its own arrival, so a
 # positive lead means the macro is clocked earlier.
+lassign $lead_window_ps lead_low_ps lead_high_ps
 if {[dict size $macro_pins]} {
   puts ""
-  puts [format "%-48s %-10s %10s %9s %13s %8s" macro clock "arrival ps" registers "register ps" "lead ps"]
+  puts [format "%-48s %-10s %10s %9s %13s %8s %7s" macro clock "arrival ps" registers "register ps" "lead ps" window]
 }
 set leads {}
+set outside 0
 foreach name [dict keys $macro_pins] {
   dict for {instance pin} [dict get $macro_pins $name] {
     set inputs {}
@@ -389,14 +393,42 @@ foreach name [dict keys $macro_pins] {
     set arrival [dict get $macro_arrival_of $name $instance]
     set lead [expr {[mean $times] - $arrival}]
     lappend leads $lead
-    puts [format "%-48s %-10s %10.1f %9d %13.1f %+8.1f" [get_full_name [$pin instance]] $name $arrival \
-      [llength $times] [mean $times] $lead]
+    if {$lead < $lead_low_ps || $lead > $lead_high_ps} {
+      set result FAIL
+      incr outside
+    } else {
+      set result PASS
+    }
+    puts [format "%-48s %-10s %10.1f %9d %13.1f %+8.1f %7s" [get_full_name [$pin instance]] $name $arrival \
+      [llength $times] [mean $times] $lead $result]
   }
 }
 puts ""
 if {[llength $leads]} {
-  puts [format "clock_skew: %d macro clock pins at %s lead their input registers by %.1f to %.1f ps (not judged)" \
-    [llength $leads] $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  set result [expr {$outside ? "FAIL" : "PASS"}]
+  if {$outside} {
+    set verdict FAIL
+  }
+  puts [format "clock_skew: %d macro clock pins at %s lead their input registers by %.1f to %.1f ps, window\
+    %.0f to %.0f ps, %d outside: %s" [llength $leads] $corner [tcl::mathfunc::min {*}$leads] \
+    [tcl::mathfunc::max {*}$leads] $lead_low_ps $lead_high_ps $outside $result]
+}
+
+# ALL SINKS
+# Each macro is moved later by the planned lead, so that a macro on plan lines up with its registers.
+foreach name [dict keys $macro_arrival_of] {
+  set sinks {}
+  dict for {instance arrival} [dict get $arrival_of $name] {
+    lappend sinks $arrival [get_full_name [dict get $register_pins $name $instance]]
+  }
+  dict for {instance arrival} [dict get $macro_arrival_of $name] {
+    lappend sinks [expr {$arrival + $planned_lead_ps}] [get_full_name [dict get $macro_pins $name $instance]]
+  }
+  set sorted [lsort -real -stride 2 -index 0 $sinks]
+  lassign [lrange $sorted 0 1] earliest_ps earliest
+  lassign [lrange $sorted end-1 end] latest_ps latest
+  puts [format "clock_skew: %s skew %.1f ps over %d sinks with macros %.0f ps later, from %s to %s (not judged)" \
+    $name [expr {$latest_ps - $earliest_ps}] [expr {[llength $sinks] / 2}] $planned_lead_ps $earliest $latest]
 }
 puts "clock_skew: $verdict"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

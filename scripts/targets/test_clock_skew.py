@@ -38,6 +38,29 @@ PARTIAL_SPEF = """*SPEF "IEEE 1481-1998"
 """
 
 
+def early_macro(text, master):
+    """Put the macro on the buffered clock ahead of the gates, with a delay cell of the given master after it."""
+    text = text.replace("macro_delay HB4xp67_ASAP7_75t_R", f"macro_delay {master}")
+    text = text.replace("( clock_buffer Y ) ( u_gate_norm.u_icg CLK ) ( u_gate_min.u_icg CLK )",
+                        "( clock_buffer Y ) ( macro_delay A ) ( u_ram clk ) ;\n"
+                        "- clk_delayed ( macro_delay Y ) ( u_gate_norm.u_icg CLK ) ( u_gate_min.u_icg CLK )")
+    text = text.replace("( norm_0 CLK ) ( macro_delay A )", "( norm_0 CLK )")
+    return text.replace("- clk_macro ( macro_delay Y ) ( u_ram clk ) + USE CLOCK ;\n", "")
+
+
+def late_register(text):
+    """Add a register behind a hold buffer on the gated clock of u_gate_min."""
+    text = text.replace("COMPONENTS 11 ;", "COMPONENTS 13 ;\n"
+                        "- late_delay HB4xp67_ASAP7_75t_R + PLACED ( 12960 5400 ) N ;\n"
+                        "- late_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 15120 5400 ) N ;")
+    text = text.replace("( min_0 CLK )", "( min_0 CLK ) ( late_delay A ) ;\n- clk_late ( late_delay Y ) ( late_0 CLK )")
+    text = text.replace("( reg_0 D ) ;", "( reg_0 D ) ( late_0 D ) ;")
+    return text.replace("NETS 14 ;", "NETS 15 ;")
+
+
+GOOD = early_macro(TREE, "BUFx2_ASAP7_75t_R")
+
+
 def run(database, **settings):
     environment = dict(os.environ, SKEW_DB=str(database), SKEW_SDC=str(FIXTURES / "clock_tree.sdc"))
     environment.update(settings)
@@ -55,7 +78,15 @@ def figure(pattern, text):
 class ClockSkew(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
+        cls.folder = tempfile.TemporaryDirectory()
+        good = pathlib.Path(cls.folder.name) / "good.def"
+        good.write_text(GOOD)
+        cls.good = run(good)
         cls.tree = run(FIXTURES / "clock_tree.def")
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.folder.cleanup()
 
     def scratch(self, name, text):
         folder = tempfile.TemporaryDirectory()
@@ -64,39 +95,71 @@ class ClockSkew(unittest.TestCase):
         path.write_text(text)
         return path
 
+    def test_early_macro_within_window_passes(self):
+        output = self.good.stdout
+        self.assertEqual(self.good.returncode, 0, output)
+        self.assertIn("clock_skew: clk_core at slow, 2 registers, 2 gates, 2 tree buffers", output)
+        self.assertRegex(output, r"clock_skew: clk_core skew \d+\.\d ps over registers, limit 80 ps: PASS")
+        self.assertRegex(output, r"(?m)^u_ram +clk_core +\d+\.\d +1 +\d+\.\d +\+\d+\.\d +PASS$")
+        lead = figure(r"^clock_skew: 1 macro clock pins at slow lead their input registers by (\d+\.\d) to", output)
+        self.assertTrue(30 <= lead <= 130, lead)
+        self.assertRegex(output, r"window 30 to 130 ps, 0 outside: PASS")
+        self.assertTrue(output.rstrip().endswith("clock_skew: PASS"), output)
+
+    def test_skew_over_all_sinks_moves_macros_by_planned_lead(self):
+        output = self.good.stdout
+        earliest = figure(r"^clock_skew: clk_core earliest (\d+\.\d) ps", output)
+        latest = figure(r"^clock_skew: clk_core latest (\d+\.\d) ps", output)
+        macro = figure(r"(?m)^u_ram +clk_core +(\d+\.\d) ", output)
+        spread = figure(r"^clock_skew: clk_core skew (\d+\.\d) ps over 3 sinks with macros 35 ps later", output)
+        expected = max(latest, macro + 35) - min(earliest, macro + 35)
+        self.assertAlmostEqual(spread, expected, delta=0.15)
+        self.assertNotRegex(output, r"clock_skew: clk_reg skew .* sinks")
+
     def test_each_clock_is_judged_on_its_own_registers(self):
         output = self.tree.stdout
-        self.assertEqual(self.tree.returncode, 0, output)
         self.assertIn("clock_skew: clk_core at slow, 2 registers, 2 gates, 2 tree buffers", output)
         self.assertIn("clock_skew: clk_reg at slow, 1 registers, 0 gates, 3 tree buffers", output)
         self.assertRegex(output, r"clock_skew: clk_core skew \d+\.\d ps over registers, limit 80 ps: PASS")
         self.assertRegex(output, r"clock_skew: clk_reg skew \d+\.\d ps over registers, limit 80 ps: PASS")
-        self.assertTrue(output.rstrip().endswith("clock_skew: PASS"), output)
 
         # Taken together, the two clocks would miss the target
         core_latest = figure(r"^clock_skew: clk_core latest (\d+\.\d) ps", output)
         reg_earliest = figure(r"^clock_skew: clk_reg earliest (\d+\.\d) ps", output)
         self.assertGreater(reg_earliest - core_latest, 80)
 
-    def test_late_macro_is_reported_but_not_judged(self):
+    def test_late_macro_fails(self):
         output = self.tree.stdout
-        self.assertEqual(self.tree.returncode, 0, output)
-        self.assertRegex(output, r"(?m)^u_ram +clk_core +\d+\.\d +1 +\d+\.\d +-\d+\.\d$")
+        self.assertEqual(self.tree.returncode, 1, output)
+        self.assertRegex(output, r"(?m)^u_ram +clk_core +\d+\.\d +1 +\d+\.\d +-\d+\.\d +FAIL$")
         lead = figure(r"^clock_skew: 1 macro clock pins at slow lead their input registers by (-\d+\.\d) to", output)
         self.assertLess(lead, -80)
+        self.assertRegex(output, r"window 30 to 130 ps, 1 outside: FAIL")
+        self.assertTrue(output.rstrip().endswith("clock_skew: FAIL"), output)
+
+    def test_macro_too_far_ahead_fails(self):
+        result = run(self.scratch("early.def", early_macro(TREE, "HB4xp67_ASAP7_75t_R")))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertRegex(result.stdout, r"clock_skew: clk_core skew \d+\.\d ps over registers, limit 80 ps: PASS")
+        lead = figure(r"^clock_skew: 1 macro clock pins at slow lead their input registers by (\d+\.\d) to",
+                      result.stdout)
+        self.assertGreater(lead, 130)
+        self.assertRegex(result.stdout, r"(?m)^u_ram +clk_core .* FAIL$")
+        self.assertTrue(result.stdout.rstrip().endswith("clock_skew: FAIL"), result.stdout)
 
     def test_group_latency_table(self):
-        output = self.tree.stdout
+        output = self.good.stdout
         for clock, gate in [("clk_core", "u_gate_min.u_icg"), ("clk_core", "u_gate_norm.u_icg"),
                             ("clk_reg", r"\(ungated\)")]:
             self.assertRegex(output, rf"(?m)^{clock} +{gate} +1 +\d+\.\d +\d+\.\d +\d+\.\d$")
 
     def test_late_register_fails(self):
-        result = run(FIXTURES / "clock_late_register.def")
+        result = run(self.scratch("late.def", late_register(GOOD)))
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertRegex(result.stdout, r"clock_skew: clk_core skew \d+\.\d ps over registers, limit 80 ps: FAIL")
         self.assertRegex(result.stdout, r"clock_skew: clk_reg skew \d+\.\d ps over registers, limit 80 ps: PASS")
         self.assertRegex(result.stdout, r"clock_skew: clk_core latest \d+\.\d ps at late_0/CLK")
+        self.assertRegex(result.stdout, r"window 30 to 130 ps, 0 outside: PASS")
         self.assertTrue(result.stdout.rstrip().endswith("clock_skew: FAIL"), result.stdout)
 
     def test_database_without_tree_fails_plainly(self):
