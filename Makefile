@@ -65,6 +65,7 @@ TARGET_LAYOUT = $(or $(firstword $(wildcard $(addprefix $(TARGET_RESULTS)/,6_fin
 targets:
 	status=0; \
 	python3 scripts/targets/four_state.py || status=1; \
+	python3 scripts/targets/clock_gating.py || status=1; \
 	python3 scripts/targets/gated_flops.py $(TARGET_RESULTS)/1_2_yosys.v || status=1; \
 	python3 scripts/targets/slvt_share.py $(TARGET_LAYOUT) || status=1; \
 	python3 scripts/targets/utilization.py $(TARGET_RESULTS)/2_floorplan.odb --synth $(TARGET_RESULTS)/1_synth.odb || status=1; \

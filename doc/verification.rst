@@ -271,6 +271,56 @@ own chain's pattern after exactly the traced length and with the traced polarity
 lockup latch. Its unit tests show the failures on a broken chain, two swapped chains, a missing lockup latch and a
 clock gate whose test enable is not ``scan_en``. The simulation has no delays, so scan hold is left to static timing.
 
+Clock gates and macro enables
+-----------------------------
+
+Idle power and the gated share depend on the clock gates closing and the macros staying off, and neither shows at
+the ports. The sign-off does not accept a testbench that reaches inside the design, so these rules are checked by a
+monitor of their own. ``pi0_rejector_gating_tb`` (``tb/pi0_rejector_gating_tb.sv``) instantiates the testbench as
+``tb`` and reads the enable and the gated clock of the eight gates with a functional enable (``u_gate_port``,
+``u_gate_fifo``, ``u_gate_norm``, the three ``g_lane[l].u_gate_lane``, ``u_gate_min``, ``u_gate_regs``) and the chip
+enable of all 14 ``sram_256x64`` wrappers. ``scripts/targets/clock_gating.py`` builds it with Verilator and runs every
+run of ``design.json`` through it, and ``make targets`` calls it. It runs on the RTL only. The flattened netlists
+keep the gate cells and the macros under escaped names, which the monitor does not follow.
+
+The rules follow the design plan, section Clocks, gating and scan.
+
+- Once the ports have been quiet for 8 core cycles (both resets released, ``clu_valid`` and ``rp_req`` low, no cluster
+  between the ports), every gate enable is low, no edge passes a gate, and every macro chip enable is low, until the
+  next port activity. This holds in every run. The gated clock is sampled with the outputs, so a gate whose test
+  enable is high in ``func`` is caught even with its enable low.
+- In the idle run, the idle window (``idle_start_ns`` to ``idle_end_ns``) lies inside one such checked stretch.
+- In the workload run, each gate's enable is high and each macro is enabled in at least one cycle outside reset.
+
+The 8 cycles cover the design's own tail. With no settling at all, the minimum and register gates stay open for
+2 cycles after the last decision word leaves (the decision queue and the counter event), and every gate for 3 cycles
+after a core reset release (the synchronized reset term). No run showed a tail longer than 4 cycles.
+
+In the run on da66180 with the monitor, all 12 runs pass. The idle run checks 4,631 idle cycles, and its window
+(8227.4 to 11056.4 ns) lies inside the stretch from 8217.1 to 11056.4 ns. The unit tests
+(``scripts/targets/test_clock_gating.py``) build a copy of the RTL with four mutants switched by plusargs, and each
+one fails its check while the copy without a plusarg passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - mutant
+     - run
+     - report
+   * - ``u_gate_norm`` enable held at 1
+     - ``idle``
+     - ``u_gate_norm enable high on the idle block``
+   * - ``u_gate_fifo`` test enable inverted
+     - ``idle``
+     - ``u_gate_fifo clock ran on the idle block``, with the enable low
+   * - lane 1 macro chip enables held at 1
+     - ``idle``
+     - ``g_lane[1].u_lane.g_part[0] chip enable high on the idle block``
+   * - ``g_lane[2].u_gate_lane`` enable held at 0
+     - ``workload``
+     - ``g_lane[2].u_gate_lane never opened in the workload``
+
 Limits of the bench
 -------------------
 
@@ -288,6 +338,32 @@ Mutants that no run catches
 
 The mutation check of the sign-off leaves these mutants alive. No port-level test can tell them from the design
 within the specification, for the reasons given.
+
+The mutation run on da66180 with the monitor (``--only mutants``, default draw) catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic, with 2 more proved equivalent and one (a minimum track's ``slot_first`` stuck
+at 0) set aside by the sign-off's rule without proof. These are the same counts as before the monitor, because the
+sign-off's mutation check runs only the testbench. Its three survivors are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - reason
+   * - 12
+     - ``g_lane[0].u_gate_lane`` test enable inverted
+     - only power changes (last bullet below). The gating monitor fails it in all 12 runs with ``g_lane[0].u_gate_lane
+       clock ran on the idle block``
+   * - 100
+     - ``command_write`` inverted in the load of the template command fields
+     - every command uses the same fields (first bullet below)
+   * - 105
+     - the core reset term of ``u_gate_min`` stuck at 1
+     - only power changes (the gate never closes). The gating monitor fails it in all 12 runs with ``u_gate_min
+       enable high on the idle block``
+
+The other bullets stand for survivors of earlier draws.
 
 - The template command fields (lane, word, commit) loaded in every cycle except the one that writes ``TPL_CMD``,
   which is the condition of their load inverted. They then load one cycle after the command flag rises, from the
@@ -309,7 +385,8 @@ within the specification, for the reasons given.
   activity (a lane's tags, the tree or the admission) stuck at 1 or a redundant one lost, and a lane macro's chip
   enable stuck at 1. Every register behind such a gate either has its own enable or loads a value that is used only
   under a valid bit, and extra macro reads go to a template register that the next slot read or fetch loads again,
-  so only power changes. The mutation check does not prove this within its time limit.
+  so only power changes. The mutation check does not prove this within its time limit. The gating monitor catches
+  a gate or a macro enable stuck at 1, but not a lost term that other terms cover.
 - A clock gate's test enable inverted. The pin is then high in ``func`` and the gate never stops the clock, which
   again changes power alone. The sign-off sets aside a mutant that shows only in scan mode, and this one shows in
   ``func``. Holding the gate cells' ``SE`` pin at 0 in the ``[[inserted]]`` entry does not set it aside either, so
