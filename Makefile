@@ -98,7 +98,8 @@ ci-function:
 # CLOCK TREE AND GLOBAL ROUTE
 # The stage hooks write the slack, clock group and cell summaries. Skew is measured at both corners by the project
 # script, and the target fails if either corner misses. The script estimates wires from placement, also after global
-# routing, because the flow writes no parasitics before extraction.
+# routing, because the flow writes no parasitics before extraction. The worst paths at each corner are written by
+# flow/worst_paths.tcl, which takes its wires from the route guides once they exist.
 .PHONY: cts groute
 cts:
 	$(ORFS) cts
@@ -110,6 +111,9 @@ cts:
 		SKEW_DB=$(RESULTS)/4_cts.odb SKEW_CORNER=$$corner openroad -no_init -no_splash -exit \
 			scripts/targets/clock_skew.tcl > $(REPORTS)/4_cts_skew_$$corner.txt 2>&1 || status=1; \
 		grep '^clock_skew' $(REPORTS)/4_cts_skew_$$corner.txt; \
+		PATHS_DB=$(RESULTS)/4_cts.odb PATHS_CORNER=$$corner PATHS_REPORT=$(REPORTS)/4_cts_paths_$$corner.txt \
+			openroad -no_init -no_splash -exit flow/worst_paths.tcl > $(REPORTS)/4_cts_paths_$$corner.log 2>&1 \
+			|| { status=1; tail -2 $(REPORTS)/4_cts_paths_$$corner.log; }; \
 	done; \
 	exit $$status
 
@@ -120,6 +124,9 @@ groute:
 		SKEW_DB=$(RESULTS)/5_1_grt.odb SKEW_CORNER=$$corner openroad -no_init -no_splash -exit \
 			scripts/targets/clock_skew.tcl > $(REPORTS)/5_1_grt_skew_$$corner.txt 2>&1 || status=1; \
 		grep '^clock_skew' $(REPORTS)/5_1_grt_skew_$$corner.txt; \
+		PATHS_DB=$(RESULTS)/5_1_grt.odb PATHS_CORNER=$$corner PATHS_REPORT=$(REPORTS)/5_1_grt_paths_$$corner.txt \
+			openroad -no_init -no_splash -exit flow/worst_paths.tcl > $(REPORTS)/5_1_grt_paths_$$corner.log 2>&1 \
+			|| { status=1; tail -2 $(REPORTS)/5_1_grt_paths_$$corner.log; }; \
 	done; \
 	exit $$status
 
@@ -160,6 +167,9 @@ final-targets:
 			openroad -no_init -no_splash -exit scripts/targets/clock_skew.tcl > $(REPORTS)/final_skew_$$corner.txt 2>&1 \
 			|| status=1; \
 		grep '^clock_skew' $(REPORTS)/final_skew_$$corner.txt; \
+		PATHS_DB=$(RESULTS)/6_final.odb PATHS_SPEF=$(RESULTS)/6_final.spef PATHS_CORNER=$$corner \
+			PATHS_REPORT=$(REPORTS)/final_paths_$$corner.txt openroad -no_init -no_splash -exit flow/worst_paths.tcl \
+			> $(REPORTS)/final_paths_$$corner.log 2>&1 || { status=1; tail -2 $(REPORTS)/final_paths_$$corner.log; }; \
 	done; \
 	python3 scripts/targets/scan_shift.py $(RESULTS)/6_final.v --work build/targets/scan_shift \
 		| tee $(REPORTS)/final_scan_shift.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
