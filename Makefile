@@ -44,6 +44,22 @@ ir-estimate:
 		openroad -no_init -no_splash -threads 8 -exit flow/ir_estimate.tcl > $(FLOW_DIR)/logs/asap7/pi0_rejector/base/3_ir_estimate.log 2>&1
 	@grep '^ir_drop\|^M7' $(REPORTS)/3_ir_estimate.rpt
 
+# GRID RULES
+# The platform's rule deck on the grid of the placed block, over the whole die rather than sign-off's sample of
+# windows. The placed database is streamed to GDS in a work folder of its own.
+GRID_WORK = build/grid_drc
+GRID_RESULTS = $(GRID_WORK)/results/asap7/pi0_rejector/base
+
+.PHONY: grid-drc
+grid-drc:
+	rm -rf $(GRID_WORK)
+	mkdir -p $(GRID_RESULTS) $(GRID_WORK)/logs/asap7/pi0_rejector/base
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(GRID_RESULTS)/6_final.def" > $(GRID_WORK)/write_def.tcl
+	openroad -no_init -no_splash -exit $(GRID_WORK)/write_def.tcl > $(GRID_WORK)/write_def.log 2>&1
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(GRID_WORK) do-gds \
+		> $(GRID_WORK)/gds.log 2>&1
+	$(PYTHON_EXE) scripts/grid_drc.py $(GRID_RESULTS)/6_final.gds $(GRID_WORK)
+
 # CHECKS
 ci-flow: place
 	for mode in flow func shift; do \
@@ -146,7 +162,7 @@ finish:
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff record final-targets
-signoff: place ir-estimate cts groute finish
+signoff: place ir-estimate grid-drc cts groute finish
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT)/pi0_rejector \
