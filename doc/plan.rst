@@ -524,6 +524,32 @@ will be rather than over the whole length of every strap, which would hide the m
   cells share run 08's 26.65 mW in proportion to their area and each macro draws 4.2 mW. On run 08's own grid it
   gave 7.57% and 4.62% against sign-off's 7.68% and 5.00%.
 
+Engineering change orders
+-------------------------
+
+The netlist is frozen at the routed base of run 09 (the flow at c1b8797, signed off in ``runs/signoff.rst``). Two
+functional changes follow it as ECOs on the routed database, each a patch in ``eco/`` that carries the RTL, the
+specification, the model and the testbench together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - change
+     - patch
+   * - B
+     - ready falls at 6 free FIFO entries in place of 4, and a sticky high-water flag in ``STATUS[11]``
+     - ``eco/eco_b.patch``
+   * - A
+     - an exact tie of two-photon residuals goes to the wider separation
+     - ``eco/eco_a.patch``, on top of ECO B
+
+ECO B goes first, because the clustering neighbour's next stepping needs the 6-cycle ready turnaround, while ECO A
+waits for its approval. The second revision carries both. Each ECO's disturbance is counted against the routed
+database that it starts from: ECO B against the base, ECO A against ECO B's result. The macros, pins, power grid and
+clock tree stay as they are, and each ECO may add or move at most 300 cells. ``scripts/eco_check.py`` counts the
+cells added and moved and fails if any frozen item changed.
+
 Budgets
 -------
 

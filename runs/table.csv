@@ -13,3 +13,7 @@ flow_07_route,992ce34,route,n/a,n/a,n/a,0,n/a,n/a,n/a,"LANES 3; detailed routing
 flow_08_cts,8cfa446,cts,0.2,0.0,9.7,n/a,n/a,9444,72119,"LANES 3; north macros mirrored with pins on M4 tracks; 2472 hold buffers; register spread 35 ps SS and 34 ps FF; macros 44 to 52 ps early at FF"
 flow_08_grt,8cfa446,groute,0.9,0.0,9.9,0,n/a,9464,72393,"LANES 3; global-route parasitics after the stage's repair; 2743 hold buffers; skew script 39 ps SS and 38 ps FF over registers (placement estimate, M5 clock wires)"
 flow_08_route,8cfa446,final,-25.3,-99.5,-0.9,0,3,9464,67775,"LANES 3; signoff slack with extracted parasitics (setup SS func, hold FF); 3 M4 spacing markers at abutting FIFO macros; 44 slew misses on one FIFO select net; IR 7.7% VDD and 5.0% VSS; skew 43.6 ps SS and 40.5 ps FF; cells without fill and taps"
+flow_09_place,c1b8797,place,17.7,0.0,-11.4,n/a,n/a,9040,69410,"rebuilt grid (every via between neighbouring layers, macro straps); IR estimate 1.00% VDD and 1.01% VSS; grid-drc clean over the whole die; fanout limit 24; hold before repair"
+flow_09_cts,c1b8797,cts,25.5,0.0,18.5,n/a,n/a,9747,76270,"setup margin 25 ps, hold margin 20 ps; 5996 hold buffers; register spread 38 ps SS and 37 ps FF; macros 43 to 57 ps early at FF"
+flow_09_grt,c1b8797,groute,26.1,0.0,20.0,0,n/a,9775,76628,"6338 hold buffers; M7 at 1.4% of capacity with the supply straps; congestion map runs/flow_09_congestion.png"
+flow_09_route,c1b8797,final,41.5,0.0,9.9,0,0,9640,72007,"SIGNOFF PASS; signoff slack with extracted parasitics (setup SS func, hold FF func); shift hold 11.2 ps; IR 1.76% VDD and 1.75% VSS at 85.7 mW; skew 59.5 ps SS and 54.2 ps FF; detailed route 1 h 36 min, 0 markers"

@@ -7,38 +7,45 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 
 ![routed layout](runs/routed.png)
 
-The design is not signed off. The RTL is frozen (sources of commit 025ab6f) and the outline is fixed at a 199.80 um
-square core, 201.96 um die (plan, section Floorplan). The committed flow at 8cfa446 takes it from synthesis to GDS
-(run 08, `runs/flow_08_route.rst`), and the whole sign-off run in both modes has been made on that GDS. Its misses
-stand in `signoff/pending` and in the table below. Figures come from run 08 and the sign-off run on its results,
-with the bench and model figures from ea3419d, unless a row says otherwise.
+The base revision is signed off: `signoff run signoff/pi0_rejector.toml` gives `SIGNOFF PASS pi0_rejector` on run 09,
+the flow at c1b8797 from synthesis to GDS (`runs/flow_09_route.rst`, `runs/signoff.rst`), with an empty pending list.
+The RTL is frozen (sources of commit 025ab6f), the outline is fixed at a 199.80 um square core in a 201.96 um die, and
+the netlist is frozen at run 09's routed base. Two functional ECOs follow on that database (plan, section
+Engineering change orders); their patches are in `eco/`, and their revision is not yet built or signed off. Run 09
+was made stage by stage (`make place ir-estimate cts groute`, `make finish`, then the sign-off run), not as one
+`make signoff` from a clean checkout. Figures below come from run 09 and its sign-off run unless a row says otherwise.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | function: bench runs | all pass | 12 of 12 BENCH PASS | signoff `bench` | met |
 | gate-level simulation, synthesized and final netlists | all pass | 24 of 24 (12 runs from random starts and all ones) | signoff `gatesim` | met |
 | line and branch coverage | 90% | 100% and 100% (529 lines, 224 branches) | signoff `coverage` | met |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 (default draw); survivors listed in doc/verification.rst | signoff `mutants` | met, survivors listed |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 (default draw); survivors listed in doc/verification.rst, the two power-only ones caught by `clock_gating.py` | signoff `mutants` | met, survivors listed |
 | equivalence, final netlist against synthesized and RTL | proved | equiv 6 of 6; rtl 7 of 7, 3 of 21,277 points on random cycles | signoff `equiv`, `rtl` | met, 3 points on random cycles |
 | crossings on the final netlist | every crossing listed and built | 8 of 8 | signoff `crossings` | met |
 | cells at synthesis | about 50,000 | 64,818 at `LANES` = 3 (ceiling 100,000) | signoff `size`, runs/lanes.rst | nearest of 3 to 5 lanes |
 | cycles per cluster | 8.0 | 8 | bench `workload` | met |
 | latency, port register to decision register | 27 | 26 | bench `workload` | met |
-| setup, SS, `func` at 943 ps, extracted | 0 ps | -25.3 ps, 13 of 14,185 endpoints, -99.5 ps in all | signoff `slack` | open (pending) |
-| hold, FF, both modes, extracted | 0 ps | -0.8 ps (`func`) and -0.9 ps (`shift`), one scan input path each | signoff `slack` | open (pending) |
-| slew, capacitance, fanout | Liberty's | 44 to 45 pins over 320 ps slew (worst 416 ps) on one FIFO select net; three scan ports without a buffer | signoff `electrical` | open (pending) |
+| setup, SS, `func` at 943 ps, extracted | 0 ps | +41.5 ps | signoff `slack` | met |
+| hold, FF, both modes, extracted | 0 ps | +9.9 ps (`func`), +11.2 ps (`shift`) | signoff `slack` | met |
+| slew, capacitance, fanout | Liberty's | worst slew 299 ps against 320 ps; every port buffered | signoff `electrical` | met |
 | starting utilization | 46% | 45.6% (199.80 um square core) | scripts/targets/utilization.py | met |
 | die area, fixed at RTL freeze | 40,787 to 40,788 um2 | 40,788 um2 (201.96 um square) | signoff `goals` | met |
 | flops behind a functional gate | 85% | 97.0% (6,385 of 6,585) | scripts/targets/gated_flops.py | met |
-| SLVT share of cells | at most 28% | 6.1% of 67,775 cells | scripts/targets/slvt_share.py on the final database | met |
-| clock skew over registers | 80 ps | 43.6 ps at SS, 40.5 ps at FF (extracted); macros lead their input registers by 45 to 61 ps at FF | scripts/targets/clock_skew.tcl on 6_final.spef | met |
-| idle power against full-load cell power | at most 15% | 3.1% (0.816 mW idle, 26.65 mW at full load, macros aside) | scripts/targets/idle_power.py on two signoff `power` runs | met |
-| static IR drop per rail | 2% | VDD 7.68% (53.8 mV), VSS 5.00% (35 mV), at 85.4 mW of which 58.8 mW in the macros | signoff `ir`, fed at the bump points of the plan | open (pending) |
-| routing, DRC, LVS | clean | 3 M4 spacing markers at abutting FIFO macros; DRC 94 M6 width and 13 V7 enclosure markers in the grid's via stacks (89 of 441 windows drawn); LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | open (pending); LVS met |
+| clock gates closed and macros off when idle | every gate and macro | all 12 runs pass | scripts/targets/clock_gating.py | met |
+| SLVT share of cells | at most 28% | 5.7% of 72,007 cells | scripts/targets/slvt_share.py on the final database | met |
+| clock skew over registers | 80 ps | 59.5 ps at SS, 54.2 ps at FF (extracted); macros lead their input registers by 40 to 74 ps, inside the 30 to 130 ps window | scripts/targets/clock_skew.tcl on 6_final.spef | met |
+| idle power against full-load cell power | at most 15% | 3.1% (0.826 mW idle, 26.92 mW at full load, macros aside) | scripts/targets/idle_power.py on two signoff `power` runs | met |
+| static IR drop per rail | 2% | VDD 1.76% (12.4 mV), VSS 1.75% (12.2 mV), at 85.7 mW of which 58.8 mW in the macros | signoff `ir`, fed at the bump points of the plan | met |
+| routing, DRC, LVS | clean | no router marker; DRC clean on 89 of 441 windows and the grid clean over the whole die (`make grid-drc`); LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
 | scan chains shift through the final netlist | 16 chains | 16 of 16, 411 and 412 flops | scripts/targets/scan_shift.py on 6_final.v | met |
 | no output unknown after reset (four-state simulation) | none | 0 unknown | scripts/targets/four_state.py | met |
 
 The whole run's verdict and every item are in `runs/signoff.rst`, and its figures in `runs/signoff.csv`.
+
+Open: the ECO revision (ECO B, then ECO A on top) is to be built on run 09's routed database and signed off with its
+own configuration; the hand-off views of both revisions and release 1.0 follow it. A whole `make signoff` from a
+clean checkout has not been run. The SRAM timing and power rest on a typical-only view.
 
 ## Documents
 
@@ -46,6 +53,8 @@ The whole run's verdict and every item are in `runs/signoff.rst`, and its figure
 - `doc/interface.rst`: ports, registers and protocols.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/verification.rst`: the testbench runs.
+- `doc/integration.rst`: integration notes with pins, supply and bump points, clock insertion delay, port budgets,
+  reset and scan, the ECO revision and the sign-off state; its tables come from `scripts/integration_tables.py`.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
@@ -66,6 +75,7 @@ needs and calls it.
 ## Building
 
     make synth floorplan place cts groute    # the flow through global routing, in build/flow
+    make ir-estimate grid-drc                 # the grid's drop and rule checks on the placed block
     make finish                               # detailed routing, fill, extraction and GDS
     make signoff                              # the above, the whole sign-off run and the project's own scripts
     make record                               # the sign-off run again, recording its figures in runs/signoff.csv
