@@ -436,9 +436,10 @@ on them, which the hold repair covers with a few buffers. The upper edge keeps 1
 SRAM has only a typical view, so its real clock-to-output at FF would be shorter than 218 ps and the read-data limit
 lower. The upper edge has to be derived again once a corner view of the SRAM is available.
 
-In run 08 the macros lead by 55 to 75 ps at SS and 45 to 61 ps at FF, inside the window at both corners. The script
-also reports the spread over all clock sinks of ``clk_core`` with each macro moved 35 ps later. It is 71.2 ps at SS
-and 50.3 ps at FF, against 43.6 and 40.5 ps over the registers alone.
+In run 09, the signed-off base, the macros lead by 49 to 74 ps at SS and 40 to 58 ps at FF, inside the window at both
+corners. The script also reports the spread over all clock sinks of ``clk_core`` with each macro moved 35 ps later.
+It is 81.7 ps at SS and 61.1 ps at FF, against 59.5 and 54.2 ps over the registers alone (run 08: 71.2 and 50.3 ps,
+against 43.6 and 40.5 ps).
 
 Floorplan
 ---------
