@@ -204,7 +204,7 @@ VIEWS = build/views
 VIEWS_LOGS = $(VIEWS)/logs
 VIEWS_INPUTS = $(addprefix $(RESULTS)/6_final.,odb gds v spef)
 VIEWS_FILES = pi0_rejector.gds pi0_rejector.v pi0_rejector.spef pi0_rejector.sdc pi0_rejector.lef \
-	pi0_rejector_slow.lib pi0_rejector_fast.lib
+	pi0_rejector_slow.lib pi0_rejector_typical.lib pi0_rejector_fast.lib
 
 .PHONY: views
 views: finish
@@ -218,9 +218,10 @@ views: finish
 	cp $(RESULTS)/6_final.spef $(VIEWS)/pi0_rejector.spef
 	slow=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
 	fast=$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p'); \
-	for step in abstract slow fast; do \
+	typical="$$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') $$($(ORFS) print-SRAM_LIB | sed -n 's/^SRAM_LIB: //p')"; \
+	for step in abstract slow typical fast; do \
 		VIEWS_STEP=$$step VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
-		VIEWS_SLOW_LIBERTY="$$slow" VIEWS_FAST_LIBERTY="$$fast" \
+		VIEWS_SLOW_LIBERTY="$$slow" VIEWS_TYPICAL_LIBERTY="$$typical" VIEWS_FAST_LIBERTY="$$fast" \
 			openroad -no_init -no_splash -threads 2 -exit flow/views.tcl > $(VIEWS_LOGS)/$$step.log 2>&1 \
 			|| { tail -3 $(VIEWS_LOGS)/$$step.log; echo "views: $$step failed, see $(VIEWS_LOGS)/$$step.log"; exit 1; }; \
 	done

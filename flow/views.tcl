@@ -21,8 +21,8 @@ proc input {path} {
 }
 
 set step [setting VIEWS_STEP]
-if {$step ni {abstract slow fast}} {
-  fail "step '$step' is none of abstract, slow and fast"
+if {$step ni {abstract slow typical fast}} {
+  fail "step '$step' is none of abstract, slow, typical and fast"
 }
 set database [input [setting VIEWS_DB]]
 set spef [input [setting VIEWS_SPEF]]
