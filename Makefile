@@ -107,6 +107,7 @@ ci:
 ci-model:
 	python3 -m unittest discover -s model/tests -t .
 	python3 -m unittest discover -s scripts/targets
+	$(MAKE) --no-print-directory eco-timing-test
 
 ci-function:
 	signoff run signoff/pi0_rejector.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
@@ -155,17 +156,120 @@ finish:
 	$(ORFS) finish
 	$(PYTHON_EXE) flow/gds_picture.py $(RESULTS)/6_final.gds $(REPORTS)/routed.png
 
-# SIGN-OFF
-# The whole sign-off run, the idle power run and the project's own scripts on the final results. Every step runs,
-# and the target fails at the end if any of them failed. The figures are recorded into runs/signoff.csv by
-# 'make record' once a run is accepted.
-SIGNOFF_OUT = build/signoff
+# TIMING ECO
+# The routed base is copied into a variant of its own and repaired there on its extracted wires. Where the repair
+# changes nothing, the base stands unchanged as the result. Otherwise only the touched nets are routed again, with
+# every other wire held (flow/eco_hold_route.tcl), and the result is filled, extracted and streamed to GDS. The
+# markers that the base route left are the most that the ECO may leave. Runs repeat exactly only at the same thread
+# count, so the ECO stages are pinned to eight threads like the flow.
+ECO_VARIANT ?= eco
+ECO_CORES ?= 8
+ECO_ROUTE_ITERATIONS ?= 12
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/$(ECO_VARIANT)
+ECO_INPUTS = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 
-.PHONY: signoff record final-targets
-signoff: place ir-estimate grid-drc cts groute finish
+.PHONY: eco-timing
+eco-timing: finish
+	@for file in $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(REPORTS)/5_route_drc.rpt; do \
+		test -e $$file || { echo "eco-timing: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(ECO_RESULTS)/
+	flock build/route.lock $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
+		ECO_ROUTE_MARKERS=$$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) \
+		DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS)
+	if test -e $(ECO_RESULTS)/eco_unchanged; then \
+		cp $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(ECO_RESULTS)/; \
+	else \
+		$(ECO_ORFS) do-6_report && $(ECO_ORFS) do-gds; \
+	fi
+	@for file in odb spef v gds; do \
+		test -s $(ECO_RESULTS)/6_final.$$file || { echo "eco-timing: 6_final.$$file was not written"; exit 1; }; \
+	done
+
+# The routing section of the ECO against a stub router.
+.PHONY: eco-timing-test
+eco-timing-test:
+	ECO_TEST_DIR=build/eco_timing_test FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads 1 -exit flow/eco_timing_test.tcl
+
+# FUNCTIONAL ECOS
+# Each ECO applies its RTL patches to a copy of the sources and synthesises the copy with the flow's settings, from
+# inside the copy so that the netlist names the same source files as the base's. flow/eco_patch.py copies the changed
+# cones into the routed start, the ECO session places the new cells and repairs, and the route session, under the
+# route lock, routes the touched nets alone. ECO A starts from ECO B's result and carries both patches. The new
+# netlist stays as the variant's 1_2_yosys.v, which sign-off reads as files.synth with -D results=<variant folder>.
+FUNCTIONAL_WORK ?= $(FLOW_DIR)
+FUNCTIONAL_RESULTS = $(FUNCTIONAL_WORK)/results/asap7/pi0_rejector
+FUNCTIONAL_FOLDERS = $(foreach kind,results logs reports objects,\
+	$(FUNCTIONAL_WORK)/$(kind)/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT))
+FUNCTIONAL_REPORTS = $(FUNCTIONAL_WORK)/reports/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)
+FUNCTIONAL_SOURCES = $(FUNCTIONAL_WORK)/sources/$(FUNCTIONAL_VARIANT)
+FUNCTIONAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FUNCTIONAL_WORK)) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	FLOW_VARIANT=$(FUNCTIONAL_VARIANT)
+FUNCTIONAL_INPUTS = ECO_START_ODB=$(abspath $(FUNCTIONAL_START))/6_final.odb \
+	ECO_START_SDC=$(abspath $(FUNCTIONAL_START))/6_final.sdc ECO_START_SPEF=$(abspath $(FUNCTIONAL_START))/6_final.spef
+
+.PHONY: eco-b eco-a eco-functional
+eco-b:
+	$(MAKE) --no-print-directory eco-functional FUNCTIONAL_VARIANT=eco_b FUNCTIONAL_PATCHES=eco/eco_b.patch \
+		FUNCTIONAL_START=$(SIGNED)
+
+eco-a:
+	$(MAKE) --no-print-directory eco-functional FUNCTIONAL_VARIANT=eco_a \
+		FUNCTIONAL_PATCHES="eco/eco_b.patch eco/eco_a.patch" FUNCTIONAL_START=$(FUNCTIONAL_RESULTS)/eco_b
+
+eco-functional:
+	@test -n "$(FUNCTIONAL_VARIANT)" -a -n "$(FUNCTIONAL_PATCHES)" \
+		|| { echo "eco-functional: FUNCTIONAL_VARIANT and FUNCTIONAL_PATCHES are needed"; exit 1; }
+	@for file in $(addprefix $(FUNCTIONAL_START)/6_final.,odb sdc spef); do \
+		test -s $$file || { echo "eco-functional: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(FUNCTIONAL_FOLDERS)
+	eco/apply.sh $(FUNCTIONAL_SOURCES) $(FUNCTIONAL_PATCHES)
+	cd $(FUNCTIONAL_SOURCES) && time $(FUNCTIONAL_ORFS) synth
+	time $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_patch.py RUN_LOG_NAME_STEM=6_0_eco_patch $(FUNCTIONAL_INPUTS)
+	time $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional \
+		$(FUNCTIONAL_INPUTS)
+	time flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+		DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS)
+	time $(FUNCTIONAL_ORFS) do-6_report
+	cp $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.sdc $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_final.sdc
+	time $(FUNCTIONAL_ORFS) do-gds
+	status=0; \
+	$(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report || status=1; \
+	$(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_patch.py RUN_LOG_NAME_STEM=6_eco_final_check ECO_CHECK_ONLY=1 \
+		ECO_START_ODB=$(abspath $(FUNCTIONAL_RESULTS))/$(FUNCTIONAL_VARIANT)/6_final.odb || status=1; \
+	openroad -python -no_init -no_splash -exit scripts/eco_check.py $(FUNCTIONAL_START)/6_final.odb \
+		$(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_final.odb \
+		| tee $(FUNCTIONAL_REPORTS)/eco_check.txt; \
+		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# The base is built to GDS, the timing ECO is applied, and the result is signed off with --record and checked by the
+# project's own scripts. ECO B and ECO A are then built on it in turn and signed off, and the views of the base and of
+# the second revision are written. Every step that can run does, and the target fails at the end if any failed.
+SIGNOFF_OUT = build/signoff
+SIGNED = $(ECO_RESULTS)
+
+.PHONY: signoff signoff-base record final-targets
+signoff: place ir-estimate grid-drc cts groute finish eco-timing
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	{ $(MAKE) --no-print-directory eco-b && $(MAKE) --no-print-directory signoff-eco-b; } || status=1; \
+	{ $(MAKE) --no-print-directory eco-a && $(MAKE) --no-print-directory signoff-eco-a; } || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-eco-a || status=1; \
+	exit $$status
+
+signoff-base:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT)/pi0_rejector \
+	signoff run signoff/pi0_rejector.toml -D results=$(SIGNED) --record --out $(SIGNOFF_OUT)/pi0_rejector \
 		> $(SIGNOFF_OUT)/pi0_rejector.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_OUT)/pi0_rejector.log; \
 	$(MAKE) --no-print-directory final-targets || status=1; \
@@ -174,56 +278,161 @@ signoff: place ir-estimate grid-drc cts groute finish
 final-targets:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/pi0_rejector_idle.toml -D results=$(RESULTS) --only power --out $(SIGNOFF_OUT)/idle \
+	signoff run signoff/pi0_rejector_idle.toml -D results=$(SIGNED) --only power --out $(SIGNOFF_OUT)/idle \
 		> $(SIGNOFF_OUT)/idle.log 2>&1 || status=1; \
 	python3 scripts/targets/idle_power.py $(SIGNOFF_OUT)/idle/report.json $(SIGNOFF_OUT)/pi0_rejector/report.json \
 		| tee $(REPORTS)/final_idle_power.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	for corner in slow fast; do \
-		SKEW_DB=$(RESULTS)/6_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+		SKEW_DB=$(SIGNED)/6_final.odb SKEW_SPEF=$(SIGNED)/6_final.spef SKEW_CORNER=$$corner \
 			openroad -no_init -no_splash -exit scripts/targets/clock_skew.tcl > $(REPORTS)/final_skew_$$corner.txt 2>&1 \
 			|| status=1; \
 		grep '^clock_skew' $(REPORTS)/final_skew_$$corner.txt; \
-		PATHS_DB=$(RESULTS)/6_final.odb PATHS_SPEF=$(RESULTS)/6_final.spef PATHS_CORNER=$$corner \
+		PATHS_DB=$(SIGNED)/6_final.odb PATHS_SPEF=$(SIGNED)/6_final.spef PATHS_CORNER=$$corner \
 			PATHS_REPORT=$(REPORTS)/final_paths_$$corner.txt openroad -no_init -no_splash -exit flow/worst_paths.tcl \
 			> $(REPORTS)/final_paths_$$corner.log 2>&1 || { status=1; tail -2 $(REPORTS)/final_paths_$$corner.log; }; \
 	done; \
-	python3 scripts/targets/scan_shift.py $(RESULTS)/6_final.v --work build/targets/scan_shift \
+	python3 scripts/targets/scan_shift.py $(SIGNED)/6_final.v --work build/targets/scan_shift \
 		| tee $(REPORTS)/final_scan_shift.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) --no-print-directory targets TARGET_RESULTS=$(RESULTS) || status=1; \
 	exit $$status
 
 record:
-	signoff run signoff/pi0_rejector.toml -D results=$(RESULTS) --record --out $(SIGNOFF_OUT)/pi0_rejector
+	signoff run signoff/pi0_rejector.toml -D results=$(SIGNED) --record --out $(SIGNOFF_OUT)/pi0_rejector
+
+# REVISIONS
+# Each ECO revision is signed off inside its patched sources copy, because the testbench reads its vectors from the
+# project's root and the copy's design.json names the patched RTL. The copy takes this checkout's signoff, flow and
+# scripts folders before every run, and its runs folder is a link to this checkout's, so the record check and --record
+# use runs/signoff.csv here. signoff finds no locked files beside the copy and reports lock as not applicable there, so
+# the lock is checked from this checkout with the revision's configuration. The frozen check compares each revision
+# with the routed database that its ECO started from.
+REVISION ?= eco_b
+REVISION_START_eco_b ?= $(SIGNED)
+REVISION_START_eco_a ?= $(FLOW_DIR)/results/asap7/pi0_rejector/eco_b
+REVISION_START = $(REVISION_START_$(REVISION))
+REVISION_RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/$(REVISION)
+REVISION_REPORTS = $(FLOW_DIR)/reports/asap7/pi0_rejector/$(REVISION)
+REVISION_SOURCES = $(FLOW_DIR)/sources/$(REVISION)
+REVISION_OUT = $(abspath $(SIGNOFF_OUT)/$(REVISION))
+REVISION_WORK = $(abspath build/targets/$(REVISION))
+
+.PHONY: signoff-eco-b signoff-eco-a final-targets-eco-b final-targets-eco-a record-eco-b record-eco-a \
+	signoff-revision final-targets-revision record-revision revision-sources
+signoff-eco-b signoff-eco-a: signoff-eco-%:
+	$(MAKE) --no-print-directory signoff-revision REVISION=eco_$*
+
+final-targets-eco-b final-targets-eco-a: final-targets-eco-%:
+	$(MAKE) --no-print-directory final-targets-revision REVISION=eco_$*
+
+record-eco-b record-eco-a: record-eco-%:
+	$(MAKE) --no-print-directory record-revision REVISION=eco_$*
+
+revision-sources:
+	@test -n "$(REVISION_START)" || { echo "revision-sources: no start database for revision '$(REVISION)'"; exit 1; }
+	@for file in $(REVISION_SOURCES)/design.json signoff/pi0_rejector_$(REVISION).toml $(REVISION_START)/6_final.odb \
+		$(addprefix $(REVISION_RESULTS)/,1_2_yosys.v 1_synth.odb 6_final.odb 6_final.gds 6_final.spef 6_final.v); do \
+		test -s $$file || { echo "revision-sources: missing $$file"; exit 1; }; \
+	done
+	@test ! -e $(REVISION_SOURCES)/runs -o -L $(REVISION_SOURCES)/runs \
+		|| { echo "revision-sources: $(REVISION_SOURCES)/runs is a folder, not a link"; exit 1; }
+	for folder in signoff flow scripts; do \
+		rsync -a --delete --exclude __pycache__ $$folder/ $(REVISION_SOURCES)/$$folder/ || exit 1; \
+	done
+	ln -sfn $(CURDIR)/runs $(REVISION_SOURCES)/runs
+	mkdir -p $(REVISION_OUT) $(REVISION_REPORTS)
+
+# The sign-off's verdict is kept in a file while the final targets run, so that make -n never starts the sign-off.
+signoff-revision: revision-sources
+	status=0; \
+	signoff run signoff/pi0_rejector_$(REVISION).toml --only lock --out $(REVISION_OUT)/lock \
+		> $(REVISION_OUT)/lock.log 2>&1 || status=1; \
+	tail -1 $(REVISION_OUT)/lock.log; \
+	(cd $(REVISION_SOURCES) && signoff run signoff/pi0_rejector_$(REVISION).toml \
+		-D results=$(abspath $(REVISION_RESULTS)) -D start=$(abspath $(REVISION_START)) --record \
+		--out $(REVISION_OUT)/pi0_rejector) > $(REVISION_OUT)/pi0_rejector.log 2>&1 || status=1; \
+	tail -3 $(REVISION_OUT)/pi0_rejector.log; \
+	echo $$status > $(REVISION_OUT)/status
+	$(MAKE) --no-print-directory final-targets-revision REVISION=$(REVISION)
+	exit $$(cat $(REVISION_OUT)/status)
+
+# The ECO keeps the floorplan, so utilization takes the core and macros from the final database. four_state and
+# clock_gating read design.json and the testbench from their own checkout, so they run from the copy's scripts.
+final-targets-revision: revision-sources
+	status=0; \
+	(cd $(REVISION_SOURCES) && signoff run signoff/pi0_rejector_idle.toml -D results=$(abspath $(REVISION_RESULTS)) \
+		--only power --out $(REVISION_OUT)/idle) > $(REVISION_OUT)/idle.log 2>&1 || status=1; \
+	python3 scripts/targets/idle_power.py $(REVISION_OUT)/idle/report.json $(REVISION_OUT)/pi0_rejector/report.json \
+		| tee $(REVISION_REPORTS)/final_idle_power.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for corner in slow fast; do \
+		SKEW_DB=$(REVISION_RESULTS)/6_final.odb SKEW_SPEF=$(REVISION_RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+			openroad -no_init -no_splash -exit scripts/targets/clock_skew.tcl \
+			> $(REVISION_REPORTS)/final_skew_$$corner.txt 2>&1 || status=1; \
+		grep '^clock_skew' $(REVISION_REPORTS)/final_skew_$$corner.txt; \
+		PATHS_DB=$(REVISION_RESULTS)/6_final.odb PATHS_SPEF=$(REVISION_RESULTS)/6_final.spef PATHS_CORNER=$$corner \
+			PATHS_REPORT=$(REVISION_REPORTS)/final_paths_$$corner.txt openroad -no_init -no_splash -exit \
+			flow/worst_paths.tcl > $(REVISION_REPORTS)/final_paths_$$corner.log 2>&1 \
+			|| { status=1; tail -2 $(REVISION_REPORTS)/final_paths_$$corner.log; }; \
+	done; \
+	python3 scripts/targets/scan_shift.py $(REVISION_RESULTS)/6_final.v --work $(REVISION_WORK)/scan_shift \
+		| tee $(REVISION_REPORTS)/final_scan_shift.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	python3 $(REVISION_SOURCES)/scripts/targets/four_state.py --work $(REVISION_WORK)/four_state || status=1; \
+	python3 $(REVISION_SOURCES)/scripts/targets/clock_gating.py --work $(REVISION_WORK)/clock_gating || status=1; \
+	python3 scripts/targets/gated_flops.py $(REVISION_RESULTS)/1_2_yosys.v || status=1; \
+	python3 scripts/targets/slvt_share.py $(REVISION_RESULTS)/6_final.odb || status=1; \
+	python3 scripts/targets/utilization.py $(REVISION_RESULTS)/6_final.odb --synth $(REVISION_RESULTS)/1_synth.odb \
+		|| status=1; \
+	exit $$status
+
+record-revision: revision-sources
+	cd $(REVISION_SOURCES) && signoff run signoff/pi0_rejector_$(REVISION).toml \
+		-D results=$(abspath $(REVISION_RESULTS)) -D start=$(abspath $(REVISION_START)) --record \
+		--out $(REVISION_OUT)/pi0_rejector
 
 # HAND-OFF VIEWS
-# The integration views of the final layout. The constraints are func as signed off, written out flat by write_sdc,
-# because 6_final.sdc holds the flow's own constraints with scan_en free. Each Liberty model is written in an openroad
-# session of its own with only that corner's libraries, because with both corners loaded the fast model takes the
-# slow corner's clock-to-output times and hides hold at the top. The Liberty lists are the flow's own.
-VIEWS = build/views
+# The integration views of the final layout. The constraints of each mode, func and shift, are written out flat by
+# write_sdc, because 6_final.sdc holds the flow's own constraints with scan_en free. Each is then read on its own
+# against the netlist and the slow libraries in an OpenSTA session, and any warning fails it. Each Liberty model is
+# written in an openroad session of its own with only that corner's libraries, because with both corners loaded the
+# fast model takes the slow corner's clock-to-output times and hides hold at the top. The Liberty lists are the
+# flow's own. The base's views are written after its finish step, and a revision's (VIEWS_VARIANT=eco_a) from its
+# results as they stand.
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS = $(if $(filter base,$(VIEWS_VARIANT)),$(SIGNED),$(FLOW_DIR)/results/asap7/pi0_rejector/$(VIEWS_VARIANT))
+VIEWS = build/views/$(VIEWS_VARIANT)
 VIEWS_LOGS = $(VIEWS)/logs
-VIEWS_INPUTS = $(addprefix $(RESULTS)/6_final.,odb gds v spef)
-VIEWS_FILES = pi0_rejector.gds pi0_rejector.v pi0_rejector.spef pi0_rejector.sdc pi0_rejector.lef \
+VIEWS_INPUTS = $(addprefix $(VIEWS_RESULTS)/6_final.,odb gds v spef)
+VIEWS_MODES = func shift
+VIEWS_FILES = pi0_rejector.gds pi0_rejector.v pi0_rejector.spef $(VIEWS_MODES:%=pi0_rejector_%.sdc) pi0_rejector.lef \
 	pi0_rejector_slow.lib pi0_rejector_typical.lib pi0_rejector_fast.lib
 
-.PHONY: views
-views: finish
+.PHONY: views views-eco-a
+views-eco-a:
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=eco_a
+
+views: $(if $(filter base,$(VIEWS_VARIANT)),eco-timing)
 	@for input in $(VIEWS_INPUTS); do \
 		test -s $$input || { echo "views: missing $$input"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS) $(VIEWS_LOGS)
 	rm -f $(addprefix $(VIEWS)/,$(VIEWS_FILES))
-	cp $(RESULTS)/6_final.gds $(VIEWS)/pi0_rejector.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/pi0_rejector.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/pi0_rejector.spef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/pi0_rejector.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/pi0_rejector.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/pi0_rejector.spef
 	slow=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
 	fast=$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p'); \
 	typical="$$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') $$($(ORFS) print-SRAM_LIB | sed -n 's/^SRAM_LIB: //p')"; \
-	for step in abstract slow typical fast; do \
-		VIEWS_STEP=$$step VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
-		VIEWS_SLOW_LIBERTY="$$slow" VIEWS_TYPICAL_LIBERTY="$$typical" VIEWS_FAST_LIBERTY="$$fast" \
+	for step in abstract $(VIEWS_MODES) slow typical fast; do \
+		VIEWS_STEP=$$step VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef \
+		VIEWS_DIR=$(VIEWS) VIEWS_SLOW_LIBERTY="$$slow" VIEWS_TYPICAL_LIBERTY="$$typical" VIEWS_FAST_LIBERTY="$$fast" \
 			openroad -no_init -no_splash -threads 2 -exit flow/views.tcl > $(VIEWS_LOGS)/$$step.log 2>&1 \
 			|| { tail -3 $(VIEWS_LOGS)/$$step.log; echo "views: $$step failed, see $(VIEWS_LOGS)/$$step.log"; exit 1; }; \
+	done; \
+	for mode in $(VIEWS_MODES); do \
+		VIEWS_CHECK_SDC=$(VIEWS)/pi0_rejector_$$mode.sdc VIEWS_CHECK_NETLIST=$(VIEWS)/pi0_rejector.v \
+		VIEWS_CHECK_DESIGN=pi0_rejector VIEWS_SLOW_LIBERTY="$$slow" \
+			sta -no_init -no_splash -exit flow/views_check.tcl > $(VIEWS_LOGS)/check_$$mode.log 2>&1 \
+			|| { tail -3 $(VIEWS_LOGS)/check_$$mode.log; \
+				echo "views: the $$mode SDC does not read, see $(VIEWS_LOGS)/check_$$mode.log"; exit 1; }; \
 	done
 	@cd $(VIEWS) && for file in $(VIEWS_FILES); do \
 		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \

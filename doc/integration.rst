@@ -22,8 +22,9 @@ pin is off the die edge or a feed point misses the supply pins of its rail.
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``. They have not yet been written
-from run 09's final database.
+``make views`` writes the hand-off views of the signed-off base into ``build/views/base``, and ``make views-eco-a``
+writes those of the ECO revision, which carries both ECOs, into ``build/views/eco_a``. We wrote the base's views from
+run 09's final database. The ECO revision's views have not been written yet.
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +44,30 @@ from run 09's final database.
    * - parasitics
      - ``pi0_rejector.spef``
      - one extraction, which serves every corner because ASAP7 has one RC set
-   * - constraints
-     - ``pi0_rejector.sdc``
+   * - functional constraints
+     - ``pi0_rejector_func.sdc``
      - ``func`` as signed off, written flat
+   * - shift constraints
+     - ``pi0_rejector_shift.sdc``
+     - ``shift`` as signed off, written flat
    * - timing models
-     - ``pi0_rejector_slow.lib``, ``pi0_rejector_fast.lib``
-     - port arcs and clock tree paths at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``pi0_rejector_slow.lib``, ``pi0_rejector_typical.lib``, ``pi0_rejector_fast.lib``
+     - port arcs and clock tree paths in ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+
+Each SDC holds one mode's clocks, port budgets, exceptions and case analysis, with every object named as in the
+netlist, and it reads no other file and no Tcl variable. The port budgets are referenced to the clock pin of one
+register near the mean clock arrival at both SS and FF (section Port budgets). Before the target passes, each SDC is
+read on its own in OpenSTA against ``pi0_rejector.v`` and the SS libraries, and any warning fails it, which covers
+an unmatched name and a missing clock.
+
+Note that OpenSTA passes no clock edge through a clock gate whose ``ENA`` or ``SE`` is held at 1. Read that way, the
+``func`` file leaves the 201 register clock pins behind the two always-enabled gates untimed, and the ``shift`` file
+leaves all 6,600 untimed. A chip-level run must therefore be checked for untimed registers of the block in both
+modes.
 
 Because the abstract blocks every routing layer over the block, the chip routes around it and reaches each pin
 from outside the outline. The SRAM comes as an abstract and a typical Liberty view with no layout, so the chip's GDS
-must fill the 14 empty SRAM cells. No typical timing model of the block is written.
+must fill the 14 empty SRAM cells.
 
 Pins
 ----

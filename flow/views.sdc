@@ -1,11 +1,12 @@
-# The functional constraints as the views need them. The Tcl variable views_model is 1 for the Liberty models and 0
-# for the handed-off constraints.
+# One mode's constraints as the views need them. The Tcl variable views_mode names the mode, and views_model is 1 for
+# the Liberty models (func only) and 0 for the handed-off constraints.
 
 # SCAN ENABLE
-# func holds scan_en at 0. The two always-enabled clock gates take the inverted scan_en as enable, and OpenSTA passes
-# no rising edge through a gate whose enable is held at 1. Every clk_reg register and the core reset synchronizers
-# would then be left untimed, and the clk_reg port budgets would find no reference register. The case analysis is
-# therefore held back while the block's constraints are read, and set at the end.
+# Both modes hold scan_en constant, and OpenSTA passes no rising edge through a clock gate whose ENA or SE is held at
+# 1. In func that stops the two always-enabled gates, which take the inverted scan_en as enable, so every clk_reg
+# register and the core reset synchronizers would be left untimed. In shift it stops every gate, and neither clock
+# would reach a register. The port budgets would then find no reference register, so the case analysis is held back
+# while the block's constraints are read, and set at the end.
 set views_cases {}
 rename set_case_analysis set_case_analysis_block
 proc set_case_analysis {value objects} {
@@ -35,7 +36,7 @@ proc set_driving_cell {args} {
   }
 }
 
-source constraints/func.sdc
+source constraints/$views_mode.sdc
 
 rename set_driving_cell {}
 rename set_driving_cell_block set_driving_cell

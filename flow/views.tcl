@@ -21,8 +21,9 @@ proc input {path} {
 }
 
 set step [setting VIEWS_STEP]
-if {$step ni {abstract slow typical fast}} {
-  fail "step '$step' is none of abstract, slow, typical and fast"
+set steps {abstract func shift slow typical fast}
+if {$step ni $steps} {
+  fail "step '$step' is none of [join $steps {, }]"
 }
 set database [input [setting VIEWS_DB]]
 set spef [input [setting VIEWS_SPEF]]
@@ -35,11 +36,19 @@ if {![file isdirectory $output]} {
 if {[catch {read_db $database} message]} {
   fail "cannot read $database: $message"
 }
+set design [[ord::get_db_block] getName]
+
+# ABSTRACT
+if {$step eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $output/$design.lef
+  exit
+}
 
 # LIBRARIES
-# The abstract step writes no timing model, so it loads both corners and the port budgets of the handed-off
-# constraints are referenced to a register near the mean clock arrival at both. A model step loads its own corner only.
-set corners [expr {$step eq "abstract" ? {slow fast} : $step}]
+# A constraints step loads both corners, so that the port budgets of the handed-off constraints are referenced to a
+# register near the mean clock arrival at both. A model step loads its own corner only, and takes func.
+set constraints_step [expr {$step in {func shift}}]
+set corners [expr {$constraints_step ? {slow fast} : $step}]
 define_corners {*}$corners
 foreach corner $corners {
   set libraries [setting VIEWS_[string toupper $corner]_LIBERTY]
@@ -59,7 +68,8 @@ if {[catch {read_spef $spef} message]} {
 # The port budgets count from the mean clock arrival of the built tree. OpenSTA only warns about a name that matches
 # nothing, which is an error here.
 set sdc flow/views.sdc
-set ::views_model [expr {$step ne "abstract"}]
+set ::views_mode [expr {$constraints_step ? $step : "func"}]
+set ::views_model [expr {!$constraints_step}]
 set ::clock_tree_built 1
 rename ::sta::sta_warn ::sta::sta_warn_lenient
 proc ::sta::sta_warn {id message} {
@@ -74,15 +84,13 @@ if {[catch {read_sdc $sdc} message]} {
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_lenient ::sta::sta_warn
 if {![llength [all_clocks]]} {
-  fail "$sdc defines no clock"
+  fail "$sdc defines no clock in $::views_mode"
 }
 set_propagated_clock [all_clocks]
 
 # VIEWS
-set design [[ord::get_db_block] getName]
-if {$step eq "abstract"} {
-  write_sdc -no_timestamp $output/$design.sdc
-  write_abstract_lef -bloat_occupied_layers $output/$design.lef
+if {$constraints_step} {
+  write_sdc -no_timestamp $output/${design}_$step.sdc
 } else {
   report_worst_slack -max
   report_worst_slack -min
