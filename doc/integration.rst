@@ -159,8 +159,7 @@ The skew script's register means lie 11 to 25 ps above these figures. The two ar
 The timing models carry clock tree paths of their own, which a chip-level timer reads. They are written without a
 driving cell on the clock ports. In run 08's models these paths lay below the arrivals that the skew script measured on
 the same run, and the difference was not traced. The models are written again from the final database by
-``make views``, and run 09's have not been built yet, so their clock paths are still to be compared with the table
-above.
+``make views``. Run 09's were built, but their clock paths have not yet been compared with the table above.
 
 Port budgets
 ------------
@@ -324,7 +323,9 @@ Sign-off state
 
 The base is signed off. The whole sign-off run on run 09 ended in ``SIGNOFF PASS`` with an empty pending list
 (Sign-off run on run 09, section Checks). Every check passed, apart from six that do not apply to the block
-(antenna, frozen, rebuilt, levels, faults, record). The ECO revision is not yet built or signed off.
+(antenna, frozen, rebuilt, levels, faults, record). The ECO revisions were built on run 09's routed database as run
+10 and are not signed off: ECO B's sign-off run fails on routing and DRC with 94 corner-to-corner spacing violations
+between its rerouted nets and the wires that the ECO route held, and passes every other check.
 
 .. list-table::
    :header-rows: 1
@@ -369,12 +370,14 @@ The base is signed off. The whole sign-off run on run 09 ended in ``SIGNOFF PASS
    * - clock skew and macro lead, scan shift, gated flops, idle power
      - pass
      - project scripts on run 09
-   * - hand-off views
-     - not yet written from run 09
-     - none
-   * - ECO revision
-     - not built or signed off
-     - none
+   * - hand-off views of the base
+     - written from run 09's final database into a scratch folder, every SDC read back cleanly. Not yet written
+       for the ECO revision
+     - ``make views`` on run 09
+   * - ECO revisions
+     - built (run 10). ECO B fails routing and DRC (94 corner spacing violations) and passes the rest. ECO A's
+       sign-off run is not finished
+     - ``runs/flow_10_eco.rst``
 
 Note that the sign-off runs the DRC deck on a sample of windows, and 53,864 markers in 16 rules that stock blocks
 also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cell pins and no

@@ -18,3 +18,22 @@ pi0_rejector,setup_slack_ns,0.041457
 pi0_rejector,synth_cells,64818
 pi0_rejector,timed_endpoints,28055
 pi0_rejector,wire_length_um,452585
+pi0_rejector-eco_b,bench_cycles_per_cluster,8
+pi0_rejector-eco_b,bench_idle_end_ns,11056.4
+pi0_rejector-eco_b,bench_idle_start_ns,8227.4
+pi0_rejector-eco_b,bench_latency_cycles,26
+pi0_rejector-eco_b,bench_steady_end_ns,187868
+pi0_rejector-eco_b,bench_steady_start_ns,185846
+pi0_rejector-eco_b,cell_area_um2,9641.17
+pi0_rejector-eco_b,core_area_um2,39920
+pi0_rejector-eco_b,die_area_um2,40787.8
+pi0_rejector-eco_b,excepted_endpoints,156
+pi0_rejector-eco_b,exceptions,16
+pi0_rejector-eco_b,hold_slack_ns,0.00738
+pi0_rejector-eco_b,max_delays_ns,10.943
+pi0_rejector-eco_b,period_ns,0.943
+pi0_rejector-eco_b,power_mw,85.7037
+pi0_rejector-eco_b,setup_slack_ns,0.021595
+pi0_rejector-eco_b,synth_cells,64914
+pi0_rejector-eco_b,timed_endpoints,28056
+pi0_rejector-eco_b,wire_length_um,453120

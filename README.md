@@ -10,10 +10,18 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 The base revision is signed off: `signoff run signoff/pi0_rejector.toml` gives `SIGNOFF PASS pi0_rejector` on run 09,
 the flow at c1b8797 from synthesis to GDS (`runs/flow_09_route.rst`, `runs/signoff.rst`), with an empty pending list.
 The RTL is frozen (sources of commit 025ab6f), the outline is fixed at a 199.80 um square core in a 201.96 um die, and
-the netlist is frozen at run 09's routed base. Two functional ECOs follow on that database (plan, section
-Engineering change orders); their patches are in `eco/`, and their revision is not yet built or signed off. Run 09
-was made stage by stage (`make place ir-estimate cts groute`, `make finish`, then the sign-off run), not as one
-`make signoff` from a clean checkout. Figures below come from run 09 and its sign-off run unless a row says otherwise.
+the netlist is frozen at run 09's routed base. Run 09 was made stage by stage (`make place ir-estimate cts groute`,
+`make finish`, then the sign-off run), not as one `make signoff` from a clean checkout. Figures below come from run 09
+and its sign-off run unless a row says otherwise.
+
+The ECO stages ran on run 09 as run 10, at 3716c93 (`runs/flow_10_eco.rst`). The timing ECO found nothing to repair,
+so the signed base is run 09 unchanged. ECO B and then ECO A (plan, section Engineering change orders) were built on
+the routed database, each routing only its touched nets with every other wire held. Both meet their own limits of the
+plan (ECO B 30 cells added and none moved, ECO A 186 added and none moved; macros, pins, grid and clock tree
+unchanged). ECO B's sign-off run ends in `SIGNOFF FAIL pi0_rejector-eco_b`: routing and drc fail on 94
+corner-to-corner spacing violations between the rerouted nets and the held wires, while every other check passes,
+timing included (setup +21.6 ps at SS, hold +7.4 ps at FF). ECO A has the same routing method, and its sign-off run
+had not ended at this commit. Neither revision is signed off, and release 1.0 has not been made.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -43,9 +51,15 @@ was made stage by stage (`make place ir-estimate cts groute`, `make finish`, the
 
 The whole run's verdict and every item are in `runs/signoff.rst`, and its figures in `runs/signoff.csv`.
 
-Open: the ECO revision (ECO B, then ECO A on top) is to be built on run 09's routed database and signed off with its
-own configuration; the hand-off views of both revisions and release 1.0 follow it. A whole `make signoff` from a
-clean checkout has not been run. The SRAM timing and power rest on a typical-only view.
+Open:
+- The ECO revisions. The held route does not check the corner spacing rule against the held wires (run 10), so
+  ECO B fails sign-off on routing and drc, and ECO A is expected to. The fix is the next step, then both revisions'
+  sign-off runs, their views and release 1.0 (`signoff run --release` on each configuration).
+- A whole `make signoff` from a clean checkout has not been run. With both ECOs it chains the base flow (about three
+  hours), the timing ECO, both ECOs and three sign-off runs, about five to six hours on this machine.
+- The SRAM timing and power rest on a typical-only view.
+- CI takes about 25 minutes against the aim of 20. Synthesis (9 min) and global placement (6 min) take most of it;
+  detailed placement takes about 1.5 min, so stopping before it would not reach the aim.
 
 ## Documents
 
@@ -77,10 +91,14 @@ needs and calls it.
     make synth floorplan place cts groute    # the flow through global routing, in build/flow
     make ir-estimate grid-drc                 # the grid's drop and rule checks on the placed block
     make finish                               # detailed routing, fill, extraction and GDS
-    make signoff                              # the above, the whole sign-off run and the project's own scripts
-    make record                               # the sign-off run again, recording its figures in runs/signoff.csv
-    make views                                # GDS, netlist, SPEF, SDC, LEF and a Liberty model per corner
+    make eco-timing                           # repair on the extracted wires of the routed base
+    make eco-b eco-a                          # the two functional ECOs on the routed database, in that order
+    make signoff-base signoff-eco-b signoff-eco-a    # a revision's whole sign-off run and the project's scripts
+    make signoff                              # all of the above from the flow's first step, then the views
+    make record                               # the base's sign-off run again, recording its figures
+    make views views-eco-a                    # GDS, netlist, SPEF, SDC per mode, LEF and Liberty per corner
     make targets                              # the project's own target checks on the latest stage
     python3 -m model.generate --out tests/cases --lanes 3    # regenerate the vectors
 
-`make signoff` runs outside CI and takes about three hours on eight threads, most of it in detailed routing.
+`make signoff` runs outside CI. The base flow takes about three hours on eight threads, most of it in detailed
+routing, and each ECO with its sign-off run about one more.
