@@ -375,8 +375,8 @@ between its rerouted nets and the wires that the ECO route held, and passes ever
        for the ECO revision
      - ``make views`` on run 09
    * - ECO revisions
-     - built (run 10). ECO B fails routing and DRC (94 corner spacing violations) and passes the rest. ECO A's
-       sign-off run is not finished
+     - built (run 10). ECO B fails routing and DRC (94 corner spacing violations) and passes the rest. ECO A fails
+       the same two checks (126 corner spacing violations) and passes the rest
      - ``runs/flow_10_eco.rst``
 
 Note that the sign-off runs the DRC deck on a sample of windows, and 53,864 markers in 16 rules that stock blocks

@@ -130,5 +130,12 @@ pair tracker among them). The patch added 186 cells and removed 26, with no repa
     eco_check: 186 added, 26 removed, 0 moved, 0 resized
     eco_check: PASS
 
-Routing took 11 min. The held route has the same gap as in ECO B, so the revision is expected to fail the corner
-rule as well. Its sign-off run had not ended when this record was written.
+Routing took 11 min. The held route has the same gap as in ECO B. The sign-off run on this revision ended in
+``SIGNOFF FAIL pi0_rejector-eco_a`` with 26 checks passed and two failed:
+
+- routing: 126 corner-to-corner spacing violations (Corner_Spacing on M2 51, M3 74, M4 1);
+- drc: M2.S.6 (22 markers) and M3.S.6 (40 markers) in the sampled windows, the same kind of violation seen by the
+  deck.
+
+Its figures, in ``runs/signoff.csv``: setup +21.5 ps at SS, hold +7.4 ps at FF, 85.77 mW, 64,923 synthesized cells,
+cell area 9,658.7 um2 and 453,880 um of signal wire.

@@ -19,4 +19,4 @@ flow_09_grt,c1b8797,groute,26.1,0.0,20.0,0,n/a,9775,76628,"6338 hold buffers; M7
 flow_09_route,c1b8797,final,41.5,0.0,9.9,0,0,9640,72007,"SIGNOFF PASS; signoff slack with extracted parasitics (setup SS func, hold FF func); shift hold 11.2 ps; IR 1.76% VDD and 1.75% VSS at 85.7 mW; skew 59.5 ps SS and 54.2 ps FF; detailed route 1 h 36 min, 0 markers"
 flow_10_eco_timing,3716c93,eco,41.5,0.0,9.9,0,0,9640,72007,"timing ECO on run 09: nothing to repair on extracted wires, the base stands unchanged"
 flow_10_eco_b,3716c93,eco,21.6,0.0,7.4,n/a,94,9641,72018,"ECO B: 30 added, 19 removed, 0 moved; held route 23 min, 0 router markers; SIGNOFF FAIL on routing and drc (94 corner-spacing violations against held wires)"
-flow_10_eco_a,3716c93,eco,21.9,0.0,7.4,n/a,n/a,n/a,72178,"ECO A on ECO B: 186 added, 26 removed, 0 moved; held route 11 min, 0 router markers; flow figures (flow constraints, extracted); sign-off not finished"
+flow_10_eco_a,3716c93,eco,21.5,0.0,7.4,n/a,126,9659,72178,"ECO A on ECO B: 186 added, 26 removed, 0 moved; held route 11 min, 0 router markers; SIGNOFF FAIL on routing and drc (126 corner-spacing violations against held wires); sign-off slack"

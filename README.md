@@ -20,8 +20,10 @@ the routed database, each routing only its touched nets with every other wire he
 plan (ECO B 30 cells added and none moved, ECO A 186 added and none moved; macros, pins, grid and clock tree
 unchanged). ECO B's sign-off run ends in `SIGNOFF FAIL pi0_rejector-eco_b`: routing and drc fail on 94
 corner-to-corner spacing violations between the rerouted nets and the held wires, while every other check passes,
-timing included (setup +21.6 ps at SS, hold +7.4 ps at FF). ECO A has the same routing method, and its sign-off run
-had not ended at this commit. Neither revision is signed off, and release 1.0 has not been made.
+timing included (setup +21.6 ps at SS, hold +7.4 ps at FF). ECO A's sign-off run ends in `SIGNOFF FAIL
+pi0_rejector-eco_a` on the same two checks (126 corner-to-corner spacing violations in routing; M2.S.6 and M3.S.6 in
+drc), with 26 checks passed, setup +21.5 ps at SS and hold +7.4 ps at FF. Neither revision is signed off, and release
+1.0 has not been made.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
