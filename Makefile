@@ -252,18 +252,37 @@ eco-functional:
 # SIGN-OFF
 # The base is built to GDS, the timing ECO is applied, and the result is signed off with --record and checked by the
 # project's own scripts. ECO B and ECO A are then built on it in turn and signed off, and the views of the base and of
-# the second revision are written. Every step that can run does, and the target fails at the end if any failed.
+# the second revision are written. Each sign-off run goes alongside the next build, and no two sign-off runs at once,
+# since each --record run writes runs/signoff.csv: the base's with ECO B's build, ECO B's with ECO A's, ECO A's with
+# the base's views. Every step that can run does, and the target fails at the end if any failed. Each step's output
+# goes to its own log under build/signoff/make.
 SIGNOFF_OUT = build/signoff
 SIGNED = $(ECO_RESULTS)
+STEP = $(MAKE) --no-print-directory
 
 .PHONY: signoff signoff-base record final-targets
 signoff: place ir-estimate grid-drc cts groute finish eco-timing
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	{ $(MAKE) --no-print-directory eco-b && $(MAKE) --no-print-directory signoff-eco-b; } || status=1; \
-	{ $(MAKE) --no-print-directory eco-a && $(MAKE) --no-print-directory signoff-eco-a; } || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-eco-a || status=1; \
+	mkdir -p $(SIGNOFF_OUT)/make
+	status=0; log=$(SIGNOFF_OUT)/make; \
+	$(STEP) signoff-base > $$log/signoff-base.log 2>&1 & job=$$!; \
+	$(STEP) eco-b > $$log/eco-b.log 2>&1; eco_b=$$?; \
+	wait $$job || status=1; tail -4 $$log/signoff-base.log; \
+	if test $$eco_b -eq 0; then \
+		$(STEP) signoff-eco-b > $$log/signoff-eco-b.log 2>&1 & job=$$!; \
+		$(STEP) eco-a > $$log/eco-a.log 2>&1; eco_a=$$?; \
+		wait $$job || status=1; tail -4 $$log/signoff-eco-b.log; \
+	else \
+		status=1; eco_a=1; tail -4 $$log/eco-b.log; echo "signoff: ECO B was not built, nor ECO A on it"; \
+	fi; \
+	$(STEP) views > $$log/views.log 2>&1 & job=$$!; \
+	if test $$eco_a -eq 0; then \
+		$(STEP) signoff-eco-a > $$log/signoff-eco-a.log 2>&1 || status=1; tail -4 $$log/signoff-eco-a.log; \
+		$(STEP) views-eco-a > $$log/views-eco-a.log 2>&1 || status=1; tail -4 $$log/views-eco-a.log; \
+	else \
+		status=1; test $$eco_b -ne 0 || tail -4 $$log/eco-a.log; \
+	fi; \
+	wait $$job || status=1; tail -4 $$log/views.log; \
+	echo "signoff: make signoff ended with status $$status"; \
 	exit $$status
 
 signoff-base:

@@ -201,6 +201,70 @@ proc eco_hold_marker_nets {report} {
   return [dict keys $found]
 }
 
+# CHECK ROUNDS
+# The scratch router does not hold its new wires to the corner-to-corner spacing rule against the held wires, which
+# it sees as special wiring: run 10 left 94 such violations in ECO B and 126 in ECO A that its own report did not
+# show. The router's checker therefore runs afresh on this database, where every wire is a regular one again, over
+# the box of the routed nets' guides with ECO_CHECK_MARGIN um (default 10) around it: over the whole die, the checker
+# of run 11 outgrew the memory that a sign-off run beside it left. The signal nets at its markers, routed and held
+# alike, are routed again together, so that the router places both sides of each violation, for up to three rounds.
+# Clock nets stay held. The last check's report is the stage's count of markers.
+set ::eco_hold_last_check ""
+
+# names is a dict of the routed nets' names.
+proc eco_hold_check {report names} {
+  global eco_hold_last_check
+  set block [ord::get_db_block]
+  set margin [expr {round([expr {[info exists ::env(ECO_CHECK_MARGIN)] ? $::env(ECO_CHECK_MARGIN) : 10}] \
+    * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set box [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]]
+  foreach name [dict keys $names] {
+    foreach guide [[$block findNet $name] getGuides] {
+      set edge [$guide getBox]
+      set box [list [expr {min([lindex $box 0], [$edge xMin])}] [expr {min([lindex $box 1], [$edge yMin])}] \
+        [expr {max([lindex $box 2], [$edge xMax])}] [expr {max([lindex $box 3], [$edge yMax])}]]
+    }
+  }
+  if {[lindex $box 0] > [lindex $box 2]} {
+    utl::error FLW 945 "the routed nets have no guides to bound the check"
+  }
+  set box [list [expr {max([$die xMin], [lindex $box 0] - $margin)}] [expr {max([$die yMin], [lindex $box 1] - $margin)}] \
+    [expr {min([$die xMax], [lindex $box 2] + $margin)}] [expr {min([$die yMax], [lindex $box 3] + $margin)}]]
+  set started [clock seconds]
+  drt::check_drc -box $box -output_file $report
+  if {![file exists $report]} {
+    utl::error FLW 942 "the router's checker wrote no report $report"
+  }
+
+  # A marker counts only where one of its nets was routed here. The start had no marker in sign-off, and a marker
+  # between two wires that did not change stood at the start: the checker run alone also reports such markers at
+  # the edges of its tiles (run 11: 554 of 684 markers, each with one net).
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set kept {}
+  set all 0
+  foreach marker [lrange [split [regsub -all -line {^violation type} $text "\x01&"] "\x01"] 1 end] {
+    incr all
+    regexp -line {^\s*srcs:(.*)$} $marker - sources
+    foreach source [split [string trim $sources] " "] {
+      if {[string match net:* $source] && [dict exists $names [string range $source 4 end]]} {
+        lappend kept $marker
+        break
+      }
+    }
+  }
+  set filtered [file rootname $report]_routed.rpt
+  set file [open $filtered w]
+  puts -nonewline $file [join $kept ""]
+  close $file
+  set eco_hold_last_check $filtered
+  utl::info FLW 944 "checker: [llength $kept] markers at routed nets, of $all, in the box $box in\
+    [expr {[clock seconds] - $started}] s ($filtered)"
+  return [llength $kept]
+}
+
 proc eco_hold_route {route_arguments {names {}}} {
   set block [ord::get_db_block]
   set routed [eco_hold_route_once $route_arguments $names]
@@ -220,6 +284,25 @@ proc eco_hold_route {route_arguments {names {}}} {
         odb::dbWire_destroy $wire
       }
     }
+    lappend routed {*}[eco_hold_route_once $route_arguments $nets]
+  }
+
+  set stem [file rootname $report]
+  for {set round 1} {1} {incr round} {
+    set check ${stem}_check$round.rpt
+    set markers [eco_hold_check $check [dict create {*}[concat {*}[lmap name $routed {list $name 1}]]]]
+    set nets [eco_hold_marker_nets $::eco_hold_last_check]
+    if {$markers == 0 || [llength $nets] == 0 || $round > 3} {
+      break
+    }
+    utl::info FLW 943 "check round $round: [llength $nets] signal nets at $markers markers routed again together"
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set route_arguments [dict replace $route_arguments -output_drc ${stem}_check${round}_route.rpt]
     lappend routed {*}[eco_hold_route_once $route_arguments $nets]
   }
   return [lsort -unique $routed]

@@ -67,16 +67,13 @@ log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # MARKERS
 # The database is written either way, so that a failed route can be looked at. ECO_ROUTE_MARKERS is the start's own
-# count, none by default. Each antenna round reports only around its own nets, so the reports of all rounds are added
-# up, which can count a marker that a later round removed.
-set markers 0
-foreach report $reports {
-  set file [open $report]
-  incr markers [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
+# count, none by default. The count is the last whole-die check of the held router (flow/eco_hold_route.tcl, check
+# rounds), which ran after the last wires were routed.
+set file [open $::eco_hold_last_check]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
 set allowed [expr {[env_var_exists_and_non_empty ECO_ROUTE_MARKERS] ? $::env(ECO_ROUTE_MARKERS) : 0}]
 if {$markers > $allowed} {
-  utl::error FLW 986 "$markers routing markers left, against $allowed at the start"
+  utl::error FLW 986 "$markers routing markers left in $::eco_hold_last_check, against $allowed at the start"
 }
 utl::info FLW 987 "$markers routing markers left"

@@ -156,7 +156,8 @@ if {![env_var_exists_and_non_empty ECO_ROUTE_MARKERS]} {
 if {![design_is_routed]} {
   utl::error FLW 957 "nets are left unrouted after the timing ECO"
 }
-set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+# The count is the last whole-die check of the held router (flow/eco_hold_route.tcl, check rounds).
+set report [open $::eco_hold_last_check]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 utl::info FLW 958 "$markers routing markers after the timing ECO, $::env(ECO_ROUTE_MARKERS) allowed"

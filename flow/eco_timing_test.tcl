@@ -28,7 +28,8 @@ proc eco_hold_route {arguments names} {
   if {$failure ne ""} {
     utl::error FLW [lindex $failure 0] [lindex $failure 1]
   }
-  set report [open [dict get $arguments -output_drc] w]
+  set ::eco_hold_last_check [dict get $arguments -output_drc]_check.rpt
+  set report [open $::eco_hold_last_check w]
   for {set marker 0} {$marker < $markers} {incr marker} {
     puts $report "violation type: Metal Spacing\n\tsrcs: net:stub\n\tbbox = (0, 0) - (1, 1) on Layer M4"
   }
