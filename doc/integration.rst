@@ -381,8 +381,9 @@ between its rerouted nets and the wires that the ECO route held, and passes ever
 
 Note that the sign-off runs the DRC deck on a sample of windows, and 53,864 markers in 16 rules that stock blocks
 also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cell pins and no
-device was extracted. Run 09 was made stage by stage, and a whole ``make signoff`` from a clean checkout has not been
-run.
+device was extracted. Run 09 was made stage by stage. Run 11 ran the base's part of ``make signoff`` from a clean
+checkout of 1ac82e5 and repeated run 09's result exactly (``runs/flow_11_clean.rst``); the ECO part of a whole
+``make signoff`` has not been run from a clean checkout.
 
 Pin list
 --------

@@ -231,8 +231,22 @@ proc eco_hold_check {report names} {
   }
   set box [list [expr {max([$die xMin], [lindex $box 0] - $margin)}] [expr {max([$die yMin], [lindex $box 1] - $margin)}] \
     [expr {min([$die xMax], [lindex $box 2] + $margin)}] [expr {min([$die yMax], [lindex $box 3] + $margin)}]]
+  # The checker runs in a session of its own, which frees its memory before the next round's scratch route: kept in
+  # this session, it and a scratch route of 151 nets outgrew the machine in run 11.
   set started [clock seconds]
-  drt::check_drc -box $box -output_file $report
+  set work $::env(OBJECTS_DIR)/hold_check
+  file delete -force $work $report
+  file mkdir $work
+  write_db $work/check.odb
+  set script [open $work/check.tcl w]
+  puts $script "read_db $work/check.odb\nset_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]"
+  puts $script "drt::check_drc -box {$box} -output_file $report"
+  close $script
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $openroad -no_init -no_splash -exit $work/check.tcl >& $work/check.log} message]} {
+    utl::error FLW 946 "the router's checker failed, see $work/check.log: $message"
+  }
+  file delete $work/check.odb
   if {![file exists $report]} {
     utl::error FLW 942 "the router's checker wrote no report $report"
   }

@@ -9,10 +9,12 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 
 The base revision is signed off: `signoff run signoff/pi0_rejector.toml` gives `SIGNOFF PASS pi0_rejector` on run 09,
 the flow at c1b8797 from synthesis to GDS (`runs/flow_09_route.rst`, `runs/signoff.rst`), with an empty pending list.
-The RTL is frozen (sources of commit 025ab6f), the outline is fixed at a 199.80 um square core in a 201.96 um die, and
-the netlist is frozen at run 09's routed base. Run 09 was made stage by stage (`make place ir-estimate cts groute`,
-`make finish`, then the sign-off run), not as one `make signoff` from a clean checkout. Figures below come from run 09
-and its sign-off run unless a row says otherwise.
+Run 11 rebuilt the base from a clean checkout of 1ac82e5 into an empty build folder, with the targets of
+`make signoff` for the base in two calls (`make eco-timing`, then the remaining base targets and `make signoff-base`),
+and repeated run 09 exactly: the same netlist, the same 19 sign-off figures, `SIGNOFF PASS pi0_rejector` and every
+project script passing (`runs/flow_11_clean.rst`). The RTL is frozen (sources of commit 025ab6f), the outline is
+fixed at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at run 09's routed base. Figures below
+come from run 09 and its sign-off run, which run 11 repeated, unless a row says otherwise.
 
 The ECO stages ran on run 09 as run 10, at 3716c93 (`runs/flow_10_eco.rst`). The timing ECO found nothing to repair,
 so the signed base is run 09 unchanged. ECO B and then ECO A (plan, section Engineering change orders) were built on
@@ -22,8 +24,9 @@ unchanged). ECO B's sign-off run ends in `SIGNOFF FAIL pi0_rejector-eco_b`: rout
 corner-to-corner spacing violations between the rerouted nets and the held wires, while every other check passes,
 timing included (setup +21.6 ps at SS, hold +7.4 ps at FF). ECO A's sign-off run ends in `SIGNOFF FAIL
 pi0_rejector-eco_a` on the same two checks (126 corner-to-corner spacing violations in routing; M2.S.6 and M3.S.6 in
-drc), with 26 checks passed, setup +21.5 ps at SS and hold +7.4 ps at FF. Neither revision is signed off, and release
-1.0 has not been made.
+drc), with 26 checks passed, setup +21.5 ps at SS and hold +7.4 ps at FF. The held route now checks its result with
+the router's checker and routes both nets of each marker again; that stage has not yet completed a run (run 11).
+Neither revision is signed off, and release 1.0 has not been made.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -55,13 +58,14 @@ The whole run's verdict and every item are in `runs/signoff.rst`, and its figure
 
 Open:
 - The ECO revisions. The held route does not check the corner spacing rule against the held wires (run 10), so
-  ECO B fails sign-off on routing and drc, and ECO A is expected to. The fix is the next step, then both revisions'
-  sign-off runs, their views and release 1.0 (`signoff run --release` on each configuration).
-- A whole `make signoff` from a clean checkout has not been run. With both ECOs it chains the base flow (about three
-  hours), the timing ECO, both ECOs and three sign-off runs, about five to six hours on this machine.
+  ECO B and ECO A fail sign-off on routing and drc. The check rounds added in run 11 found 102 markers at routed nets
+  in ECO B, 119 of the 130 two-net markers in the box being corner spacing, but both runs were killed for memory
+  before the rounds ended (`runs/flow_11_clean.rst`). Next: ECO B and ECO A with the checker in its own session, both
+  revisions' sign-off runs, their views, and release 1.0 (`signoff run --release` on each configuration).
+- A whole `make signoff` from a clean checkout has not been run in one call. Run 11 ran the base's part of it from a
+  clean checkout (about 1 h 53 min on this machine); the ECO part waits for the fix above.
 - The SRAM timing and power rest on a typical-only view.
-- CI takes about 25 minutes against the aim of 20. Synthesis (9 min) and global placement (6 min) take most of it;
-  detailed placement takes about 1.5 min, so stopping before it would not reach the aim.
+- CI took 14 min on 6e29a39 on this machine, against the aim of 20 (25 min on the earlier machine).
 
 ## Documents
 
@@ -102,5 +106,6 @@ needs and calls it.
     make targets                              # the project's own target checks on the latest stage
     python3 -m model.generate --out tests/cases --lanes 3    # regenerate the vectors
 
-`make signoff` runs outside CI. The base flow takes about three hours on eight threads, most of it in detailed
-routing, and each ECO with its sign-off run about one more.
+`make signoff` runs outside CI. On this machine the base flow to GDS took 69 min on eight threads (41 min of it in
+detailed routing, 28 GB) and the base's sign-off run with the project scripts 24 min (run 11). Each sign-off run goes
+beside the next ECO build; no two sign-off runs go at once, since each writes `runs/signoff.csv`.
