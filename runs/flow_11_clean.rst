@@ -72,5 +72,14 @@ The first attempt ran the checker over the whole die in the route session, besid
 killed when the machine ran out of memory. The second, over the box, was killed the same way after check round 1:
 the scratch route of the 151 nets peaked at 46.0 GB while the route session still held the checker's data, and a CI
 run was going beside it. The checker now runs in a session of its own that ends before the next scratch route. That
-version had not been run through ``make eco-b`` when this record was written, so neither ECO revision has been
-rebuilt or signed off in run 11.
+version was then run through ``make eco-b`` (a53626e) on run 11's base. The route's first check again found 102
+markers at routed nets; the three check rounds brought them to 77 and, after the fourth check, to 54, in the box
+19070 3110 192970 160480 (805 markers in the box, most of them single-net markers on tile edges). The stage then
+stopped, as it must, at::
+
+    [ERROR FLW-0986] 54 routing markers left in .../eco_route_drc_check4_routed.rpt, against 0 at the start
+
+after 1858 s of routing, so ECO B's sign-off run did not start, and ECO A was not built. Rerouting both nets of a
+marker with every other neighbour still held as special wiring leaves the scratch router blind to the same rule
+against the next neighbour, so each round moves part of the violations instead of clearing them. Neither ECO
+revision was rebuilt or signed off in run 11.

@@ -22,3 +22,4 @@ flow_10_eco_b,3716c93,eco,21.6,0.0,7.4,n/a,94,9641,72018,"ECO B: 30 added, 19 re
 flow_10_eco_a,3716c93,eco,21.5,0.0,7.4,n/a,126,9659,72178,"ECO A on ECO B: 186 added, 26 removed, 0 moved; held route 11 min, 0 router markers; SIGNOFF FAIL on routing and drc (126 corner-spacing violations against held wires); sign-off slack"
 flow_11_base,1ac82e5,final,41.5,0.0,9.9,0,0,9640,72007,"clean checkout into an empty build folder: make eco-timing (69 min) then the base's sign-off targets; SIGNOFF PASS and every project script passing, figures identical to run 09; detailed route 41 min, 28.0 GB"
 flow_11_eco_b,6e29a39,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"ECO B with the check rounds: 102 checker markers at routed nets after the held route (119 of 130 two-net markers in the box corner spacing); killed for memory in check round 1 (scratch route peak 46.0 GB)"
+flow_11_eco_b3,a53626e,eco,n/a,n/a,n/a,n/a,54,n/a,n/a,"ECO B with the checker in its own session: checker markers at routed nets 102 -> 77 -> 54 over three check rounds; stopped at FLW-0986 after 1858 s of routing; not signed off"

@@ -25,7 +25,8 @@ corner-to-corner spacing violations between the rerouted nets and the held wires
 timing included (setup +21.6 ps at SS, hold +7.4 ps at FF). ECO A's sign-off run ends in `SIGNOFF FAIL
 pi0_rejector-eco_a` on the same two checks (126 corner-to-corner spacing violations in routing; M2.S.6 and M3.S.6 in
 drc), with 26 checks passed, setup +21.5 ps at SS and hold +7.4 ps at FF. The held route now checks its result with
-the router's checker and routes both nets of each marker again; that stage has not yet completed a run (run 11).
+the router's checker and routes both nets of each marker again; in run 11 (a53626e) that left 54 of 102 markers
+after three rounds, and the stage stopped on them.
 Neither revision is signed off, and release 1.0 has not been made.
 
 | target | limit | measured | run | state |
@@ -59,9 +60,10 @@ The whole run's verdict and every item are in `runs/signoff.rst`, and its figure
 Open:
 - The ECO revisions. The held route does not check the corner spacing rule against the held wires (run 10), so
   ECO B and ECO A fail sign-off on routing and drc. The check rounds added in run 11 found 102 markers at routed nets
-  in ECO B, 119 of the 130 two-net markers in the box being corner spacing, but both runs were killed for memory
-  before the rounds ended (`runs/flow_11_clean.rst`). Next: ECO B and ECO A with the checker in its own session, both
-  revisions' sign-off runs, their views, and release 1.0 (`signoff run --release` on each configuration).
+  in ECO B, 119 of the 130 two-net markers in the box being corner spacing. Two runs were killed for memory; the
+  third, with the checker in its own session, brought them from 102 to 54 in three rounds and stopped at FLW-0986
+  (`runs/flow_11_clean.rst`). Next: a route that sees the neighbours' wires as the checker does, both revisions'
+  sign-off runs, their views, and release 1.0 (`signoff run --release` on each configuration).
 - A whole `make signoff` from a clean checkout has not been run in one call. Run 11 ran the base's part of it from a
   clean checkout (about 1 h 53 min on this machine); the ECO part waits for the fix above.
 - The SRAM timing and power rest on a typical-only view.
