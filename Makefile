@@ -158,8 +158,9 @@ finish:
 
 # TIMING ECO
 # The routed base is copied into a variant of its own and repaired there on its extracted wires. Where the repair
-# changes nothing, the base stands unchanged as the result. Otherwise only the touched nets are routed again, with
-# every other wire held (flow/eco_hold_route.tcl), and the result is filled, extracted and streamed to GDS. The
+# changes nothing, the base stands unchanged as the result. Otherwise the touched nets are routed again by the
+# detailed router on the routed database, which keeps every other wire unless a violation needs it moved
+# (flow/eco_detailed_route.tcl), and the result is filled, extracted and streamed to GDS. The
 # markers that the base route left are the most that the ECO may leave. Runs repeat exactly only at the same thread
 # count, so the ECO stages are pinned to eight threads like the flow.
 ECO_VARIANT ?= eco
@@ -199,14 +200,21 @@ eco-timing-test:
 # Each ECO applies its RTL patches to a copy of the sources and synthesises the copy with the flow's settings, from
 # inside the copy so that the netlist names the same source files as the base's. flow/eco_patch.py copies the changed
 # cones into the routed start, the ECO session places the new cells and repairs, and the route session, under the
-# route lock, routes the touched nets alone. ECO A starts from ECO B's result and carries both patches. The new
-# netlist stays as the variant's 1_2_yosys.v, which sign-off reads as files.synth with -D results=<variant folder>.
+# route lock, routes the touched nets on the routed database (flow/eco_detailed_route.tcl). ECO A starts from ECO B's
+# result and carries both patches. The new netlist stays as the variant's 1_2_yosys.v, which sign-off reads as
+# files.synth with -D results=<variant folder>.
 FUNCTIONAL_WORK ?= $(FLOW_DIR)
 FUNCTIONAL_RESULTS = $(FUNCTIONAL_WORK)/results/asap7/pi0_rejector
 FUNCTIONAL_FOLDERS = $(foreach kind,results logs reports objects,\
 	$(FUNCTIONAL_WORK)/$(kind)/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT))
 FUNCTIONAL_REPORTS = $(FUNCTIONAL_WORK)/reports/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)
 FUNCTIONAL_SOURCES = $(FUNCTIONAL_WORK)/sources/$(FUNCTIONAL_VARIANT)
+FUNCTIONAL_LOGS = $(FUNCTIONAL_WORK)/logs/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)
+# The route stage stops with FLW-0938 when the router finds a pin without access point, after it has listed the
+# nets to route from the start in the release file, and runs again, up to ECO_ROUTE_ATTEMPTS times
+# (flow/eco_detailed_route.tcl).
+FUNCTIONAL_RELEASE = $(FUNCTIONAL_WORK)/objects/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)/eco_route_release.txt
+ECO_ROUTE_ATTEMPTS ?= 4
 FUNCTIONAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FUNCTIONAL_WORK)) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	FLOW_VARIANT=$(FUNCTIONAL_VARIANT)
@@ -234,8 +242,15 @@ eco-functional:
 	time $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_patch.py RUN_LOG_NAME_STEM=6_0_eco_patch $(FUNCTIONAL_INPUTS)
 	time $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional \
 		$(FUNCTIONAL_INPUTS)
-	time flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-		DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS)
+	rm -f $(FUNCTIONAL_RELEASE)
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+		time flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_route DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
+			ECO_RELEASE_FILE=$(abspath $(FUNCTIONAL_RELEASE)) && break; \
+		cp $(FUNCTIONAL_LOGS)/6_0_eco_route.log $(FUNCTIONAL_LOGS)/6_0_eco_route_attempt$$attempt.log; \
+		grep -q 'FLW-0938' $(FUNCTIONAL_LOGS)/6_0_eco_route.log || exit 1; \
+		test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-functional: no route in $$attempt attempts"; exit 1; }; \
+	done
 	time $(FUNCTIONAL_ORFS) do-6_report
 	cp $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.sdc $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_final.sdc
 	time $(FUNCTIONAL_ORFS) do-gds

@@ -548,8 +548,10 @@ specification, the model and the testbench together:
 ECO B goes first, because the clustering neighbour's next stepping needs the 6-cycle ready turnaround, while ECO A
 waits for its approval. The second revision carries both. Each ECO's disturbance is counted against the routed
 database that it starts from: ECO B against the base, ECO A against ECO B's result. The macros, pins, power grid and
-clock tree stay as they are, and each ECO may add or move at most 300 cells. ``scripts/eco_check.py`` counts the
-cells added and moved and fails if any frozen item changed.
+clock tree cells stay as they are, and each ECO may add or move at most 300 cells. ``scripts/eco_check.py`` counts
+the cells added and moved and fails if any frozen item changed. The touched nets are routed by the detailed router
+on the routed database, which keeps every other wire unless a violation makes it move a neighbour; clock nets can
+be among those, so ``scripts/eco_check.py`` counts the nets whose wires changed and names each clock net among them.
 
 Budgets
 -------

@@ -1,9 +1,9 @@
 # ROUTING
-# The touched nets have no wires left. They are routed alone along their new guides, and every other wire, the clock
-# tree's included, stays exactly as it was (flow/eco_hold_route.tcl).
+# The touched nets have no wires left. The detailed router routes them along their new guides on this database, where
+# it keeps every other wire unless a violation needs it moved (flow/eco_detailed_route.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_grt.odb 5_eco_grt.sdc
-source [file join [file dirname [info script]] eco_hold_route.tcl]
+source [file join [file dirname [info script]] eco_detailed_route.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -13,8 +13,51 @@ proc route_arguments {report} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   return $arguments
 }
+# RELEASED NETS
+# Signal nets with M1 or M2 wire over a new cell (flow/eco_release.py), and the nets that an earlier attempt of this
+# stage listed in ECO_RELEASE_FILE (flow/eco_detailed_route.tcl, pins without access), lose their wires here and are
+# routed from the start with the touched nets.
+set release_list $::env(OBJECTS_DIR)/eco_route_over_cells.txt
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+if {[catch {exec $openroad -python -no_init -no_splash -exit [file join [file dirname [info script]] eco_release.py] \
+      $::env(RESULTS_DIR)/5_eco_grt.odb $release_list} message]} {
+  utl::error FLW 945 "flow/eco_release.py failed: $message"
+}
+puts $message
+set released {}
+if {![info exists ::env(ECO_RELEASE_FILE)]} {
+  set ::env(ECO_RELEASE_FILE) $::env(OBJECTS_DIR)/eco_route_release.txt
+}
+foreach path [list $release_list $::env(ECO_RELEASE_FILE)] {
+  if {[file exists $path]} {
+    set file [open $path]
+    foreach name [split [read $file] "\n"] {
+      if {[string trim $name] ne ""} {
+        dict set released [string trim $name] 1
+      }
+    }
+    close $file
+  }
+}
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 946 "$name, listed to be routed again, is not a net of the block"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 947 "[dict size $released] nets routed again with the touched nets"
+
+set touched {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    lappend touched [$net getName]
+  }
+}
 set reports [list $::env(REPORTS_DIR)/eco_route_drc.rpt]
-eco_hold_route [route_arguments [lindex $reports end]]
+eco_detailed_route [route_arguments [lindex $reports end]] $touched
 
 # Rerouted nets can break the antenna rules again. The diodes of a round are placed with global routing open, so
 # that the nets that they join get new guides, and those nets alone are routed again.
@@ -50,7 +93,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     break
   }
   lappend reports $::env(REPORTS_DIR)/eco_route_drc_antenna$round.rpt
-  eco_hold_route [route_arguments [lindex $reports end]] [dict keys $diode_nets]
+  eco_detailed_route [route_arguments [lindex $reports end]] [dict keys $diode_nets]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 utl::info FLW 985 "routing done after [expr {[clock seconds] - $started}] s"
@@ -67,13 +110,10 @@ log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # MARKERS
 # The database is written either way, so that a failed route can be looked at. ECO_ROUTE_MARKERS is the start's own
-# count, none by default. The count is the last whole-die check of the held router (flow/eco_hold_route.tcl, check
-# rounds), which ran after the last wires were routed.
-set file [open $::eco_hold_last_check]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+# count, none by default. The count is the report of the router's last run, which covers the whole die.
+set markers [eco_route_markers $::eco_route_last_report]
 set allowed [expr {[env_var_exists_and_non_empty ECO_ROUTE_MARKERS] ? $::env(ECO_ROUTE_MARKERS) : 0}]
 if {$markers > $allowed} {
-  utl::error FLW 986 "$markers routing markers left in $::eco_hold_last_check, against $allowed at the start"
+  utl::error FLW 986 "$markers routing markers left in $::eco_route_last_report, against $allowed at the start"
 }
 utl::info FLW 987 "$markers routing markers left"

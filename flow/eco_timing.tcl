@@ -142,11 +142,12 @@ utl::info FLW 954 "[dict size $reroute] nets to route"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTING
-# The touched nets alone are routed, and every other wire stays as it is (flow/eco_hold_route.tcl).
-source [file join [file dirname [info script]] eco_hold_route.tcl]
+# The touched nets are routed on this database, where the router keeps every other wire unless a violation needs it
+# moved (flow/eco_detailed_route.tcl).
+source [file join [file dirname [info script]] eco_detailed_route.tcl]
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-eco_hold_route $route_args [dict keys $reroute]
+eco_detailed_route $route_args [dict keys $reroute]
 
 # CHECKS
 # The base route can leave markers of its own, so the limit is the count that it left.
@@ -156,10 +157,8 @@ if {![env_var_exists_and_non_empty ECO_ROUTE_MARKERS]} {
 if {![design_is_routed]} {
   utl::error FLW 957 "nets are left unrouted after the timing ECO"
 }
-# The count is the last whole-die check of the held router (flow/eco_hold_route.tcl, check rounds).
-set report [open $::eco_hold_last_check]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
+# The count is the report of the router's run, which covers the whole die.
+set markers [eco_route_markers $::eco_route_last_report]
 utl::info FLW 958 "$markers routing markers after the timing ECO, $::env(ECO_ROUTE_MARKERS) allowed"
 if {$markers > $::env(ECO_ROUTE_MARKERS)} {
   utl::error FLW 959 "the timing ECO left $markers routing markers, more than the $::env(ECO_ROUTE_MARKERS) of the base"

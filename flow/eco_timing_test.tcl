@@ -4,13 +4,13 @@ set script [open flow/eco_timing.tcl]
 set text [read $script]
 close $script
 set section [string range $text [string first "# DETAILED ROUTING" $text] [expr {[string first "# FILL" $text] - 1}]]
-if {$section eq "" || [string first "eco_hold_route \$route_args" $section] < 0} {
+if {$section eq "" || [string first "eco_detailed_route \$route_args" $section] < 0} {
   puts "eco_timing_test: the routing section of flow/eco_timing.tcl was not found"
   exit 1
 }
 
-# The section sources the held router, which would replace the stub.
-regsub -all -line {^source .*eco_hold_route\.tcl.*$} $section "" section
+# The section sources the router's procedures, which would replace the stub.
+regsub -all -line {^source .*eco_detailed_route\.tcl.*$} $section "" section
 
 set work $::env(ECO_TEST_DIR)
 file mkdir $work
@@ -20,16 +20,18 @@ set ::env(OBJECTS_DIR) $work
 source $::env(FLOW_HOME)/scripts/util.tcl
 
 # STUB ROUTER
-# A failing case raises the router's error. Every call that passes writes the case's markers.
-proc eco_hold_route {arguments names} {
+# The report reader is the stage's own; the router is a stub. A failing case raises the router's error. Every call
+# that passes writes the case's markers.
+source flow/eco_detailed_route.tcl
+proc eco_detailed_route {arguments names} {
   global route_calls failure markers routed_names
   incr route_calls
   set routed_names $names
   if {$failure ne ""} {
     utl::error FLW [lindex $failure 0] [lindex $failure 1]
   }
-  set ::eco_hold_last_check [dict get $arguments -output_drc]_check.rpt
-  set report [open $::eco_hold_last_check w]
+  set ::eco_route_last_report [dict get $arguments -output_drc]
+  set report [open $::eco_route_last_report w]
   for {set marker 0} {$marker < $markers} {incr marker} {
     puts $report "violation type: Metal Spacing\n\tsrcs: net:stub\n\tbbox = (0, 0) - (1, 1) on Layer M4"
   }
@@ -43,7 +45,7 @@ proc design_is_routed {} {
 # CASES
 # name, router failure, markers left, markers allowed, routed, expected result
 set cases [list \
-  scratch_failure {993 "the scratch route failed"} 0 0 1 FLW-0993 \
+  router_failure {997 "net_a has no wire after the detailed route"} 0 0 1 FLW-0997 \
   new_markers {} 4 3 1 FLW-0959 \
   start_markers {} 3 3 1 pass \
   unrouted {} 0 0 0 FLW-0957 \

@@ -77,6 +77,19 @@ def clock_tree(block):
     return found
 
 
+def wires(odb, block):
+    """Each routed regular net's wire as the sorted boxes and vias of its paths, by name, with the net's signal type.
+    Shapes, not the wire's encoding, are compared, since the router can encode the same wire again otherwise."""
+    found = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None:
+            continue
+        shapes = [shape[1:] for shape in database.wire_shapes(odb, wire)]
+        found[net.getName()] = (net.getSigType(), tuple(sorted(shapes)))
+    return found
+
+
 def differences(label, start, final):
     problems = []
     for name in sorted(set(start) | set(final)):
@@ -135,6 +148,19 @@ def main():
     problems += differences("clock tree cell", start_tree, clock_tree(final))
     print(f"{NAME}: {len(macros(start))} macros, {len(pins(start))} pins, {sum(start_grid.values())} grid shapes,"
           f" {len(start_tree)} clock tree cells compared")
+
+    # WIRES
+    # Counted, not judged: a net that a changed cell reaches is routed again, and the router may move a neighbour's
+    # wire to clear a violation. A clock net's wire is listed by name.
+    start_wires = wires(odb, start)
+    final_wires = wires(odb, final)
+    rerouted = [name for name in start_wires if name in final_wires and start_wires[name] != final_wires[name]]
+    clock_rerouted = sorted(name for name in rerouted if start_wires[name][0] == "CLOCK")
+    new_wires = [name for name in final_wires if name not in start_wires]
+    print(f"{NAME}: {len(rerouted)} nets with other wires than at the start ({len(clock_rerouted)} clock nets),"
+          f" {len(new_wires)} new nets routed")
+    for name in clock_rerouted[:10]:
+        print(f"{NAME}: clock net {name} has another wire than at the start")
 
     if len(added) + len(moved) > arguments.limit:
         problems.append(f"{len(added) + len(moved)} cells added or moved, limit {arguments.limit}")

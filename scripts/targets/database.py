@@ -56,6 +56,26 @@ def load(odb, path):
     return chip.getBlock()
 
 
+def wire_shapes(odb, wire):
+    """(layer, name, xMin, yMin, xMax, yMax) of each segment and via of a wire's paths: a segment's layer is its own
+    and its name the layer's, a via's layer is its bottom layer and its name the via's."""
+    shapes = []
+    itr = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    itr.begin(wire)
+    while itr.getNextPath(path):
+        while itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layer, name = via.getBottomLayer().getName(), via.getName()
+            else:
+                layer = name = shape.getTechLayer().getName()
+            shapes.append((layer, name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
 def physical_kind(master):
     """'taps' or 'fill and decap' for a cell with no logic, else None."""
     if master.getType() == "CORE_WELLTAP" or master.getName().startswith("TAPCELL"):

@@ -45,6 +45,17 @@ class EcoCheck(unittest.TestCase):
         self.assertIn("2 added, 0 removed, 1 moved, 1 resized", result.stdout)
         self.assertIn("1 macros, 4 pins, 4 grid shapes, 2 clock tree cells compared", result.stdout)
 
+    def test_rerouted_nets_are_counted(self):
+        result = self.final(self.text)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("0 nets with other wires than at the start (0 clock nets), 0 new nets routed", result.stdout)
+        text = self.text.replace("( 6048 1215 ) ( 9072 * )", "( 6048 1215 ) ( 9288 * )")
+        text = text.replace("( 8064 1080 ) ( * 3240 )", "( 8280 1080 ) ( * 3240 )")
+        result = self.final(text)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("2 nets with other wires than at the start (1 clock nets)", result.stdout)
+        self.assertIn("clock net clk_gated has another wire than at the start", result.stdout)
+
     def test_moved_macro_fails(self):
         result = self.final(self.text.replace("u_ram fakeram_256x64 + FIXED ( 21600 10800 )",
                                               "u_ram fakeram_256x64 + FIXED ( 21600 12960 )"))
