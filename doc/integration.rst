@@ -324,8 +324,10 @@ Sign-off state
 The base is signed off. The whole sign-off run on run 09 ended in ``SIGNOFF PASS`` with an empty pending list
 (Sign-off run on run 09, section Checks). Every check passed, apart from six that do not apply to the block
 (antenna, frozen, rebuilt, levels, faults, record). The ECO revisions were built on run 09's routed database as run
-10 and are not signed off: ECO B's sign-off run fails on routing and DRC with 94 corner-to-corner spacing violations
-between its rerouted nets and the wires that the ECO route held, and passes every other check.
+10 and failed sign-off on routing and DRC, with 94 (ECO B) and 126 (ECO A) corner-to-corner spacing violations
+between their rerouted nets and the wires that the ECO route held. With the detailed router on the ECO's own
+database (run 12), ECO B passed a sign-off run that was not recorded (Flow run 12, section ECO B result); no ECO
+revision's sign-off is recorded yet, so neither is signed off.
 
 .. list-table::
    :header-rows: 1

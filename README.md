@@ -24,10 +24,13 @@ unchanged). ECO B's sign-off run ends in `SIGNOFF FAIL pi0_rejector-eco_b`: rout
 corner-to-corner spacing violations between the rerouted nets and the held wires, while every other check passes,
 timing included (setup +21.6 ps at SS, hold +7.4 ps at FF). ECO A's sign-off run ends in `SIGNOFF FAIL
 pi0_rejector-eco_a` on the same two checks (126 corner-to-corner spacing violations in routing; M2.S.6 and M3.S.6 in
-drc), with 26 checks passed, setup +21.5 ps at SS and hold +7.4 ps at FF. The held route now checks its result with
-the router's checker and routes both nets of each marker again; in run 11 (a53626e) that left 54 of 102 markers
-after three rounds, and the stage stopped on them.
-Neither revision is signed off, and release 1.0 has not been made.
+drc), with 26 checks passed, setup +21.5 ps at SS and hold +7.4 ps at FF. The held route's scratch router did not
+apply that rule against the held wires, which it saw as special wiring, and check rounds after it (run 11) left 54
+of 102 markers. From 65f0fce the detailed router routes the touched nets on the ECO's own database, where it checks
+every wire in full (`runs/flow_12_eco_route.rst`). Run 12 built ECO B so: the second attempt of the route stage
+left 0 markers, and a sign-off run on the result, without `--record`, gave `SIGNOFF PASS pi0_rejector-eco_b` (setup
++23.7 ps at SS, hold +7.9 ps at FF). ECO A has not been built with the new route yet, neither revision's sign-off is
+recorded, and release 1.0 has not been made.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -58,14 +61,13 @@ Neither revision is signed off, and release 1.0 has not been made.
 The whole run's verdict and every item are in `runs/signoff.rst`, and its figures in `runs/signoff.csv`.
 
 Open:
-- The ECO revisions. The held route does not check the corner spacing rule against the held wires (run 10), so
-  ECO B and ECO A fail sign-off on routing and drc. The check rounds added in run 11 found 102 markers at routed nets
-  in ECO B, 119 of the 130 two-net markers in the box being corner spacing. Two runs were killed for memory; the
-  third, with the checker in its own session, brought them from 102 to 54 in three rounds and stopped at FLW-0986
-  (`runs/flow_11_clean.rst`). Next: a route that sees the neighbours' wires as the checker does, both revisions'
-  sign-off runs, their views, and release 1.0 (`signoff run --release` on each configuration).
+- The ECO revisions. ECO B, routed with the detailed router on its own database, passed a sign-off run that was not
+  recorded (run 12); its recorded run, ECO A with the new route, its sign-off run, the views of the second revision
+  and release 1.0 (`signoff run --release` on each configuration) are open. The router moved wires of 25 clock nets
+  in ECO B (the tree's cells, places and sinks are unchanged), and each route attempt costs about as much as the
+  base's detailed route (22 min, 27.6 GB).
 - A whole `make signoff` from a clean checkout has not been run in one call. Run 11 ran the base's part of it from a
-  clean checkout (about 1 h 53 min on this machine); the ECO part waits for the fix above.
+  clean checkout (about 1 h 53 min on that machine).
 - The SRAM timing and power rest on a typical-only view.
 - CI took 14 min on 6e29a39 on this machine, against the aim of 20 (25 min on the earlier machine).
 
