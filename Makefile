@@ -269,8 +269,10 @@ eco-functional:
 # project's own scripts. ECO B and ECO A are then built on it in turn and signed off, and the views of the base and of
 # the second revision are written. Each sign-off run goes alongside the next build, and no two sign-off runs at once,
 # since each --record run writes runs/signoff.csv: the base's with ECO B's build, ECO B's with ECO A's, ECO A's with
-# the base's views. Every step that can run does, and the target fails at the end if any failed. Each step's output
-# goes to its own log under build/signoff/make.
+# the base's views. A sign-off run and a detailed route need up to about 20 and 28 GB of this machine's 47, so the
+# sign-off runs take the route lock as the ECO routes do, and an ECO's route waits for the sign-off run beside it:
+# in run 13 a route with sign-off runs beside it ran out of memory. Every step that can run does, and the target
+# fails at the end if any failed. Each step's output goes to its own log under build/signoff/make.
 SIGNOFF_OUT = build/signoff
 SIGNED = $(ECO_RESULTS)
 STEP = $(MAKE) --no-print-directory
@@ -303,7 +305,8 @@ signoff: place ir-estimate grid-drc cts groute finish eco-timing
 signoff-base:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/pi0_rejector.toml -D results=$(SIGNED) --record --out $(SIGNOFF_OUT)/pi0_rejector \
+	flock build/route.lock signoff run signoff/pi0_rejector.toml -D results=$(SIGNED) --record \
+		--out $(SIGNOFF_OUT)/pi0_rejector \
 		> $(SIGNOFF_OUT)/pi0_rejector.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_OUT)/pi0_rejector.log; \
 	$(MAKE) --no-print-directory final-targets || status=1; \
@@ -381,7 +384,7 @@ signoff-revision: revision-sources
 	signoff run signoff/pi0_rejector_$(REVISION).toml --only lock --out $(REVISION_OUT)/lock \
 		> $(REVISION_OUT)/lock.log 2>&1 || status=1; \
 	tail -1 $(REVISION_OUT)/lock.log; \
-	(cd $(REVISION_SOURCES) && signoff run signoff/pi0_rejector_$(REVISION).toml \
+	(cd $(REVISION_SOURCES) && flock $(CURDIR)/build/route.lock signoff run signoff/pi0_rejector_$(REVISION).toml \
 		-D results=$(abspath $(REVISION_RESULTS)) -D start=$(abspath $(REVISION_START)) --record \
 		--out $(REVISION_OUT)/pi0_rejector) > $(REVISION_OUT)/pi0_rejector.log 2>&1 || status=1; \
 	tail -3 $(REVISION_OUT)/pi0_rejector.log; \
