@@ -14,7 +14,10 @@ Run 11 rebuilt the base from a clean checkout of 1ac82e5 into an empty build fol
 and repeated run 09 exactly: the same netlist, the same 19 sign-off figures, `SIGNOFF PASS pi0_rejector` and every
 project script passing (`runs/flow_11_clean.rst`). The RTL is frozen (sources of commit 025ab6f), the outline is
 fixed at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at run 09's routed base. Figures below
-come from run 09 and its sign-off run, which run 11 repeated, unless a row says otherwise.
+come from run 09 and its sign-off run, which run 11 repeated, unless a row says otherwise. Run 13, `make signoff` in a
+clean checkout of 65f0fce, built the base again to the same figures with `SIGNOFF PASS pi0_rejector` and every
+project script passing, and the base's release run, `signoff run signoff/pi0_rejector.toml --release` on those
+results, gave `SIGNOFF PASS pi0_rejector: 29 passed` (`runs/flow_13_signoff.rst`).
 
 The ECO stages ran on run 09 as run 10, at 3716c93 (`runs/flow_10_eco.rst`). The timing ECO found nothing to repair,
 so the signed base is run 09 unchanged. ECO B and then ECO A (plan, section Engineering change orders) were built on
@@ -66,10 +69,15 @@ Open:
   and release 1.0 (`signoff run --release` on each configuration) are open. The router moved wires of 25 clock nets
   in ECO B (the tree's cells, places and sinks are unchanged), and each route attempt costs about as much as the
   base's detailed route (22 min, 27.6 GB).
-- A whole `make signoff` from a clean checkout has not been run in one call. Run 11 ran the base's part of it from a
-  clean checkout (about 1 h 53 min on that machine).
+- A whole `make signoff` from a clean checkout has not ended with status 0. Run 13's first call passed the base's
+  part (base built in about 58 min, sign-off and scripts passing); its ECO B route was killed by the out-of-memory
+  handler when a release run was started beside it, and the make target now makes each recorded sign-off run take
+  the route lock (755a7ca). The call that followed, at 755a7ca on the same build, had not reached ECO B's sign-off
+  when this was written (`runs/flow_13_signoff.rst`). By the stage times of runs 12 and 13 a whole call would take
+  about 4 h on this machine (an estimate, not a timed run), with one route
+  attempt lost to DRT-1231 in each ECO.
 - The SRAM timing and power rest on a typical-only view.
-- CI took 14 min on 6e29a39 on this machine, against the aim of 20 (25 min on the earlier machine).
+- CI took 12.5 min on 8ab51f5 on this machine (clean clone, empty HOME), against the aim of 20.
 
 ## Documents
 
