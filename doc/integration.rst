@@ -326,8 +326,8 @@ The base is signed off. The whole sign-off run on run 09 ended in ``SIGNOFF PASS
 (antenna, frozen, rebuilt, levels, faults, record). The ECO revisions were built on run 09's routed database as run
 10 and failed sign-off on routing and DRC, with 94 (ECO B) and 126 (ECO A) corner-to-corner spacing violations
 between their rerouted nets and the wires that the ECO route held. With the detailed router on the ECO's own
-database (run 12), ECO B passed a sign-off run that was not recorded (Flow run 12, section ECO B result); no ECO
-revision's sign-off is recorded yet, so neither is signed off.
+database, ECO B gives ``SIGNOFF PASS pi0_rejector-eco_b``, recorded in run 13 (Flow run 13, section Second and
+third calls). ECO A has not been rebuilt with that route, so the second revision is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -54,3 +54,17 @@ route's passes begin. That call was stopped at 01:12, in its base sign-off run, 
 sign-off run take the route lock that the ECO routes take, so that an ECO's route waits for the sign-off run beside
 it. The third call, at 755a7ca in the same checkout (``git pull``; the base's flow inputs did not change), started
 at 01:33.
+
+In the third call ECO B was built as in run 12: the route's first attempt stopped at the same DRT-1231, the second
+routed 235 nets in 1193 s with 0 markers, and the checks gave the same figures (slow setup +23.8 ps, fast hold
++7.9 ps; 30 added, 19 removed, 0 moved; 237 nets with other wires, 25 of them clock nets). ECO B's sign-off run with
+``--record`` ended::
+
+    SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv`` (setup +23.7 ps at SS, hold +7.9 ps at FF, 85.70 mW, 453,082 um of
+signal wire), replacing run 10's. The make target's separate lock run for the revision failed in this clone, since a
+``--only lock`` run that has no lock to compare with judges nothing; a clone beside the working checkout, where the
+lock is found, is needed for the whole target to end with status 0. ECO A's build had started beside the sign-off run
+when this record was written, and the session ended before it, ECO A's sign-off run and the views were made; the
+call was stopped with them.

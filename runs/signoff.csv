@@ -48,11 +48,11 @@ pi0_rejector-eco_b,core_area_um2,39920
 pi0_rejector-eco_b,die_area_um2,40787.8
 pi0_rejector-eco_b,excepted_endpoints,156
 pi0_rejector-eco_b,exceptions,16
-pi0_rejector-eco_b,hold_slack_ns,0.00738
+pi0_rejector-eco_b,hold_slack_ns,0.007883
 pi0_rejector-eco_b,max_delays_ns,10.943
 pi0_rejector-eco_b,period_ns,0.943
-pi0_rejector-eco_b,power_mw,85.7037
-pi0_rejector-eco_b,setup_slack_ns,0.021595
+pi0_rejector-eco_b,power_mw,85.7032
+pi0_rejector-eco_b,setup_slack_ns,0.023673
 pi0_rejector-eco_b,synth_cells,64914
 pi0_rejector-eco_b,timed_endpoints,28056
-pi0_rejector-eco_b,wire_length_um,453120
+pi0_rejector-eco_b,wire_length_um,453082

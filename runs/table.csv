@@ -26,3 +26,4 @@ flow_11_eco_b3,a53626e,eco,n/a,n/a,n/a,n/a,54,n/a,n/a,"ECO B with the checker in
 flow_12_base,d39bd89,final,41.5,0.0,9.9,n/a,0,n/a,72007,"base rebuilt into an empty build folder on a new machine: make eco-timing 54 min (detailed route 29 min, 27.2 GB), 0 router markers, the timing ECO found nothing to repair"
 flow_12_eco_b,65f0fce,eco,23.7,0.0,7.9,n/a,0,9641,72018,"ECO B with the detailed router on its own database: DRT-1231 stopped the first attempt, the second routed 235 nets clean in 1289 s (27.6 GB); 30 added, 19 removed, 0 moved; 25 clock nets' wires moved; sign-off run without --record: SIGNOFF PASS pi0_rejector-eco_b"
 flow_13_base,65f0fce,final,41.5,0.0,9.9,n/a,0,9640,72007,"make signoff in a clean checkout, first call: base to GDS in about 58 min, SIGNOFF PASS pi0_rejector with the same recorded figures as run 09 and every project script passing; release run SIGNOFF PASS (29 passed); ECO B's route killed for memory with a release run beside it"
+flow_13_eco_b,755a7ca,eco,23.7,0.0,7.9,n/a,0,9641,72018,"make signoff third call in the clean checkout: ECO B as in run 12 (second route attempt 0 markers in 1193 s); SIGNOFF PASS pi0_rejector-eco_b recorded; ECO A stopped unbuilt at the session's end"

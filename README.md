@@ -32,8 +32,8 @@ apply that rule against the held wires, which it saw as special wiring, and chec
 of 102 markers. From 65f0fce the detailed router routes the touched nets on the ECO's own database, where it checks
 every wire in full (`runs/flow_12_eco_route.rst`). Run 12 built ECO B so: the second attempt of the route stage
 left 0 markers, and a sign-off run on the result, without `--record`, gave `SIGNOFF PASS pi0_rejector-eco_b` (setup
-+23.7 ps at SS, hold +7.9 ps at FF). ECO A has not been built with the new route yet, neither revision's sign-off is
-recorded, and release 1.0 has not been made.
++23.7 ps at SS, hold +7.9 ps at FF); run 13 built it again in a clean checkout and recorded that verdict. ECO A has
+not been built with the new route yet, so the second revision is not signed off, and release 1.0 has not been made.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -64,16 +64,17 @@ recorded, and release 1.0 has not been made.
 The whole run's verdict and every item are in `runs/signoff.rst`, and its figures in `runs/signoff.csv`.
 
 Open:
-- The ECO revisions. ECO B, routed with the detailed router on its own database, passed a sign-off run that was not
-  recorded (run 12); its recorded run, ECO A with the new route, its sign-off run, the views of the second revision
-  and release 1.0 (`signoff run --release` on each configuration) are open. The router moved wires of 25 clock nets
+- The ECO revisions. ECO B, routed with the detailed router on its own database, gives `SIGNOFF PASS
+  pi0_rejector-eco_b`, recorded in run 13 (setup +23.7 ps at SS, hold +7.9 ps at FF). ECO A with the new route, its
+  sign-off run, the views of the second revision, the release runs of both revisions and release 1.0 are open. The router moved wires of 25 clock nets
   in ECO B (the tree's cells, places and sinks are unchanged), and each route attempt costs about as much as the
   base's detailed route (22 min, 27.6 GB).
 - A whole `make signoff` from a clean checkout has not ended with status 0. Run 13's first call passed the base's
   part (base built in about 58 min, sign-off and scripts passing); its ECO B route was killed by the out-of-memory
   handler when a release run was started beside it, and the make target now makes each recorded sign-off run take
-  the route lock (755a7ca). The call that followed, at 755a7ca on the same build, had not reached ECO B's sign-off
-  when this was written (`runs/flow_13_signoff.rst`). By the stage times of runs 12 and 13 a whole call would take
+  the route lock (755a7ca). The call that followed, at 755a7ca on the same build, built ECO B and recorded its
+  sign-off run, `SIGNOFF PASS pi0_rejector-eco_b`, and was stopped while ECO A was being built; its separate lock run
+  for the revision fails in a clone that has no lock beside it (`runs/flow_13_signoff.rst`). By the stage times of runs 12 and 13 a whole call would take
   about 4 h on this machine (an estimate, not a timed run), with one route
   attempt lost to DRT-1231 in each ECO.
 - The SRAM timing and power rest on a typical-only view.
