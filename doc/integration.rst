@@ -23,8 +23,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the signed-off base into ``build/views/base``, and ``make views-eco-a``
-writes those of the ECO revision, which carries both ECOs, into ``build/views/eco_a``. We wrote the base's views from
-run 09's final database. The ECO revision's views have not been written yet.
+writes those of the ECO revision, which carries both ECOs, into ``build/views/eco_a``. Release 1.0's views of both
+revisions were written by run 14 (``make signoff`` at 0ffcfe2, ``runs/flow_14_release.rst``), each from its own final
+database, and each mode's SDC was read back on its own against its netlist without a warning. None of them is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -321,71 +323,87 @@ The SRAM has one Liberty view, typical at 0.7 V and 25 C, which every corner use
 Sign-off state
 --------------
 
-The base is signed off. The whole sign-off run on run 09 ended in ``SIGNOFF PASS`` with an empty pending list
-(Sign-off run on run 09, section Checks). Every check passed, apart from six that do not apply to the block
-(antenna, frozen, rebuilt, levels, faults, record). The ECO revisions were built on run 09's routed database as run
-10 and failed sign-off on routing and DRC, with 94 (ECO B) and 126 (ECO A) corner-to-corner spacing violations
-between their rerouted nets and the wires that the ECO route held. With the detailed router on the ECO's own
-database, ECO B gives ``SIGNOFF PASS pi0_rejector-eco_b``, recorded in run 13 (Flow run 13, section Second and
-third calls). ECO A has not been rebuilt with that route, so the second revision is not signed off.
+Release 1.0 is built from commit 0ffcfe2; the commit tagged ``release-1.0`` adds its records (ECO A's figures in
+``runs/signoff.csv`` and the notes) and nothing else. One ``make signoff`` in a clean checkout of it (run 14, ``runs/flow_14_release.rst``)
+built the base and the ECO revision and signed off both: ``SIGNOFF PASS pi0_rejector`` (28 passed), ``SIGNOFF PASS
+pi0_rejector-eco_b`` (28 passed) and ``SIGNOFF PASS pi0_rejector-eco_a`` (28 passed), with every project script
+passing on each and an empty pending list (Sign-off runs of release 1.0). The checks that do not apply are antenna,
+rebuilt, levels, faults and record, frozen for the base, and lock for the revisions' runs, whose lock is checked from
+the checkout in a separate run. The revision to integrate is ``pi0_rejector-eco_a``, which carries both ECOs.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state
+     - base
+     - ECO revision (ECO B and ECO A)
      - run
-   * - function (bench 12 of 12, gate-level simulation 24 of 24, coverage, mutants)
+   * - function (bench 12 of 12, gate-level simulation 24 of 24, coverage 100%, mutants 29 of 30 and 18 of 20)
      - pass
-     - sign-off on run 09
+     - pass, on the patched bench
+     - sign-off runs of run 14
    * - logic (equivalence, structure, crossings 8 of 8)
      - pass, with 3 of 21,277 compare points against the RTL resting on random cycles
-     - sign-off on run 09
+     - pass against the patched RTL, with 3 of 21,280 compare points on random cycles
+     - sign-off runs of run 14
    * - clocks, constraints, exceptions, SDC, in both modes at SS, TT and FF
      - pass
-     - sign-off on run 09
+     - pass
+     - sign-off runs of run 14
    * - setup at SS in ``func``
      - pass, +41.5 ps
-     - sign-off on run 09
+     - pass, +23.7 ps; ECO A's compare and select +69.3 ps at one cycle
+     - sign-off runs of run 14; the compare and select from a report in the run's record
    * - hold at FF
      - pass, +9.9 ps (``func``) and +11.2 ps (``shift``)
-     - sign-off on run 09
+     - pass, +7.9 ps (``func``) and +11.6 ps (``shift``)
+     - sign-off runs of run 14
    * - slew, capacitance, port buffers
      - pass, worst slew 299 ps against 320 ps, every port behind a buffer
-     - sign-off on run 09
+     - pass, worst slew 299 ps
+     - sign-off runs of run 14
    * - static drop
      - pass, 1.76% ``VDD``, 1.75% ``VSS``
-     - sign-off on run 09
+     - pass, 1.76% ``VDD``, 1.75% ``VSS``
+     - sign-off runs of run 14
    * - routing
      - pass, no marker, open or short, and no signal above M7
-     - sign-off on run 09
+     - pass, no marker, open or short
+     - sign-off runs of run 14
    * - DRC
      - pass on 89 of 441 windows. The placed grid over the whole die has no marker outside the via array rules
        that stock grids also break
-     - sign-off and ``make grid-drc`` on run 09
+     - pass on the same 89 windows
+     - sign-off runs of run 14; ``make grid-drc`` on run 09's placed grid
    * - LVS (SRAM as black boxes), placement, macros, grid, power
      - pass
-     - sign-off on run 09
+     - pass
+     - sign-off runs of run 14
+   * - frozen layout (ports, pins, pin order, outline, clock tree, grid-only layers)
+     - n/a
+     - pass; ECO B 30 cells added and 0 moved, ECO A 186 added and 0 moved
+     - sign-off runs and ``scripts/eco_check.py`` in run 14
    * - cycles per cluster and latency
      - 8 and 26 cycles, which meet the goals of 8 and 27
-     - bench ``workload`` in the sign-off on run 09
-   * - clock skew and macro lead, scan shift, gated flops, idle power
+     - 8 and 26 cycles
+     - bench ``workload`` in the sign-off runs of run 14
+   * - clock skew and macro lead, scan shift, gated flops, idle power, clock gating, four-state
      - pass
-     - project scripts on run 09
-   * - hand-off views of the base
-     - written from run 09's final database into a scratch folder, every SDC read back cleanly. Not yet written
-       for the ECO revision
-     - ``make views`` on run 09
-   * - ECO revisions
-     - built (run 10). ECO B fails routing and DRC (94 corner spacing violations) and passes the rest. ECO A fails
-       the same two checks (126 corner spacing violations) and passes the rest
-     - ``runs/flow_10_eco.rst``
+     - pass
+     - project scripts in run 14
+   * - hand-off views
+     - written, every SDC read back cleanly
+     - written, every SDC read back cleanly
+     - ``make views`` and ``make views-eco-a`` in run 14
+   * - release runs (``signoff run --release``)
+     - ``SIGNOFF PASS pi0_rejector``, 29 passed
+     - ``SIGNOFF PASS pi0_rejector-eco_b`` and ``SIGNOFF PASS pi0_rejector-eco_a``, 29 passed each
+     - run 14's results
 
-Note that the sign-off runs the DRC deck on a sample of windows, and 53,864 markers in 16 rules that stock blocks
-also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cell pins and no
-device was extracted. Run 09 was made stage by stage. Run 11 ran the base's part of ``make signoff`` from a clean
-checkout of 1ac82e5 and repeated run 09's result exactly (``runs/flow_11_clean.rst``); the ECO part of a whole
-``make signoff`` has not been run from a clean checkout.
+Note that the sign-off runs the DRC deck on a sample of windows, and 53,864 markers (base; 53,958 in the ECO
+revision) in 16 rules that stock blocks also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and
+vias were traced to the cell pins and no device was extracted. The SRAM timing and power rest on a typical-only view
+(section Estimates resting on the SRAM model).
 
 Pin list
 --------

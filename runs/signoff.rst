@@ -1,18 +1,77 @@
-Sign-off run on run 09
-======================
+Sign-off runs of release 1.0
+============================
 
-The whole sign-off run was made on the final results of run 09 (``runs/flow_09_route.rst``), with the flow and
-constraints of c1b8797 and the sign-off configuration of this commit, whose pending list is empty::
+Release 1.0 is built from commit 0ffcfe2; the commit tagged ``release-1.0`` adds its records (ECO A's figures in
+``runs/signoff.csv`` and the notes) and nothing else. Its sign-off runs are those of run 14, one ``make signoff`` in a clean checkout of
+that commit (``runs/flow_14_release.rst``), which made the recorded run of each revision on the results it had just
+built::
 
-    signoff run signoff/pi0_rejector.toml -D results=build/flow/results/asap7/pi0_rejector/base --record -j 8
+    signoff run signoff/pi0_rejector.toml -D results=build/flow/results/asap7/pi0_rejector/eco --record
+    signoff run signoff/pi0_rejector_eco_b.toml -D results=<eco_b results> -D start=<base results> --record
+    signoff run signoff/pi0_rejector_eco_a.toml -D results=<eco_a results> -D start=<eco_b results> --record
 
-Its figures are recorded in ``runs/signoff.csv``. The idle power run used the same results with
-``signoff/pi0_rejector_idle.toml --only power``.
+The revisions' runs start in the copy of the sources that the make target writes for each (``build/flow/sources``),
+so that ``files.synth`` and the bench are the patched ones. Their figures are recorded in ``runs/signoff.csv``. The
+idle power runs used the same results with ``signoff/pi0_rejector_idle.toml --only power``. The pending list is
+empty.
 
-Verdict: ``SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+.. list-table::
+   :header-rows: 1
 
-Checks
-------
+   * - configuration
+     - verdict of the recorded run
+     - release run
+   * - ``pi0_rejector`` (base)
+     - ``SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+     - ``SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``pi0_rejector_eco_b``
+     - ``SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults,
+       record``
+     - ``SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults``
+   * - ``pi0_rejector_eco_a`` (both ECOs)
+     - ``SIGNOFF PASS pi0_rejector-eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults,
+       record``
+     - ``SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults``
+
+The base's figures in run 14 equal those of run 09, the first whole sign-off run on the routed base, whose checks are
+in the table below; run 09 was made on the final results of ``runs/flow_09_route.rst`` with the flow and
+constraints of c1b8797. The revisions differ from it as follows (run 14):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - check
+     - ECO B
+     - ECO A (both ECOs)
+   * - bench, gatesim, coverage, mutants
+     - 12 of 12 runs of the patched bench, 24 of 24 gate-level runs; lines 534 of 534, branches 226 of 226;
+       mutants 29 of 30 and 18 of 20, survivors 12, 100 and 105
+     - the same counts, on ECO A's patched bench
+   * - size, equiv, rtl
+     - 64,914 cells at synthesis; rtl against the patched RTL, 3 compare points on random cycles
+     - 64,923 cells; equiv 6 of 6; rtl 7 of 7 against the patched RTL, 3 of 21,280 compare points on 20,000 random
+       cycles (``u_min_tree.u_single_track.kept_hypothesis[2:4]``)
+   * - frozen
+     - ports, pins, pin order, outline, clock tree, V7 to M9 unchanged; 30 added, 19 removed, 0 moved, 292 nets
+       rerouted
+     - the same items unchanged against ECO B; 186 added, 26 removed, 0 moved, 621 nets rerouted
+   * - slack
+     - setup ``func`` SS +23.7 ps (``clu_valid`` to the new flag); hold FF +7.9 ps in ``func`` (from the new flag
+       along scan chain 5) and +12.4 ps in ``shift``
+     - setup ``func`` SS +23.7 ps (the register port's read path); hold FF +7.9 ps in ``func`` and +11.6 ps in
+       ``shift``
+   * - power, ir
+     - 85.70 mW; VDD 1.76%, VSS 1.75%
+     - 85.77 mW; VDD 1.76%, VSS 1.75%
+   * - routing, drc, lvs
+     - no router marker, 453,082 um of signal wire; DRC on 89 of 441 windows clean, 53,890 stock-rule markers not
+       judged; 0 opens and shorts
+     - no router marker, 453,813 um; DRC clean on the same windows, 53,958 stock-rule markers not judged; 0 opens
+       of 73,100 nets, 0 shorts
+
+Checks of the base (run 09)
+---------------------------
 
 .. list-table::
    :header-rows: 1

@@ -27,3 +27,6 @@ flow_12_base,d39bd89,final,41.5,0.0,9.9,n/a,0,n/a,72007,"base rebuilt into an em
 flow_12_eco_b,65f0fce,eco,23.7,0.0,7.9,n/a,0,9641,72018,"ECO B with the detailed router on its own database: DRT-1231 stopped the first attempt, the second routed 235 nets clean in 1289 s (27.6 GB); 30 added, 19 removed, 0 moved; 25 clock nets' wires moved; sign-off run without --record: SIGNOFF PASS pi0_rejector-eco_b"
 flow_13_base,65f0fce,final,41.5,0.0,9.9,n/a,0,9640,72007,"make signoff in a clean checkout, first call: base to GDS in about 58 min, SIGNOFF PASS pi0_rejector with the same recorded figures as run 09 and every project script passing; release run SIGNOFF PASS (29 passed); ECO B's route killed for memory with a release run beside it"
 flow_13_eco_b,755a7ca,eco,23.7,0.0,7.9,n/a,0,9641,72018,"make signoff third call in the clean checkout: ECO B as in run 12 (second route attempt 0 markers in 1193 s); SIGNOFF PASS pi0_rejector-eco_b recorded; ECO A stopped unbuilt at the session's end"
+flow_14_base,0ffcfe2,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.0, one make signoff in a clean checkout (192.6 min, status 0): base to GDS 63 min, SIGNOFF PASS pi0_rejector (28 passed) with every project script passing, figures equal to run 09"
+flow_14_eco_b,0ffcfe2,eco,23.7,0.0,7.9,n/a,0,9641,72018,"release 1.0: ECO B as in runs 12 and 13 (DRT-1231 on the first route attempt, second attempt 235 nets in 1289 s, 0 markers); SIGNOFF PASS pi0_rejector-eco_b (28 passed), project scripts pass"
+flow_14_eco_a,0ffcfe2,eco,23.7,0.0,7.9,n/a,0,9659,72178,"release 1.0: ECO A on ECO B with the detailed router's route, first attempt 566 nets in 1323 s, 0 markers; 186 added, 26 removed, 0 moved; SIGNOFF PASS pi0_rejector-eco_a (28 passed), project scripts pass; views written"

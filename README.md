@@ -7,77 +7,85 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 
 ![routed layout](runs/routed.png)
 
-The base revision is signed off: `signoff run signoff/pi0_rejector.toml` gives `SIGNOFF PASS pi0_rejector` on run 09,
-the flow at c1b8797 from synthesis to GDS (`runs/flow_09_route.rst`, `runs/signoff.rst`), with an empty pending list.
-Run 11 rebuilt the base from a clean checkout of 1ac82e5 into an empty build folder, with the targets of
-`make signoff` for the base in two calls (`make eco-timing`, then the remaining base targets and `make signoff-base`),
-and repeated run 09 exactly: the same netlist, the same 19 sign-off figures, `SIGNOFF PASS pi0_rejector` and every
-project script passing (`runs/flow_11_clean.rst`). The RTL is frozen (sources of commit 025ab6f), the outline is
-fixed at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at run 09's routed base. Figures below
-come from run 09 and its sign-off run, which run 11 repeated, unless a row says otherwise. Run 13, `make signoff` in a
-clean checkout of 65f0fce, built the base again to the same figures with `SIGNOFF PASS pi0_rejector` and every
-project script passing, and the base's release run, `signoff run signoff/pi0_rejector.toml --release` on those
-results, gave `SIGNOFF PASS pi0_rejector: 29 passed` (`runs/flow_13_signoff.rst`).
+Release 1.0 is built from commit 0ffcfe2, and the commit tagged `release-1.0` holds its records: ECO A's figures
+in `runs/signoff.csv`, written by the run's `--record`, and these notes, with nothing else changed. One `make
+signoff` in a clean checkout of 0ffcfe2, with an empty build folder,
+rebuilt the base from synthesis to GDS, applied the timing ECO and both functional ECOs on the routed database, ran
+the recorded sign-off run of each revision and every project script on it, and wrote the hand-off views of both
+revisions; it ended with status 0 after 192.6 min (run 14, `runs/flow_14_release.rst`). Both revisions are signed
+off:
 
-The ECO stages ran on run 09 as run 10, at 3716c93 (`runs/flow_10_eco.rst`). The timing ECO found nothing to repair,
-so the signed base is run 09 unchanged. ECO B and then ECO A (plan, section Engineering change orders) were built on
-the routed database, each routing only its touched nets with every other wire held. Both meet their own limits of the
-plan (ECO B 30 cells added and none moved, ECO A 186 added and none moved; macros, pins, grid and clock tree
-unchanged). ECO B's sign-off run ends in `SIGNOFF FAIL pi0_rejector-eco_b`: routing and drc fail on 94
-corner-to-corner spacing violations between the rerouted nets and the held wires, while every other check passes,
-timing included (setup +21.6 ps at SS, hold +7.4 ps at FF). ECO A's sign-off run ends in `SIGNOFF FAIL
-pi0_rejector-eco_a` on the same two checks (126 corner-to-corner spacing violations in routing; M2.S.6 and M3.S.6 in
-drc), with 26 checks passed, setup +21.5 ps at SS and hold +7.4 ps at FF. The held route's scratch router did not
-apply that rule against the held wires, which it saw as special wiring, and check rounds after it (run 11) left 54
-of 102 markers. From 65f0fce the detailed router routes the touched nets on the ECO's own database, where it checks
-every wire in full (`runs/flow_12_eco_route.rst`). Run 12 built ECO B so: the second attempt of the route stage
-left 0 markers, and a sign-off run on the result, without `--record`, gave `SIGNOFF PASS pi0_rejector-eco_b` (setup
-+23.7 ps at SS, hold +7.9 ps at FF); run 13 built it again in a clean checkout and recorded that verdict. ECO A has
-not been built with the new route yet, so the second revision is not signed off, and release 1.0 has not been made.
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| function: bench runs | all pass | 12 of 12 BENCH PASS | signoff `bench` | met |
-| gate-level simulation, synthesized and final netlists | all pass | 24 of 24 (12 runs from random starts and all ones) | signoff `gatesim` | met |
-| line and branch coverage | 90% | 100% and 100% (529 lines, 224 branches) | signoff `coverage` | met |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 (default draw); survivors listed in doc/verification.rst, the two power-only ones caught by `clock_gating.py` | signoff `mutants` | met, survivors listed |
-| equivalence, final netlist against synthesized and RTL | proved | equiv 6 of 6; rtl 7 of 7, 3 of 21,277 points on random cycles | signoff `equiv`, `rtl` | met, 3 points on random cycles |
-| crossings on the final netlist | every crossing listed and built | 8 of 8 | signoff `crossings` | met |
-| cells at synthesis | about 50,000 | 64,818 at `LANES` = 3 (ceiling 100,000) | signoff `size`, runs/lanes.rst | nearest of 3 to 5 lanes |
-| cycles per cluster | 8.0 | 8 | bench `workload` | met |
-| latency, port register to decision register | 27 | 26 | bench `workload` | met |
-| setup, SS, `func` at 943 ps, extracted | 0 ps | +41.5 ps | signoff `slack` | met |
-| hold, FF, both modes, extracted | 0 ps | +9.9 ps (`func`), +11.2 ps (`shift`) | signoff `slack` | met |
-| slew, capacitance, fanout | Liberty's | worst slew 299 ps against 320 ps; every port buffered | signoff `electrical` | met |
-| starting utilization | 46% | 45.6% (199.80 um square core) | scripts/targets/utilization.py | met |
-| die area, fixed at RTL freeze | 40,787 to 40,788 um2 | 40,788 um2 (201.96 um square) | signoff `goals` | met |
-| flops behind a functional gate | 85% | 97.0% (6,385 of 6,585) | scripts/targets/gated_flops.py | met |
-| clock gates closed and macros off when idle | every gate and macro | all 12 runs pass | scripts/targets/clock_gating.py | met |
-| SLVT share of cells | at most 28% | 5.7% of 72,007 cells | scripts/targets/slvt_share.py on the final database | met |
-| clock skew over registers | 80 ps | 59.5 ps at SS, 54.2 ps at FF (extracted); macros lead their input registers by 40 to 74 ps, inside the 30 to 130 ps window | scripts/targets/clock_skew.tcl on 6_final.spef | met |
-| idle power against full-load cell power | at most 15% | 3.1% (0.826 mW idle, 26.92 mW at full load, macros aside) | scripts/targets/idle_power.py on two signoff `power` runs | met |
-| static IR drop per rail | 2% | VDD 1.76% (12.4 mV), VSS 1.75% (12.2 mV), at 85.7 mW of which 58.8 mW in the macros | signoff `ir`, fed at the bump points of the plan | met |
-| routing, DRC, LVS | clean | no router marker; DRC clean on 89 of 441 windows and the grid clean over the whole die (`make grid-drc`); LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
-| scan chains shift through the final netlist | 16 chains | 16 of 16, 411 and 412 flops | scripts/targets/scan_shift.py on 6_final.v | met |
-| no output unknown after reset (four-state simulation) | none | 0 unknown | scripts/targets/four_state.py | met |
+`signoff run --release` on each configuration, made on run 14's results one at a time (the revisions' runs from
+their copies of the sources, as in the make target), gave:
 
-The whole run's verdict and every item are in `runs/signoff.rst`, and its figures in `runs/signoff.csv`.
+    SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
+at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
+exactly by runs 11, 13 and 14). The timing ECO found nothing to repair, so the signed base is the routed base. ECO B
+(ready at 6 free FIFO entries and a sticky high-water flag) and then ECO A (the wider separation wins an exact
+two-photon tie) were built on the routed database (plan, section Engineering change orders); the delivered second
+revision, `pi0_rejector-eco_a`, carries both. Each ECO routes its touched nets with the detailed router on the ECO's
+own database, every other wire kept (`runs/flow_12_eco_route.rst`).
+
+Figures below come from run 14 at 0ffcfe2 and its three recorded sign-off runs (`runs/signoff.csv`) unless a row
+says otherwise; the base's figures are the same as run 09's.
+
+| target | limit | base | second revision (ECO B and ECO A) | run | state |
+|---|---|---|---|---|---|
+| function: bench runs | all pass | 12 of 12 BENCH PASS | 12 of 12 BENCH PASS on the patched bench | signoff `bench` | met |
+| gate-level simulation, synthesized and final netlists | all pass | 24 of 24 (12 runs from random starts and all ones) | 24 of 24 | signoff `gatesim` | met |
+| line and branch coverage | 90% | 100% and 100% (529 lines, 224 branches) | 100% and 100% (534 lines, 226 branches) | signoff `coverage` | met |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 (default draw); survivors listed in doc/verification.rst, the two power-only ones caught by `clock_gating.py` | 29 of 30 and 18 of 20, the same survivors | signoff `mutants` | met, survivors listed |
+| equivalence, final netlist against synthesized and RTL | proved | equiv 6 of 6; rtl 7 of 7, 3 of 21,277 points on random cycles | equiv 6 of 6; rtl 7 of 7 against the patched RTL, 3 of 21,280 points on random cycles | signoff `equiv`, `rtl` | met, 3 points on random cycles |
+| crossings on the final netlist | every crossing listed and built | 8 of 8 | 8 of 8 | signoff `crossings` | met |
+| cells at synthesis | about 50,000 | 64,818 at `LANES` = 3 (ceiling 100,000) | 64,923 | signoff `size`, runs/lanes.rst | nearest of 3 to 5 lanes |
+| cycles per cluster | 8.0 | 8 | 8 | bench `workload` | met |
+| latency, port register to decision register | 27 | 26 | 26 | bench `workload` | met |
+| setup, SS, `func` at 943 ps, extracted | 0 ps | +41.5 ps | +23.7 ps | signoff `slack` | met |
+| ECO A's compare and select, one cycle at 943 ps, SS | 0 ps | +95.1 ps (ECO B, base rule) | +69.3 ps at `u_min_tree.best_q` | one-off report in runs/flow_14_release.rst | met |
+| hold, FF, both modes, extracted | 0 ps | +9.9 ps (`func`), +11.2 ps (`shift`) | +7.9 ps (`func`), +11.6 ps (`shift`) | signoff `slack` | met |
+| slew, capacitance, fanout | Liberty's | worst slew 299 ps against 320 ps; every port buffered | worst slew 299 ps | signoff `electrical` | met |
+| cells added and moved by each ECO | at most 300 | | ECO B 30 added, 0 moved; ECO A 186 added, 0 moved | scripts/eco_check.py, signoff `frozen` | met |
+| macros, pins, grid, clock tree cells frozen by each ECO | unchanged | | unchanged (14 macros, 470 pins, 100,441 grid shapes, 510 clock tree cells) | scripts/eco_check.py, signoff `frozen` | met |
+| starting utilization | 46% | 45.6% (199.80 um square core) | 45.6% | scripts/targets/utilization.py | met |
+| die area, fixed at RTL freeze | 40,787 to 40,788 um2 | 40,788 um2 (201.96 um square) | 40,788 um2 | signoff `goals` | met |
+| flops behind a functional gate | 85% | 97.0% (6,385 of 6,585) | 96.9% (6,385 of 6,586) | scripts/targets/gated_flops.py | met |
+| clock gates closed and macros off when idle | every gate and macro | all 12 runs pass | all 12 runs pass | scripts/targets/clock_gating.py | met |
+| SLVT share of cells | at most 28% | 5.7% of 72,007 cells | 5.7% of 72,178 cells | scripts/targets/slvt_share.py on the final database | met |
+| clock skew over registers | 80 ps | 59.5 ps at SS, 54.2 ps at FF (extracted); macros lead their input registers by 40 to 74 ps, inside the 30 to 130 ps window | 58.7 ps at SS, 53.4 ps at FF; macros lead by 41 to 74 ps | scripts/targets/clock_skew.tcl on 6_final.spef | met |
+| idle power against full-load cell power | at most 15% | 3.1% (0.826 mW idle, 26.92 mW at full load, macros aside) | 3.1% (0.828 mW idle, 26.99 mW) | scripts/targets/idle_power.py on two signoff `power` runs | met |
+| static IR drop per rail | 2% | VDD 1.76% (12.4 mV), VSS 1.75% (12.2 mV), at 85.7 mW of which 58.8 mW in the macros | VDD 1.76%, VSS 1.75%, at 85.77 mW | signoff `ir`, fed at the bump points of the plan | met |
+| routing, DRC, LVS | clean | no router marker; DRC clean on 89 of 441 windows and the grid clean over the whole die (`make grid-drc`); LVS 7 of 7 | no router marker; DRC clean on 89 of 441 windows; LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
+| scan chains shift through the final netlist | 16 chains | 16 of 16, 411 and 412 flops | 16 of 16, 411 and 412 flops, the new flag in chain 5 | scripts/targets/scan_shift.py on 6_final.v | met |
+| no output unknown after reset (four-state simulation) | none | 0 unknown | 0 unknown | scripts/targets/four_state.py | met |
+
+The verdicts and items of the sign-off runs are in `runs/signoff.rst`, and their figures in `runs/signoff.csv`.
+ECO B's worst setup path ends at its new flag (`clu_valid` through 12 cells); in the second revision the register
+port's read path and that path are within 0.1 ps of each other.
+
+Closed: the base and the second revision signed off from one `make signoff` on a clean checkout (run 14), every
+project script passing on base, ECO B and ECO A, and the views of both revisions written.
 
 Open:
-- The ECO revisions. ECO B, routed with the detailed router on its own database, gives `SIGNOFF PASS
-  pi0_rejector-eco_b`, recorded in run 13 (setup +23.7 ps at SS, hold +7.9 ps at FF). ECO A with the new route, its
-  sign-off run, the views of the second revision, the release runs of both revisions and release 1.0 are open. The router moved wires of 25 clock nets
-  in ECO B (the tree's cells, places and sinks are unchanged), and each route attempt costs about as much as the
-  base's detailed route (22 min, 27.6 GB).
-- A whole `make signoff` from a clean checkout has not ended with status 0. Run 13's first call passed the base's
-  part (base built in about 58 min, sign-off and scripts passing); its ECO B route was killed by the out-of-memory
-  handler when a release run was started beside it, and the make target now makes each recorded sign-off run take
-  the route lock (755a7ca). The call that followed, at 755a7ca on the same build, built ECO B and recorded its
-  sign-off run, `SIGNOFF PASS pi0_rejector-eco_b`, and was stopped while ECO A was being built; its separate lock run
-  for the revision fails in a clone that has no lock beside it (`runs/flow_13_signoff.rst`). By the stage times of runs 12 and 13 a whole call would take
-  about 4 h on this machine (an estimate, not a timed run), with one route
-  attempt lost to DRT-1231 in each ECO.
-- The SRAM timing and power rest on a typical-only view.
+- The SRAM timing and power rest on a typical-only view; the views and corners that rest on it are listed in
+  `doc/integration.rst` (section Estimates resting on the SRAM model).
+- DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
+  judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
+- Each ECO's route attempt is a whole-die pass of the detailed router (about 22 min, 27.6 GB). ECO B's first attempt
+  stops at DRT-1231 on a pin 61 um from any new cell in every run so far, and the stage's second attempt routes it.
+  The router moved wires of 25 clock nets in ECO B and of 23 in ECO A (the tree's cells, places and sinks are
+  unchanged).
+- In `make signoff` the base's views target runs the timing ECO again (14 min in run 14), rewriting its folder with
+  the same bytes.
+- The revisions' own sign-off runs read their configuration from a copy of the sources and report lock as not
+  applicable there; the make target checks each revision's lock from the checkout in a separate run.
 - CI took 12.5 min on 8ab51f5 on this machine (clean clone, empty HOME), against the aim of 20.
 
 ## Documents
@@ -119,6 +127,17 @@ needs and calls it.
     make targets                              # the project's own target checks on the latest stage
     python3 -m model.generate --out tests/cases --lanes 3    # regenerate the vectors
 
-`make signoff` runs outside CI. On this machine the base flow to GDS took 69 min on eight threads (41 min of it in
-detailed routing, 28 GB) and the base's sign-off run with the project scripts 24 min (run 11). Each sign-off run goes
-beside the next ECO build; no two sign-off runs go at once, since each writes `runs/signoff.csv`.
+`make signoff` runs outside CI. In run 14 a whole call took 192.6 min on eight threads: the base to GDS 63 min
+(detailed routing 38 min, 28 GB), each ECO about 40 to 60 min (each route attempt about 22 min, 27.6 GB), and each
+revision's sign-off run with the project scripts about 20 min (about 20 GB). Each sign-off run goes beside the next
+ECO build and takes the route lock (`build/route.lock`) that the ECO routes take, so a detailed route never runs
+beside one; no two sign-off runs go at once, since each writes `runs/signoff.csv`. The machine has 47 GB: start no
+other heavy job beside `make signoff`.
+
+The release runs are made on `make signoff`'s results, one at a time, from the checkout's root:
+
+    signoff run signoff/pi0_rejector.toml -D results=build/flow/results/asap7/pi0_rejector/eco --release
+    cd build/flow/sources/eco_b && signoff run signoff/pi0_rejector_eco_b.toml --release \
+        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco
+    cd build/flow/sources/eco_a && signoff run signoff/pi0_rejector_eco_a.toml --release \
+        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_a -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b
