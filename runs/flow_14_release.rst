@@ -170,6 +170,59 @@ The base's and ECO B's recorded figures equal those already in ``runs/signoff.cs
 did not change. ECO A's rows were recorded for the first time with the detailed router's ECO route: setup
 +23.7 ps (was +21.5 ps with the held route of run 10), hold +7.9 ps (was +7.4 ps), 85.77 mW, 453,813 um.
 
+Worst paths
+-----------
+
+From ``flow/worst_paths.tcl`` on each revision's final database with its extracted wires (``final_paths_slow.txt``
+and ``final_paths_fast.txt`` of the make call):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - path
+     - slack
+     - from, to
+     - what dominates
+   * - base
+     - setup 1, 2, 3 at SS
+     - +41.5, +43.3, +45.3 ps
+     - ``u_reg_port.access_address[0]`` to ``u_reg_port.read_hold_q[1]``, ``[2]``, ``[4]``
+     - the register port's read multiplexer, 17 cells, 828 ps of data path (cells 775 ps, wires 53 ps); no cell
+       over 11% of it
+   * - base
+     - hold 1 at FF
+     - +9.9 ps
+     - ``u_reg_port.access_write_data[0]`` to the SI of ``g_lane[2].u_lane.template_word[9]``
+     - one scan hop, the flop's own clock to output (43 ps)
+   * - ECO B
+     - setup 1, 2, 3 at SS
+     - +23.7, +23.8, +24.9 ps
+     - ``clu_valid`` to the new ``u_fifo.high_water``; then the read path to ``read_hold_q[1]`` and ``[2]``
+     - the flag's set logic behind the port's input budget (12 cells, 423 ps after a start at 727 ps); the read
+       path lost 17.7 ps against the base, as ``access_address[0]`` drives one more load (fanout 6 to 7) and its
+       nets were routed again
+   * - ECO B
+     - hold 1 at FF
+     - +7.9 ps
+     - the new ``u_fifo.high_water`` to the SI of ``g_lane[2].u_lane.template_word[151]``
+     - the new flop's scan hop in chain 5
+   * - ECO A
+     - setup 1, 2, 3 at SS
+     - +23.7, +23.8, +24.9 ps
+     - the read path to ``read_hold_q[1]``, ``clu_valid`` to ``u_fifo.high_water``, the read path to
+       ``read_hold_q[2]``
+     - as in ECO B; ECO A's own cells are not on the worst paths (below)
+   * - ECO A
+     - hold 1 at FF
+     - +7.9 ps
+     - as in ECO B
+     - as in ECO B
+
+The routed picture of ECO A is ``runs/flow_14_routed_eco_a.png`` (``flow/gds_picture.py`` on its GDS); the base's
+routed picture of run 14 is byte for byte ``runs/routed.png``. The congestion picture in the project is run 09's
+(``runs/flow_09_congestion.png``); run 14's was written in its build folder and not compared with it.
+
 ECO A's compare and select
 --------------------------
 
