@@ -1,6 +1,7 @@
 import math
 
 from .arithmetic import CRYSTALS, ENERGY_MAX, SEED, normalize
+from .floats import ordered_sum
 from .templates import unit
 
 # Rotations and reflections of the crystal grid, as maps of (row, column)
@@ -53,7 +54,7 @@ def energy_in_bin(shape, energy_bin, config):
     low = edges[energy_bin]
     high = edges[energy_bin + 1]
     ceiling = (ENERGY_MAX - 1) / max(shape)
-    window_sum = sum(shape)
+    window_sum = ordered_sum(shape)
     high = min(high, ceiling * window_sum)
     if high <= low + 4:
         return None

@@ -1,6 +1,8 @@
 import functools
 import math
 
+from .floats import ordered_sum
+
 # Lateral profile of L0/L1 trigger generation by the ALICE PHOS detector (PhD thesis), section 4.2, equation 4.1.
 PITCH_CM = 2.2
 CORE_WIDTH = 2.32
@@ -58,7 +60,7 @@ def deposit(row, column):
     """
     (swap, row_sign, column_sign), point = canonical(row, column)
     base = integrated(round(point[0], 9) + 0.0, round(point[1], 9) + 0.0)
-    scale = sum(integrated(0.0, 0.0))
+    scale = ordered_sum(integrated(0.0, 0.0))
     energies = []
     for crystal in range(25):
         crystal_row, crystal_column = divmod(crystal, 5)

@@ -2,6 +2,7 @@ import math
 
 from . import arithmetic
 from .arithmetic import AXES, BINS, CLASSES, CORNER, HYPOTHESES, SEED, SINGLES, Template
+from .floats import ordered_sum
 from .shower import shower
 from .words import pack_template
 
@@ -43,7 +44,7 @@ def hit_direction(position_class, axis):
 
 
 def seed_share(shape):
-    energy_3x3 = sum(shape[row * 5 + column] for row in (1, 2, 3) for column in (1, 2, 3))
+    energy_3x3 = ordered_sum(shape[row * 5 + column] for row in (1, 2, 3) for column in (1, 2, 3))
     return shape[SEED] / energy_3x3
 
 
@@ -86,7 +87,7 @@ def photons(energy_bin, position_class, hypothesis):
 
 
 def quantize(shape, target=TARGET_NORM, name="template"):
-    scale = math.sqrt(target / sum(value * value for value in shape))
+    scale = math.sqrt(target / ordered_sum(value * value for value in shape))
     weights = tuple(math.floor(value * scale + 0.5) for value in shape)
     for crystal, weight in enumerate(weights):
         if weight > arithmetic.WEIGHT_MAX:
@@ -107,8 +108,8 @@ def name_of(energy_bin, position_class, hypothesis):
 
 
 def check_side(shape, axis, name):
-    positive = sum(value for crystal, value in enumerate(shape) if arithmetic.side(crystal, axis) > 0)
-    negative = sum(value for crystal, value in enumerate(shape) if arithmetic.side(crystal, axis) < 0)
+    positive = ordered_sum(value for crystal, value in enumerate(shape) if arithmetic.side(crystal, axis) > 0)
+    negative = ordered_sum(value for crystal, value in enumerate(shape) if arithmetic.side(crystal, axis) < 0)
     if not positive > negative:
         raise TemplateError(f"{name}: not heavier on the positive side of axis {axis}")
 
