@@ -324,7 +324,8 @@ Sign-off state
 --------------
 
 Release 1.0 is built from commit 0ffcfe2; the commit tagged ``release-1.0`` adds its records (ECO A's figures in
-``runs/signoff.csv`` and the notes) and nothing else. One ``make signoff`` in a clean checkout of it (run 14, ``runs/flow_14_release.rst``)
+``runs/signoff.csv`` and the notes) and a change to the model's float sums that writes the same vectors and that
+no build or sign-off step uses. One ``make signoff`` in a clean checkout of it (run 14, ``runs/flow_14_release.rst``)
 built the base and the ECO revision and signed off both: ``SIGNOFF PASS pi0_rejector`` (28 passed), ``SIGNOFF PASS
 pi0_rejector-eco_b`` (28 passed) and ``SIGNOFF PASS pi0_rejector-eco_a`` (28 passed), with every project script
 passing on each and an empty pending list (Sign-off runs of release 1.0). The checks that do not apply are antenna,

@@ -300,3 +300,9 @@ Weaknesses seen in this run
   that the base's sign-off run reads. Its output was the same bytes here.
 - The sign-off runs of the revisions report lock as not applicable; the lock rests on the make target's separate
   ``--only lock`` run of each configuration from the checkout, and on the release runs below.
+- CI on a clean clone of 45af59a, on this machine with ``/usr/bin/python3`` at 3.13.5 first on the path, failed
+  the model test that regenerates the committed vectors: ``edges/clusters.mem`` differed in one cluster, because
+  ``sum()`` adds floats with compensation from Python 3.12 on. 00eba51 makes the model add those floats from left
+  to right, which writes the committed vectors byte for byte under 3.11.7 and 3.13.5; CI on a clean clone of
+  00eba51 then passed in 11.3 min with an empty HOME. The sign-off and the flow do not use the model, so run 14's
+  results stand.

@@ -2,7 +2,8 @@ Sign-off runs of release 1.0
 ============================
 
 Release 1.0 is built from commit 0ffcfe2; the commit tagged ``release-1.0`` adds its records (ECO A's figures in
-``runs/signoff.csv`` and the notes) and nothing else. Its sign-off runs are those of run 14, one ``make signoff`` in a clean checkout of
+``runs/signoff.csv`` and the notes) and a change to the model's float sums that writes the same vectors and that
+no build or sign-off step uses. Its sign-off runs are those of run 14, one ``make signoff`` in a clean checkout of
 that commit (``runs/flow_14_release.rst``), which made the recorded run of each revision on the results it had just
 built::
 

@@ -7,13 +7,13 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 
 ![routed layout](runs/routed.png)
 
-Release 1.0 is built from commit 0ffcfe2, and the commit tagged `release-1.0` holds its records: ECO A's figures
-in `runs/signoff.csv`, written by the run's `--record`, and these notes, with nothing else changed. One `make
-signoff` in a clean checkout of 0ffcfe2, with an empty build folder,
-rebuilt the base from synthesis to GDS, applied the timing ECO and both functional ECOs on the routed database, ran
-the recorded sign-off run of each revision and every project script on it, and wrote the hand-off views of both
-revisions; it ended with status 0 after 192.6 min (run 14, `runs/flow_14_release.rst`). Both revisions are signed
-off:
+Release 1.0 is built from commit 0ffcfe2, and the commit tagged `release-1.0` holds its records: ECO A's figures in
+`runs/signoff.csv`, written by the run's `--record`, and these notes. The only other change since 0ffcfe2 is the
+model's fixed-order float sums (00eba51), which write the same vectors and which no build or sign-off step uses. One
+`make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt the base from synthesis to GDS,
+applied the timing ECO and both functional ECOs on the routed database, ran the recorded sign-off run of each revision
+and every project script on it, and wrote the hand-off views of both revisions; it ended with status 0 after 192.6 min
+(run 14, `runs/flow_14_release.rst`). Both revisions are signed off:
 
     SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
@@ -86,7 +86,9 @@ Open:
   the same bytes.
 - The revisions' own sign-off runs read their configuration from a copy of the sources and report lock as not
   applicable there; the make target checks each revision's lock from the checkout in a separate run.
-- CI took 12.5 min on 8ab51f5 on this machine (clean clone, empty HOME), against the aim of 20.
+- CI took 11.3 min on 00eba51 on this machine (clean clone, empty HOME, `python3` 3.13.5), against the aim of 20.
+  On 45af59a and earlier, CI fails its model test on a host whose `python3` is 3.12 or later, where `sum()` adds
+  floats with compensation and one committed vector came out different; 00eba51 fixes the order of those sums.
 
 ## Documents
 
@@ -101,7 +103,8 @@ Open:
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform
-(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3.11. Only `SIGNOFF PASS` from
+(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3.11 or later (the vectors
+regenerate the same under 3.11.7 and 3.13.5). Only `SIGNOFF PASS` from
 `signoff run signoff/pi0_rejector.toml` is sign-off.
 
 ## Test command
@@ -138,6 +141,8 @@ The release runs are made on `make signoff`'s results, one at a time, from the c
 
     signoff run signoff/pi0_rejector.toml -D results=build/flow/results/asap7/pi0_rejector/eco --release
     cd build/flow/sources/eco_b && signoff run signoff/pi0_rejector_eco_b.toml --release \
-        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco
+        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b \
+        -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco
     cd build/flow/sources/eco_a && signoff run signoff/pi0_rejector_eco_a.toml --release \
-        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_a -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b
+        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_a \
+        -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b
