@@ -26,7 +26,7 @@ place:
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=flow/placed_reports.tcl RUN_LOG_NAME_STEM=3_placed_reports
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS)/placed_boxes.txt \
-		openroad -no_init -no_splash -exit flow/picture.tcl
+		openroad -python -no_init -no_splash -exit flow/picture_units.py
 	PICTURE_BOXES=$(REPORTS)/placed_boxes.txt PICTURE=$(REPORTS)/placed.png klayout -zz -r flow/picture.py
 
 # DROP ESTIMATE
@@ -155,6 +155,9 @@ route:
 finish:
 	$(ORFS) finish
 	$(PYTHON_EXE) flow/gds_picture.py $(RESULTS)/6_final.gds $(REPORTS)/routed.png
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_BOXES=$(REPORTS)/routed_boxes.txt \
+		openroad -python -no_init -no_splash -exit flow/picture_units.py
+	PICTURE_BOXES=$(REPORTS)/routed_boxes.txt PICTURE=$(REPORTS)/routed_units.png klayout -zz -r flow/picture.py
 
 # TIMING ECO
 # The routed base is copied into a variant of its own and repaired there on its extracted wires. Where the repair
@@ -170,11 +173,28 @@ ECO_RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/$(ECO_VARIANT)
 ECO_INPUTS = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 
+# The stage is redone only when the content of its inputs changes: their digest, with the scripts and settings of the
+# stage, is kept beside the results, and a later call with the same digest keeps them as they are.
+ECO_STAMP = $(ECO_RESULTS)/eco_inputs.sha256
+ECO_STAMP_FILES = $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(REPORTS)/5_route_drc.rpt flow/eco_timing.tcl \
+	flow/eco_detailed_route.tcl flow/config.mk
+
 .PHONY: eco-timing
 eco-timing: finish
-	@for file in $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(REPORTS)/5_route_drc.rpt; do \
+	@for file in $(ECO_STAMP_FILES); do \
 		test -e $$file || { echo "eco-timing: missing $$file"; exit 1; }; \
 	done
+	@digest=$$( (sha256sum $(ECO_STAMP_FILES) | cut -d' ' -f1; echo $(ECO_CORES) $(ECO_ROUTE_ITERATIONS)) | sha256sum); \
+	if test -s $(ECO_STAMP) && test "$$(cat $(ECO_STAMP))" = "$$digest" \
+		&& test -s $(ECO_RESULTS)/6_final.odb -a -s $(ECO_RESULTS)/6_final.spef -a -s $(ECO_RESULTS)/6_final.v \
+			-a -s $(ECO_RESULTS)/6_final.gds; then \
+		echo "eco-timing: inputs unchanged since $(ECO_STAMP) was written, results kept"; \
+	else \
+		$(MAKE) --no-print-directory eco-timing-run && echo "$$digest" > $(ECO_STAMP); \
+	fi
+
+.PHONY: eco-timing-run
+eco-timing-run:
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(ECO_RESULTS)/
@@ -213,7 +233,9 @@ FUNCTIONAL_LOGS = $(FUNCTIONAL_WORK)/logs/asap7/pi0_rejector/$(FUNCTIONAL_VARIAN
 # The route stage stops with FLW-0938 when the router finds a pin without access point, after it has listed the
 # nets to route from the start in the release file, and runs again, up to ECO_ROUTE_ATTEMPTS times
 # (flow/eco_detailed_route.tcl).
-FUNCTIONAL_RELEASE = $(FUNCTIONAL_WORK)/objects/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)/eco_route_release.txt
+FUNCTIONAL_OBJECTS = $(FUNCTIONAL_WORK)/objects/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)
+FUNCTIONAL_RELEASE = $(FUNCTIONAL_OBJECTS)/eco_route_release.txt
+FUNCTIONAL_ATTEMPTS = $(FUNCTIONAL_REPORTS)/eco_route_attempts.txt
 ECO_ROUTE_ATTEMPTS ?= 4
 FUNCTIONAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FUNCTIONAL_WORK)) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE)" \
@@ -243,17 +265,30 @@ eco-functional:
 	time $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional \
 		$(FUNCTIONAL_INPUTS)
 	rm -f $(FUNCTIONAL_RELEASE)
+	mkdir -p $(FUNCTIONAL_REPORTS)
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-		time flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route.tcl \
+		if time flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_0_eco_route DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
-			ECO_RELEASE_FILE=$(abspath $(FUNCTIONAL_RELEASE)) && break; \
+			ECO_RELEASE_FILE=$(abspath $(FUNCTIONAL_RELEASE)) $(FUNCTIONAL_INPUTS); then \
+			echo "eco-functional: routed at attempt $$attempt" | tee -a $(FUNCTIONAL_ATTEMPTS); break; \
+		fi; \
 		cp $(FUNCTIONAL_LOGS)/6_0_eco_route.log $(FUNCTIONAL_LOGS)/6_0_eco_route_attempt$$attempt.log; \
 		grep -q 'FLW-0938' $(FUNCTIONAL_LOGS)/6_0_eco_route.log || exit 1; \
+		echo "eco-functional: attempt $$attempt stopped at FLW-0938, the guard routes again" \
+			| tee -a $(FUNCTIONAL_ATTEMPTS); \
 		test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-functional: no route in $$attempt attempts"; exit 1; }; \
 	done
+	cat $(FUNCTIONAL_REPORTS)/eco_clock_check.txt
 	time $(FUNCTIONAL_ORFS) do-6_report
 	cp $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.sdc $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_final.sdc
 	time $(FUNCTIONAL_ORFS) do-gds
+	$(PYTHON_EXE) flow/gds_picture.py $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_final.gds \
+		$(FUNCTIONAL_REPORTS)/routed.png
+	PICTURE_ODB=$(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_final.odb \
+		PICTURE_BOXES=$(FUNCTIONAL_REPORTS)/routed_boxes.txt \
+		openroad -python -no_init -no_splash -exit flow/picture_units.py
+	PICTURE_BOXES=$(FUNCTIONAL_REPORTS)/routed_boxes.txt PICTURE=$(FUNCTIONAL_REPORTS)/routed_units.png \
+		klayout -zz -r flow/picture.py
 	status=0; \
 	$(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report || status=1; \
 	$(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_patch.py RUN_LOG_NAME_STEM=6_eco_final_check ECO_CHECK_ONLY=1 \
@@ -337,21 +372,24 @@ record:
 	signoff run signoff/pi0_rejector.toml -D results=$(SIGNED) --record --out $(SIGNOFF_OUT)/pi0_rejector
 
 # REVISIONS
-# Each ECO revision is signed off inside its patched sources copy, because the testbench reads its vectors from the
-# project's root and the copy's design.json names the patched RTL. The copy takes this checkout's signoff, flow and
-# scripts folders before every run, and its runs folder is a link to this checkout's, so the record check and --record
-# use runs/signoff.csv here. signoff finds no locked files beside the copy and reports lock as not applicable there, so
-# the lock is checked from this checkout with the revision's configuration. The frozen check compares each revision
-# with the routed database that its ECO started from.
+# Each ECO revision is signed off from this checkout's root, as the base is, so that the lock is judged wherever the
+# locked limits are present. Its configuration reads revision.json in the patched sources copy, which
+# scripts/revision_design.py writes from the copy's design.json with every source path inside the copy and the copy's
+# vector sets named to the testbench. The frozen check compares each revision with the routed database that its ECO
+# started from.
 REVISION ?= eco_b
 REVISION_START_eco_b ?= $(SIGNED)
 REVISION_START_eco_a ?= $(FLOW_DIR)/results/asap7/pi0_rejector/eco_b
 REVISION_START = $(REVISION_START_$(REVISION))
+REVISION_START_REPORTS_eco_b ?= $(REPORTS)
+REVISION_START_REPORTS_eco_a ?= $(FLOW_DIR)/reports/asap7/pi0_rejector/eco_b
+REVISION_START_REPORTS = $(REVISION_START_REPORTS_$(REVISION))
 REVISION_RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/$(REVISION)
 REVISION_REPORTS = $(FLOW_DIR)/reports/asap7/pi0_rejector/$(REVISION)
 REVISION_SOURCES = $(FLOW_DIR)/sources/$(REVISION)
-REVISION_OUT = $(abspath $(SIGNOFF_OUT)/$(REVISION))
+REVISION_OUT = $(SIGNOFF_OUT)/$(REVISION)
 REVISION_WORK = $(abspath build/targets/$(REVISION))
+REVISION_RUN = -D results=$(REVISION_RESULTS) -D start=$(REVISION_START) -D sources=$(REVISION_SOURCES)
 
 .PHONY: signoff-eco-b signoff-eco-a final-targets-eco-b final-targets-eco-a record-eco-b record-eco-a \
 	signoff-revision final-targets-revision record-revision revision-sources
@@ -364,40 +402,36 @@ final-targets-eco-b final-targets-eco-a: final-targets-eco-%:
 record-eco-b record-eco-a: record-eco-%:
 	$(MAKE) --no-print-directory record-revision REVISION=eco_$*
 
+# four_state and clock_gating read design.json and the testbench from their own checkout, so the copy gets this
+# checkout's scripts and flow folders and they run from there.
 revision-sources:
 	@test -n "$(REVISION_START)" || { echo "revision-sources: no start database for revision '$(REVISION)'"; exit 1; }
 	@for file in $(REVISION_SOURCES)/design.json signoff/pi0_rejector_$(REVISION).toml $(REVISION_START)/6_final.odb \
 		$(addprefix $(REVISION_RESULTS)/,1_2_yosys.v 1_synth.odb 6_final.odb 6_final.gds 6_final.spef 6_final.v); do \
 		test -s $$file || { echo "revision-sources: missing $$file"; exit 1; }; \
 	done
-	@test ! -e $(REVISION_SOURCES)/runs -o -L $(REVISION_SOURCES)/runs \
-		|| { echo "revision-sources: $(REVISION_SOURCES)/runs is a folder, not a link"; exit 1; }
-	for folder in signoff flow scripts; do \
+	for folder in flow scripts; do \
 		rsync -a --delete --exclude __pycache__ $$folder/ $(REVISION_SOURCES)/$$folder/ || exit 1; \
 	done
-	ln -sfn $(CURDIR)/runs $(REVISION_SOURCES)/runs
+	python3 scripts/revision_design.py $(REVISION_SOURCES)
 	mkdir -p $(REVISION_OUT) $(REVISION_REPORTS)
 
 # The sign-off's verdict is kept in a file while the final targets run, so that make -n never starts the sign-off.
 signoff-revision: revision-sources
 	status=0; \
-	signoff run signoff/pi0_rejector_$(REVISION).toml --only lock --out $(REVISION_OUT)/lock \
-		> $(REVISION_OUT)/lock.log 2>&1 || status=1; \
-	tail -1 $(REVISION_OUT)/lock.log; \
-	(cd $(REVISION_SOURCES) && flock $(CURDIR)/build/route.lock signoff run signoff/pi0_rejector_$(REVISION).toml \
-		-D results=$(abspath $(REVISION_RESULTS)) -D start=$(abspath $(REVISION_START)) --record \
-		--out $(REVISION_OUT)/pi0_rejector) > $(REVISION_OUT)/pi0_rejector.log 2>&1 || status=1; \
+	flock build/route.lock signoff run signoff/pi0_rejector_$(REVISION).toml $(REVISION_RUN) --record \
+		--out $(REVISION_OUT)/pi0_rejector > $(REVISION_OUT)/pi0_rejector.log 2>&1 || status=1; \
 	tail -3 $(REVISION_OUT)/pi0_rejector.log; \
 	echo $$status > $(REVISION_OUT)/status
 	$(MAKE) --no-print-directory final-targets-revision REVISION=$(REVISION)
 	exit $$(cat $(REVISION_OUT)/status)
 
-# The ECO keeps the floorplan, so utilization takes the core and macros from the final database. four_state and
-# clock_gating read design.json and the testbench from their own checkout, so they run from the copy's scripts.
+# The ECO keeps the floorplan, so utilization takes the core and macros from the final database.
 final-targets-revision: revision-sources
 	status=0; \
-	(cd $(REVISION_SOURCES) && signoff run signoff/pi0_rejector_idle.toml -D results=$(abspath $(REVISION_RESULTS)) \
-		--only power --out $(REVISION_OUT)/idle) > $(REVISION_OUT)/idle.log 2>&1 || status=1; \
+	signoff run signoff/pi0_rejector_idle_revision.toml -D results=$(REVISION_RESULTS) -D sources=$(REVISION_SOURCES) \
+		--only power --out $(REVISION_OUT)/idle \
+		> $(REVISION_OUT)/idle.log 2>&1 || status=1; \
 	python3 scripts/targets/idle_power.py $(REVISION_OUT)/idle/report.json $(REVISION_OUT)/pi0_rejector/report.json \
 		| tee $(REVISION_REPORTS)/final_idle_power.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	for corner in slow fast; do \
@@ -410,6 +444,12 @@ final-targets-revision: revision-sources
 			flow/worst_paths.tcl > $(REVISION_REPORTS)/final_paths_$$corner.log 2>&1 \
 			|| { status=1; tail -2 $(REVISION_REPORTS)/final_paths_$$corner.log; }; \
 	done; \
+	for corner in slow fast; do \
+		python3 scripts/clock_compare.py $(REVISION_START_REPORTS)/final_skew_$$corner.txt \
+			$(REVISION_REPORTS)/final_skew_$$corner.txt > $(REVISION_REPORTS)/final_clock_compare_$$corner.txt \
+			|| status=1; \
+		grep '^clock_compare' $(REVISION_REPORTS)/final_clock_compare_$$corner.txt; \
+	done; \
 	python3 scripts/targets/scan_shift.py $(REVISION_RESULTS)/6_final.v --work $(REVISION_WORK)/scan_shift \
 		| tee $(REVISION_REPORTS)/final_scan_shift.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	python3 $(REVISION_SOURCES)/scripts/targets/four_state.py --work $(REVISION_WORK)/four_state || status=1; \
@@ -421,9 +461,7 @@ final-targets-revision: revision-sources
 	exit $$status
 
 record-revision: revision-sources
-	cd $(REVISION_SOURCES) && signoff run signoff/pi0_rejector_$(REVISION).toml \
-		-D results=$(abspath $(REVISION_RESULTS)) -D start=$(abspath $(REVISION_START)) --record \
-		--out $(REVISION_OUT)/pi0_rejector
+	signoff run signoff/pi0_rejector_$(REVISION).toml $(REVISION_RUN) --record --out $(REVISION_OUT)/pi0_rejector
 
 # HAND-OFF VIEWS
 # The integration views of the final layout. The constraints of each mode, func and shift, are written out flat by

@@ -122,3 +122,96 @@ proc eco_detailed_route {route_arguments names} {
     [eco_route_markers $report] markers left ($report)"
   return $routed
 }
+
+# CLOCK WIRES HELD
+# Between the router's passes every marker's nets are ripped up, and the markers that it reports at the tree's
+# non-default-rule nets against the rails (which its checker, like sign-off's, does not report on the same wires)
+# made it rewire the tree in every ECO. Each clock net with a wire is therefore held while the router runs: its wire
+# is detached and kept, its shapes stand in as special wiring of the net, and afterwards the copies are removed and
+# the same wire is attached again. The router does not apply every rule against special wiring (the corner-to-corner
+# spacing rule in run 10), so the route stage checks the result with the checker (flow/eco_route.tcl, check rounds).
+proc eco_hold_clock_wires {{free {}}} {
+  set block [ord::get_db_block]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"
+        || [lsearch -exact $free [$net getName]] >= 0} {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net setSpecial
+    # The router computes no access point for a pin of a special net, and with the start's access points still on
+    # those pins it crashed writing its own (SIGSEGV in dbITerm::setAccessPoint), so they are cleared
+    foreach iterm [$net getITerms] {
+      $iterm setSpecial
+      $iterm clearPrefAccessPoints
+    }
+    # the router stops at guides of a special net (DRT-0218), so they are kept aside too
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      odb::dbGuide_destroy $guide
+    }
+    dict set held [$net getName] [list $wire $guides]
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  utl::info FLW 948 "[dict size $held] clock nets held as special wiring"
+  return $held
+}
+
+proc eco_restore_clock_wires {held} {
+  set block [ord::get_db_block]
+  dict for {name record} $held {
+    lassign $record wire guides
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+      set box [odb::new_Rect $x1 $y1 $x2 $y2]
+      set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      odb::delete_Rect $box
+      $created setIsConnectedToTerm $to_term
+      $created setIsJumper $jumper
+    }
+  }
+  utl::info FLW 949 "[dict size $held] clock nets given back their wires"
+}
+
+# The touched nets routed with every clock wire held but those named free.
+proc eco_detailed_route_held {route_arguments names {free {}}} {
+  set held [eco_hold_clock_wires $free]
+  set routed [eco_detailed_route $route_arguments $names]
+  eco_restore_clock_wires $held
+  return $routed
+}

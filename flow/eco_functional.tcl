@@ -199,6 +199,7 @@ elapsed "repair"
 # the list to route again, and so does a removed cell.
 set counts {added 0 removed 0 moved 0 resized 0 reconnected 0}
 set touched {}
+set touched_by_others {}
 set final_connections [connections]
 dict for {name record} $final_connections {
   lassign $record master location orient nets
@@ -213,9 +214,23 @@ dict for {name record} $final_connections {
       continue
     }
     dict incr counts [expr {$moved ? "moved" : $resized ? "resized" : "reconnected"}]
+    if {!$moved && !$resized} {
+      # a reconnected cell touches only the nets of the pins that changed
+      set changed {}
+      foreach net $nets old_net $old_nets {
+        if {$net ne $old_net} {
+          lappend changed $net $old_net
+        }
+      }
+      set nets $changed
+      set old_nets $changed
+    }
   }
   foreach net [concat $nets $old_nets] {
     dict set touched $net 1
+    if {[llength $old_nets] > 0} {
+      dict set touched_by_others $net 1
+    }
   }
 }
 dict for {name record} $start_connections {
@@ -223,6 +238,7 @@ dict for {name record} $start_connections {
     dict incr counts removed
     foreach net [lindex $record 3] {
       dict set touched $net 1
+      dict set touched_by_others $net 1
     }
   }
 }
@@ -230,17 +246,45 @@ dict unset touched ""
 utl::info FLW 977 "cells against the start: [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }]"
 
 # ROUTING
-# The wires of the touched nets are removed, and the router routes them anew.
+# The wires of the touched nets are removed, and the router routes them anew. A clock net that only gains new
+# sinks keeps its wire, and the route stage adds a branch to each new sink (flow/eco_route.tcl).
 set cleared 0
+set kept_wires {}
+set branch_file [open $::env(OBJECTS_DIR)/eco_clock_branches.txt w]
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  set new_pins [lmap iterm [$net getITerms] {
+    if {[dict exists $start_connections [[$iterm getInst] getName]]} {
+      continue
+    }
+    set iterm
+  }]
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_by_others $net_name]
+      && [llength [lsearch -all -inline [lmap iterm $new_pins { $iterm isOutputSignal }] 1]] == 0} {
+    foreach iterm $new_pins {
+      puts $branch_file [list $net_name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      utl::info FLW 964 "clock net $net_name keeps its wire and gains a branch to [[$iterm getInst] getName]"
+    }
+    dict set kept_wires $net_name [$net getWire]
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
+close $branch_file
 utl::info FLW 979 "$cleared of [dict size $touched] touched nets cleared for routing"
+
+# Global routing removes the wire of every net whose pins changed, so a kept wire is set aside meanwhile
+dict for {net_name wire} $kept_wires {
+  $wire detach
+}
 log_cmd global_route -end_incremental
+dict for {net_name wire} $kept_wires {
+  $wire attach [$block findNet $net_name]
+}
 
 # The guides of every other net stay in the database. The router passes over every net again in its first iteration,
 # and without guides it searched unguided: on run 08 the second tenth of that iteration had not ended after 20 min,

@@ -1,6 +1,7 @@
 # ROUTING
 # The touched nets have no wires left. The detailed router routes them along their new guides on this database, where
-# it keeps every other wire unless a violation needs it moved (flow/eco_detailed_route.tcl).
+# it keeps every other wire unless a violation needs it moved, and every clock wire is held
+# (flow/eco_detailed_route.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_grt.odb 5_eco_grt.sdc
 source [file join [file dirname [info script]] eco_detailed_route.tcl]
@@ -50,6 +51,69 @@ foreach name [dict keys $released] {
 }
 utl::info FLW 947 "[dict size $released] nets routed again with the touched nets"
 
+# CLOCK BRANCHES
+# A clock net whose only change is a new sink keeps its wire (flow/eco_functional.tcl). The new sink's clock pin and
+# the net's nearest other sink pin are moved onto a branch net of their own for routing, and the branch's wire then
+# joins the clock net's, so that the clock net gains only the branch.
+source $::env(FASTROUTE_TCL)
+set branches {}
+set branch_list $::env(OBJECTS_DIR)/eco_clock_branches.txt
+if {[file exists $branch_list]} {
+  set file [open $branch_list]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  if {[llength $lines] > 0 && [lindex $lines 0] ne ""} {
+    log_cmd global_route -start_incremental
+    foreach line $lines {
+      lassign $line net_name inst_name pin
+      set pin_name $inst_name/$pin
+      set net [$block findNet $net_name]
+      set inst [$block findInst $inst_name]
+      set sink [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+      if {$net eq "NULL" || $sink eq "NULL" || [$sink getNet] ne $net || [$net getWire] eq "NULL"} {
+        utl::error FLW 961 "clock branch $net_name to $pin_name: no such routed net with that pin"
+      }
+      lassign [[$sink getBBox] center] x y
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $sink || [$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [[$iterm getBBox] center] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $iterm
+          set best $distance
+        }
+      }
+      if {$nearest eq ""} {
+        utl::error FLW 962 "clock branch $net_name: no other sink to join"
+      }
+      set branch [odb::dbNet_create $block eco_clock_branch[dict size $branches]]
+      foreach iterm [list $sink $nearest] {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      dict set branches [$branch getName] [list $net_name $sink $nearest]
+      utl::info FLW 963 "clock branch [$branch getName]: $pin_name to [[$nearest getInst] getName]/[[$nearest getMTerm] getName]\
+        of $net_name, [expr {$best / 1000.0}] um apart"
+    }
+    # Global routing removes the wire of every net whose pins changed, so the clock nets' wires are set aside
+    set kept_wires {}
+    dict for {name record} $branches {
+      set net_name [lindex $record 0]
+      if {![dict exists $kept_wires $net_name]} {
+        dict set kept_wires $net_name [[$block findNet $net_name] getWire]
+        [dict get $kept_wires $net_name] detach
+      }
+    }
+    log_cmd global_route -end_incremental
+    dict for {net_name wire} $kept_wires {
+      $wire attach [$block findNet $net_name]
+    }
+  }
+}
+
 set touched {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"} {
@@ -57,11 +121,23 @@ foreach net [$block getNets] {
   }
 }
 set reports [list $::env(REPORTS_DIR)/eco_route_drc.rpt]
-eco_detailed_route [route_arguments [lindex $reports end]] $touched
+eco_detailed_route_held [route_arguments [lindex $reports end]] $touched
+
+dict for {name record} $branches {
+  lassign $record net_name sink nearest
+  set branch [$block findNet $name]
+  set net [$block findNet $net_name]
+  [$net getWire] append [$branch getWire]
+  odb::dbWire_destroy [$branch getWire]
+  foreach iterm [list $sink $nearest] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $branch
+}
 
 # Rerouted nets can break the antenna rules again. The diodes of a round are placed with global routing open, so
 # that the nets that they join get new guides, and those nets alone are routed again.
-source $::env(FASTROUTE_TCL)
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -93,9 +169,98 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     break
   }
   lappend reports $::env(REPORTS_DIR)/eco_route_drc_antenna$round.rpt
-  eco_detailed_route [route_arguments [lindex $reports end]] [dict keys $diode_nets]
+  eco_detailed_route_held [route_arguments [lindex $reports end]] [dict keys $diode_nets]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# CHECK ROUNDS
+# The checker reads the result with the clock wires back as regular wires, over the box of the routed nets' guides,
+# in a session of its own (flow/eco_clock_check.tcl), and its markers are compared with the start's over the same box
+# (scripts/eco_clock_check.py). A new marker between a routed net and a clock net is one that the router could not
+# see against the held wire. The signal nets at such markers are routed again from the start, with those clock
+# nets' wires left free, so that the router reads them in full. The clock nets then keep their wires unless a marker
+# of their own makes the router move them, which the stage's wire check reports (scripts/eco_check.py).
+set routed_nets [concat $touched [lmap {name record} $branches {lindex $record 0}]]
+if {[info exists diode_nets]} {
+  lappend routed_nets {*}[dict keys $diode_nets]
+}
+set box {}
+foreach name $routed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if {$box eq ""} {
+      set box $edges
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+        [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+    }
+  }
+}
+set box_file $::env(OBJECTS_DIR)/eco_route_box.txt
+set file [open $box_file w]
+puts $file $box
+close $file
+utl::info FLW 965 "[llength $routed_nets] routed nets within [lmap edge $box {expr {$edge / 1000.0}}] um"
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+proc eco_check_run {database report} {
+  global box_file openroad root
+  if {[catch {exec env ECO_CHECK_DB=$database ECO_CHECK_BOX=$box_file ECO_CHECK_REPORT=$report \
+        $openroad -no_init -no_splash -threads [ord::thread_count] -exit $root/flow/eco_clock_check.tcl \
+        > $report.log 2>@1} message]} {
+    utl::error FLW 966 "the checker failed on $database ($report.log): $message"
+  }
+}
+set start_report $::env(REPORTS_DIR)/eco_clock_check_start.rpt
+eco_check_run $::env(ECO_START_ODB) $start_report
+for {set round 0} {1} {incr round} {
+  set result_report $::env(REPORTS_DIR)/eco_clock_check_round$round.rpt
+  log_cmd write_db $::env(OBJECTS_DIR)/eco_check.odb
+  eco_check_run $::env(OBJECTS_DIR)/eco_check.odb $result_report
+  set failed [catch {exec python3 $root/scripts/eco_clock_check.py $start_report $result_report} output]
+  set file [open $::env(REPORTS_DIR)/eco_clock_check.txt w]
+  puts $file $output
+  close $file
+  puts $output
+  set signal_nets {}
+  set clock_nets {}
+  foreach line [split $output "\n"] {
+    if {![regexp {^eco_clock_check: new .*: (net:.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] 1
+      } else {
+        dict set signal_nets [$net getName] 1
+      }
+    }
+  }
+  if {!$failed} {
+    break
+  }
+  if {[dict size $signal_nets] == 0 || $round == 3} {
+    utl::error FLW 968 "check round $round: new markers that no signal net can clear, see\
+      $::env(REPORTS_DIR)/eco_clock_check.txt"
+  }
+  foreach name [dict keys $signal_nets] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  utl::info FLW 969 "check round [expr {$round + 1}]: [dict size $signal_nets] signal nets routed again, clock nets\
+    [join [dict keys $clock_nets] {, }] left free"
+  lappend reports $::env(REPORTS_DIR)/eco_route_drc_check[expr {$round + 1}].rpt
+  eco_detailed_route_held [route_arguments [lindex $reports end]] [dict keys $signal_nets] [dict keys $clock_nets]
+}
+file delete $::env(OBJECTS_DIR)/eco_check.odb
 utl::info FLW 985 "routing done after [expr {[clock seconds] - $started}] s"
 
 # FINISH

@@ -2,11 +2,14 @@ import os
 
 import pya
 
-COLORS = {
-    "die": 0x404040, "blockage": 0xff40ff, "macro": 0x8080c0, "unattributed": 0xa0a0a0,
-    "u_fifo": 0x40c040, "u_normalizer": 0xe0c020, "u_min_tree": 0xe06020, "u_decision": 0xc02020,
-    "u_reg_port": 0x20c0c0, "u_reg_file": 0x2080e0, "lane0": 0xff8080, "lane1": 0x80ff80,
-    "lane2": 0x8080ff, "lane3": 0xffff80, "lane4": 0xff80ff, "pin": 0xffffff, "label": 0xffffff,
+GROUPS = {
+    "lane0": ("lane 0", 0xff5a5a), "lane1": ("lane 1", 0x5ad25a), "lane2": ("lane 2", 0x5a8cff),
+    "lane3": ("lane 3", 0xc8b4ff), "lane4": ("lane 4", 0xb4ffb4), "u_normalizer": ("normalizer", 0xf0d23c),
+    "u_fifo": ("cluster FIFO", 0x3cc8c8), "u_min_tree": ("minimum tree", 0xff9628),
+    "u_decision": ("decision", 0xe664e6), "u_reg_port": ("register port", 0xc8a078),
+    "u_reg_file": ("register file", 0x9b6eff),
+    "clock_tree": ("clock tree", 0xffffff), "unattributed": ("unattributed", 0x808080), "macro": ("macros", 0x606078),
+    "blockage": ("blockages", 0xb0b0b0), "port": ("pins", 0xffff80), "die": (None, 0x404040), "pin": (None, 0xffffff),
 }
 
 layout = pya.Layout()
@@ -23,12 +26,12 @@ with open(os.environ["PICTURE_BOXES"]) as boxes:
 # LEGEND
 die = top.bbox(layout.layer(layers["die"], 0)).to_dtype(layout.dbu) if "die" in layers else pya.DBox(0, 0, 100, 100)
 step = die.height() / 30
-legend = [group for group in COLORS if group in layers and group not in ("die", "pin")]
+legend = [group for group, (label, color) in GROUPS.items() if group in layers and label]
 for index, group in enumerate(legend):
     y = die.top - (index + 1) * step
     swatch = pya.DBox(die.right + step, y, die.right + 2 * step, y + 0.7 * step)
     top.shapes(layout.layer(layers[group], 0)).insert(swatch)
-    label = pya.DText(group, pya.DTrans(die.right + 2.5 * step, y))
+    label = pya.DText(GROUPS[group][0], pya.DTrans(die.right + 2.5 * step, y))
     label.size = 0.7 * step
     top.shapes(layout.layer(layers.setdefault("label", len(layers) + 1), 0)).insert(label)
 
@@ -45,11 +48,13 @@ node = view.begin_layers()
 while not node.at_end():
     properties = node.current().dup()
     group = names[properties.source_layer]
-    color = COLORS.get(group, 0xffffff)
+    color = GROUPS.get(group, (None, 0xffffff))[1]
     properties.name = group
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 1 if group in ("die", "blockage") else 0
+    properties.dither_pattern = {"die": 1, "blockage": 5}.get(group, 0)
+    # Pins are a fraction of a micron, below one pixel at this scale; a wide frame keeps them in sight.
+    properties.width = 3 if group == "port" else 1
     view.set_layer_properties(node, properties)
     node.next()
 view.max_hier()

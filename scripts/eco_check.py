@@ -90,6 +90,13 @@ def wires(odb, block):
     return found
 
 
+def net_pins(block):
+    """Each net's instance pins, as instance/pin names."""
+    return {net.getName(): tuple(sorted(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                                        for iterm in net.getITerms()))
+            for net in block.getNets() if not net.isSpecial()}
+
+
 def differences(label, start, final):
     problems = []
     for name in sorted(set(start) | set(final)):
@@ -150,17 +157,45 @@ def main():
           f" {len(start_tree)} clock tree cells compared")
 
     # WIRES
-    # Counted, not judged: a net that a changed cell reaches is routed again, and the router may move a neighbour's
-    # wire to clear a violation. A clock net's wire is listed by name.
+    # A net that a changed cell reaches is routed again, and the router may move another signal net's wire to clear a
+    # violation: those are counted. Clock wires are held: a clock net keeps every shape of its start, and only one
+    # whose sinks are those of the start and new cells may gain shapes, the branch to the new sinks.
     start_wires = wires(odb, start)
     final_wires = wires(odb, final)
+    start_pins = net_pins(start)
+    final_pins = net_pins(final)
     rerouted = [name for name in start_wires if name in final_wires and start_wires[name] != final_wires[name]]
-    clock_rerouted = sorted(name for name in rerouted if start_wires[name][0] == "CLOCK")
+    touched = {name for name in set(start_pins) | set(final_pins) if start_pins.get(name) != final_pins.get(name)}
     new_wires = [name for name in final_wires if name not in start_wires]
-    print(f"{NAME}: {len(rerouted)} nets with other wires than at the start ({len(clock_rerouted)} clock nets),"
-          f" {len(new_wires)} new nets routed")
-    for name in clock_rerouted[:10]:
-        print(f"{NAME}: clock net {name} has another wire than at the start")
+    others = sorted(name for name in rerouted if name not in touched)
+    print(f"{NAME}: {len(rerouted)} nets with other wires than at the start, {len(rerouted) - len(others)} of them"
+          f" with other pins; {len(new_wires)} new nets routed")
+    branches = 0
+    clocks = sorted(name for name in start_wires if start_wires[name][0] == "CLOCK")
+    for name in clocks:
+        if name not in final_wires:
+            problems.append(f"clock net {name} has no wire")
+            continue
+        start_shapes = collections.Counter(start_wires[name][1])
+        final_shapes = collections.Counter(final_wires[name][1])
+        if start_shapes == final_shapes:
+            continue
+        gained = set(final_pins.get(name, ())) - set(start_pins.get(name, ()))
+        branch = (set(start_pins[name]) <= set(final_pins.get(name, ())) and gained
+                  and all(pin.split("/")[0] in added for pin in gained))
+        kept = sum((start_shapes & final_shapes).values())
+        if branch and not start_shapes - final_shapes:
+            branches += 1
+            print(f"{NAME}: clock net {name} keeps its {kept} shapes and gains"
+                  f" {sum((final_shapes - start_shapes).values())} to {', '.join(sorted(gained))}")
+        else:
+            problems.append(f"clock net {name} keeps {kept} of its {sum(start_shapes.values())} shapes"
+                            f" and has {sum((final_shapes - start_shapes).values())} others")
+    print(f"{NAME}: {len(clocks)} clock nets compared shape by shape, {branches} with a branch to new sinks")
+    for name in others[:10]:
+        print(f"{NAME}: {start_wires[name][0].lower()} net {name} has another wire and the same pins")
+    if len(others) > 10:
+        print(f"{NAME}: ... {len(others) - 10} more nets with another wire and the same pins")
 
     if len(added) + len(moved) > arguments.limit:
         problems.append(f"{len(added) + len(moved)} cells added or moved, limit {arguments.limit}")

@@ -1,5 +1,4 @@
 # Settings shared by the block's sign-off configuration and the idle power run.
-design = "design.json"
 
 # The flow's results; another run's folder is given with -D results=FOLDER.
 [vars]

@@ -1,4 +1,5 @@
 include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.sources.toml"]
+design = "design.json"
 
 # POWER
 # Full-load power is taken over the workload run's steady stretch, one cluster every 8 cycles.

@@ -1,14 +1,18 @@
 include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.sources.toml"]
 name = "pi0_rejector-eco_a"
 
-# The run is made inside the patched sources copy, so the ECO's results and its start, ECO B's results, are given with
-# -D results and -D start as absolute folders.
+# The run is made from the checkout's root. The revision's description names the RTL, testbench and vectors of its
+# patched sources copy (scripts/revision_design.py), and its results and start are given with -D results and -D start.
+design = "$sources/revision.json"
+
 [vars]
+sources = "build/flow/sources/eco_a"
 start = "build/flow/results/asap7/pi0_rejector/eco_b"
 
 # POWER
+# The bench names each run by its plusargs, and the revision's runs carry +cases.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases="
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 

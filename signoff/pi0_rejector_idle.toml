@@ -2,6 +2,7 @@
 # from this file.
 include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.sources.toml"]
 name = "pi0_rejector-idle"
+design = "design.json"
 
 [power]
 workload = "test=idle"

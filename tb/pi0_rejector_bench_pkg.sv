@@ -686,7 +686,10 @@ package pi0_rejector_bench_pkg;
       bit complete;
       logic [31:0] word_model;
       set_name = name;
-      folder = {"tests/cases/", name, "/"};
+      // A revision's patched vectors lie in its sources copy, named by +cases
+      if (!$value$plusargs("cases=%s", folder))
+        folder = "tests/cases/";
+      folder = {folder, name, "/"};
       for (int i = 0; i < 3; i++)
         vec_sizes[i] = 32'hFFFF_FFFF;
       $readmemh({folder, "sizes.mem"}, vec_sizes);

@@ -45,16 +45,42 @@ class EcoCheck(unittest.TestCase):
         self.assertIn("2 added, 0 removed, 1 moved, 1 resized", result.stdout)
         self.assertIn("1 macros, 4 pins, 4 grid shapes, 2 clock tree cells compared", result.stdout)
 
-    def test_rerouted_nets_are_counted(self):
+    def test_rerouted_signal_net_is_counted(self):
         result = self.final(self.text)
         self.assertEqual(result.returncode, 0, result.stdout)
-        self.assertIn("0 nets with other wires than at the start (0 clock nets), 0 new nets routed", result.stdout)
-        text = self.text.replace("( 6048 1215 ) ( 9072 * )", "( 6048 1215 ) ( 9288 * )")
-        text = text.replace("( 8064 1080 ) ( * 3240 )", "( 8280 1080 ) ( * 3240 )")
+        self.assertIn("0 nets with other wires than at the start, 0 of them with other pins; 0 new nets routed",
+                      result.stdout)
+        result = self.final(self.text.replace("( 8064 1080 ) ( * 3240 )", "( 8280 1080 ) ( * 3240 )"))
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("1 nets with other wires than at the start, 0 of them with other pins", result.stdout)
+        self.assertIn("signal net link has another wire and the same pins", result.stdout)
+
+    def test_moved_clock_wire_fails(self):
+        result = self.final(self.text.replace("( 6048 1215 ) ( 9072 * )", "( 6048 1215 ) ( 9288 * )"))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("clock net clk_gated keeps 0 of its 1 shapes and has 1 others", result.stdout)
+
+    def test_branch_to_new_sink_passes(self):
+        text = self.branch(self.text, "( 6048 1215 ) ( 9072 * ) NEW M2 ( 9072 1215 ) ( 12096 * )")
         result = self.final(text)
         self.assertEqual(result.returncode, 0, result.stdout)
-        self.assertIn("2 nets with other wires than at the start (1 clock nets)", result.stdout)
-        self.assertIn("clock net clk_gated has another wire than at the start", result.stdout)
+        self.assertIn("clock net clk_gated keeps its 1 shapes and gains 1 to eco_flop/CLK", result.stdout)
+        self.assertIn("1 clock nets compared shape by shape, 1 with a branch to new sinks", result.stdout)
+
+    def test_branch_that_moves_the_tree_fails(self):
+        text = self.branch(self.text, "( 6048 1215 ) ( 9288 * ) NEW M2 ( 9288 1215 ) ( 12096 * )")
+        result = self.final(text)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("clock net clk_gated keeps 0 of its 1 shapes and has 2 others", result.stdout)
+
+    @staticmethod
+    def branch(text, route):
+        """A new flop on the gated clock net, with the given route."""
+        text = text.replace("COMPONENTS 9 ;", "COMPONENTS 10 ;")
+        text = text.replace("END COMPONENTS",
+                            "- eco_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 10800 1080 ) N ;\nEND COMPONENTS")
+        text = text.replace("( flop_0 CLK ) ( flop_1 CLK ) + USE CLOCK", "( flop_0 CLK ) ( flop_1 CLK ) ( eco_flop CLK ) + USE CLOCK")
+        return text.replace("( 6048 1215 ) ( 9072 * )", route)
 
     def test_moved_macro_fails(self):
         result = self.final(self.text.replace("u_ram fakeram_256x64 + FIXED ( 21600 10800 )",
