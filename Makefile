@@ -278,7 +278,27 @@ eco-functional:
 			| tee -a $(FUNCTIONAL_ATTEMPTS); \
 		test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-functional: no route in $$attempt attempts"; exit 1; }; \
 	done
-	cat $(FUNCTIONAL_REPORTS)/eco_clock_check.txt
+	ECO_CHECK_DB=$(FUNCTIONAL_START)/6_final.odb ECO_CHECK_BOX=$(FUNCTIONAL_OBJECTS)/eco_route_box.txt \
+		ECO_CHECK_REPORT=$(FUNCTIONAL_REPORTS)/eco_clock_check_start.rpt \
+		flock build/route.lock openroad -no_init -no_splash -threads $(ECO_CORES) -exit flow/eco_clock_check.tcl \
+		> $(FUNCTIONAL_LOGS)/6_0_eco_clock_check_start.log 2>&1
+	for round in 0 1 2 3; do \
+		ECO_CHECK_DB=$(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.odb \
+			ECO_CHECK_BOX=$(FUNCTIONAL_OBJECTS)/eco_route_box.txt \
+			ECO_CHECK_REPORT=$(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.rpt \
+			flock build/route.lock openroad -no_init -no_splash -threads $(ECO_CORES) -exit \
+			flow/eco_clock_check.tcl > $(FUNCTIONAL_LOGS)/6_0_eco_clock_check_round$$round.log 2>&1 || exit 1; \
+		python3 scripts/eco_clock_check.py $(FUNCTIONAL_REPORTS)/eco_clock_check_start.rpt \
+			$(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.rpt --repair $(FUNCTIONAL_OBJECTS)/eco_repair_nets.txt \
+			| tee $(FUNCTIONAL_REPORTS)/eco_clock_check.txt; \
+		test $${PIPESTATUS[0]} -ne 0 || break; \
+		test $$round -lt 3 || { echo "eco-functional: new markers at clock nets after $$round check rounds"; exit 1; }; \
+		cp $(FUNCTIONAL_REPORTS)/eco_clock_check.txt $(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.txt; \
+		flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route_repair.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_route_check$$((round + 1)) ECO_REPAIR_ROUND=check$$((round + 1)) \
+			ECO_REPAIR_NETS=$(abspath $(FUNCTIONAL_OBJECTS))/eco_repair_nets.txt \
+			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) || exit 1; \
+	done
 	time $(FUNCTIONAL_ORFS) do-6_report
 	cp $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.sdc $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_final.sdc
 	time $(FUNCTIONAL_ORFS) do-gds

@@ -173,13 +173,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# CHECK ROUNDS
-# The checker reads the result with the clock wires back as regular wires, over the box of the routed nets' guides,
-# in a session of its own (flow/eco_clock_check.tcl), and its markers are compared with the start's over the same box
-# (scripts/eco_clock_check.py). A new marker between a routed net and a clock net is one that the router could not
-# see against the held wire. The signal nets at such markers are routed again from the start, with those clock
-# nets' wires left free, so that the router reads them in full. The clock nets then keep their wires unless a marker
-# of their own makes the router move them, which the stage's wire check reports (scripts/eco_check.py).
+# BOX OF THE ROUTED NETS
+# The box of the routed nets' guides, for the check against the held clock wires that follows this stage (Makefile,
+# eco-functional, and flow/eco_clock_check.tcl)
 set routed_nets [concat $touched [lmap {name record} $branches {lindex $record 0}]]
 if {[info exists diode_nets]} {
   lappend routed_nets {*}[dict keys $diode_nets]
@@ -207,60 +203,6 @@ puts $file $box
 close $file
 utl::info FLW 965 "[llength $routed_nets] routed nets within [lmap edge $box {expr {$edge / 1000.0}}] um"
 
-set root [file dirname [file dirname [file normalize [info script]]]]
-proc eco_check_run {database report} {
-  global box_file openroad root
-  if {[catch {exec env ECO_CHECK_DB=$database ECO_CHECK_BOX=$box_file ECO_CHECK_REPORT=$report \
-        $openroad -no_init -no_splash -threads [ord::thread_count] -exit $root/flow/eco_clock_check.tcl \
-        > $report.log 2>@1} message]} {
-    utl::error FLW 966 "the checker failed on $database ($report.log): $message"
-  }
-}
-set start_report $::env(REPORTS_DIR)/eco_clock_check_start.rpt
-eco_check_run $::env(ECO_START_ODB) $start_report
-for {set round 0} {1} {incr round} {
-  set result_report $::env(REPORTS_DIR)/eco_clock_check_round$round.rpt
-  log_cmd write_db $::env(OBJECTS_DIR)/eco_check.odb
-  eco_check_run $::env(OBJECTS_DIR)/eco_check.odb $result_report
-  set failed [catch {exec python3 $root/scripts/eco_clock_check.py $start_report $result_report} output]
-  set file [open $::env(REPORTS_DIR)/eco_clock_check.txt w]
-  puts $file $output
-  close $file
-  puts $output
-  set signal_nets {}
-  set clock_nets {}
-  foreach line [split $output "\n"] {
-    if {![regexp {^eco_clock_check: new .*: (net:.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      set net [$block findNet [string range $source 4 end]]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {[$net getSigType] eq "CLOCK"} {
-        dict set clock_nets [$net getName] 1
-      } else {
-        dict set signal_nets [$net getName] 1
-      }
-    }
-  }
-  if {!$failed} {
-    break
-  }
-  if {[dict size $signal_nets] == 0 || $round == 3} {
-    utl::error FLW 968 "check round $round: new markers that no signal net can clear, see\
-      $::env(REPORTS_DIR)/eco_clock_check.txt"
-  }
-  foreach name [dict keys $signal_nets] {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  utl::info FLW 969 "check round [expr {$round + 1}]: [dict size $signal_nets] signal nets routed again, clock nets\
-    [join [dict keys $clock_nets] {, }] left free"
-  lappend reports $::env(REPORTS_DIR)/eco_route_drc_check[expr {$round + 1}].rpt
-  eco_detailed_route_held [route_arguments [lindex $reports end]] [dict keys $signal_nets] [dict keys $clock_nets]
-}
-file delete $::env(OBJECTS_DIR)/eco_check.odb
 utl::info FLW 985 "routing done after [expr {[clock seconds] - $started}] s"
 
 # FINISH

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Compares the checker's markers on an ECO's start and result over the box of the nets that the ECO routed
-(flow/eco_clock_check.tcl). Every marker of the result that the start does not have fails, and those at a clock net
-are named. Markers on the box's edge are left out, since the checker cuts the wires there.
+(flow/eco_clock_check.tcl). A new marker at a clock net fails: the route held the clock wires as special wiring,
+against which the router does not apply every rule. Other new markers are listed and not judged here, since the
+router checked them against regular wires and passed them, and sign-off's routing check judges the whole die.
+Markers on a tile's edge are left out, since the checker cuts the wires there. With --repair, the nets of the failing
+markers are written to FILE, as signal and clock lines, for the route stage's next check round.
 
-    python3 scripts/eco_clock_check.py START_REPORT RESULT_REPORT
+    python3 scripts/eco_clock_check.py START_REPORT RESULT_REPORT [--repair FILE]
 """
+import argparse
 import collections
 import re
 import sys
@@ -30,34 +34,41 @@ def markers(path):
 
 
 def nets_file(path):
-    box, clocks = None, set()
+    box, clocks, supplies, tiles = None, set(), set(), []
     for line in open(path):
         kind, _, rest = line.strip().partition(" ")
         if kind == "box":
             box = tuple(float(edge) for edge in rest.split())
         elif kind == "clock":
             clocks.add(rest)
+        elif kind == "special":
+            supplies.add(rest)
+        elif kind == "tile":
+            tiles.append(tuple(float(edge) for edge in rest.split()))
         elif line.strip():
             raise ValueError(f"{path}: line not read: {line.strip()}")
     if box is None or len(box) != 4:
         raise ValueError(f"{path}: no box")
-    return box, clocks
+    box = (box, tiles or [box])
+    return box, clocks, supplies
 
 
-def on_edge(marker, box):
+def on_edge(marker, tiles):
+    xs = {edge for tile in tiles for edge in (tile[0], tile[2])}
+    ys = {edge for tile in tiles for edge in (tile[1], tile[3])}
     x1, y1, x2, y2 = marker[3]
-    return (abs(x1 - box[0]) < EDGE_UM or abs(y1 - box[1]) < EDGE_UM or abs(x2 - box[2]) < EDGE_UM
-            or abs(y2 - box[3]) < EDGE_UM)
+    return (any(abs(x - edge) < EDGE_UM for x in (x1, x2) for edge in xs)
+            or any(abs(y - edge) < EDGE_UM for y in (y1, y2) for edge in ys))
 
 
-def compare(start, result, box, clocks):
-    """New markers of the result, off the box's edge, and those of them at a clock net."""
+def compare(start, result, tiles, clocks):
+    """New markers of the result, off the tiles' edges, and those of them at a clock net."""
     remaining = collections.Counter(start)
     new = []
     for marker in result:
         if remaining[marker]:
             remaining[marker] -= 1
-        elif not on_edge(marker, box):
+        elif not on_edge(marker, tiles):
             new.append(marker)
     at_clock = [marker for marker in new if any(source[4:] in clocks for source in marker[2]
                                                 if source.startswith("net:"))]
@@ -65,13 +76,16 @@ def compare(start, result, box, clocks):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start")
+    parser.add_argument("result")
+    parser.add_argument("--repair")
+    arguments = parser.parse_args()
     try:
-        start = markers(sys.argv[1])
-        result = markers(sys.argv[2])
-        box, clocks = nets_file(sys.argv[2] + ".nets")
-        start_box, _ = nets_file(sys.argv[1] + ".nets")
+        start = markers(arguments.start)
+        result = markers(arguments.result)
+        box, clocks, supplies = nets_file(arguments.result + ".nets")
+        start_box, _, _ = nets_file(arguments.start + ".nets")
     except (OSError, ValueError) as error:
         print(f"{NAME}: {error}")
         print(f"{NAME}: FAIL")
@@ -80,13 +94,22 @@ def main():
         print(f"{NAME}: the start was checked over {start_box}, the result over {box}")
         print(f"{NAME}: FAIL")
         sys.exit(1)
-    new, at_clock = compare(start, result, box, clocks)
-    print(f"{NAME}: box {' '.join(f'{edge:.3f}' for edge in box)} um, {len(clocks)} clock nets")
-    print(f"{NAME}: {len(start)} markers at the start, {len(result)} in the result, {len(new)} new off the box's edge,"
+    box, tiles = box
+    new, at_clock = compare(start, result, tiles, clocks)
+    print(f"{NAME}: box {' '.join(f'{edge:.3f}' for edge in box)} um in {len(tiles)} tiles, {len(clocks)} clock nets")
+    print(f"{NAME}: {len(start)} markers at the start, {len(result)} in the result, {len(new)} new off the tiles' edges,"
           f" {len(at_clock)} of them at a clock net")
     for kind, layer, sources, edges in new:
-        print(f"{NAME}: new {kind} on {layer} at {' '.join(f'{edge:.3f}' for edge in edges)}: {' '.join(sources)}")
-    if new:
+        judged = "at a clock net" if (kind, layer, sources, edges) in at_clock else "not judged"
+        print(f"{NAME}: new {kind} on {layer} at {' '.join(f'{edge:.3f}' for edge in edges)}, {judged}:"
+              f" {' '.join(sources)}")
+    if arguments.repair:
+        names = sorted({source[4:] for marker in at_clock for source in marker[2]
+                        if source.startswith("net:") and source[4:] not in supplies})
+        with open(arguments.repair, "w") as out:
+            for name in names:
+                out.write(f"{'clock' if name in clocks else 'signal'} {name}\n")
+    if at_clock:
         print(f"{NAME}: FAIL")
         sys.exit(1)
     print(f"{NAME}: PASS")
