@@ -278,13 +278,18 @@ eco-functional:
 			| tee -a $(FUNCTIONAL_ATTEMPTS); \
 		test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-functional: no route in $$attempt attempts"; exit 1; }; \
 	done
-	ECO_CHECK_DB=$(FUNCTIONAL_START)/6_final.odb ECO_CHECK_BOX=$(FUNCTIONAL_OBJECTS)/eco_route_box.txt \
-		ECO_CHECK_REPORT=$(FUNCTIONAL_REPORTS)/eco_clock_check_start.rpt \
-		flock build/route.lock openroad -no_init -no_splash -threads $(ECO_CORES) -exit flow/eco_clock_check.tcl \
-		> $(FUNCTIONAL_LOGS)/6_0_eco_clock_check_start.log 2>&1
+	rm -rf $(FUNCTIONAL_OBJECTS)/eco_check_start_tiles
 	for round in 0 1 2 3; do \
+		openroad -python -no_init -no_splash -exit scripts/eco_changed_tiles.py $(FUNCTIONAL_START)/6_final.odb \
+			$(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.odb $(FUNCTIONAL_OBJECTS)/eco_route_tiles.txt \
+			| grep '^eco_changed_tiles' || exit 1; \
+		ECO_CHECK_DB=$(FUNCTIONAL_START)/6_final.odb ECO_CHECK_TILES=$(FUNCTIONAL_OBJECTS)/eco_route_tiles.txt \
+			ECO_CHECK_REPORT=$(FUNCTIONAL_REPORTS)/eco_clock_check_start.rpt \
+			ECO_CHECK_CACHE=$(FUNCTIONAL_OBJECTS)/eco_check_start_tiles \
+			flock build/route.lock openroad -no_init -no_splash -threads $(ECO_CORES) -exit \
+			flow/eco_clock_check.tcl > $(FUNCTIONAL_LOGS)/6_0_eco_clock_check_start$$round.log 2>&1 || exit 1; \
 		ECO_CHECK_DB=$(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.odb \
-			ECO_CHECK_BOX=$(FUNCTIONAL_OBJECTS)/eco_route_box.txt \
+			ECO_CHECK_TILES=$(FUNCTIONAL_OBJECTS)/eco_route_tiles.txt \
 			ECO_CHECK_REPORT=$(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.rpt \
 			flock build/route.lock openroad -no_init -no_splash -threads $(ECO_CORES) -exit \
 			flow/eco_clock_check.tcl > $(FUNCTIONAL_LOGS)/6_0_eco_clock_check_round$$round.log 2>&1 || exit 1; \

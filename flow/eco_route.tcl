@@ -173,36 +173,6 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# BOX OF THE ROUTED NETS
-# The box of the routed nets' guides, for the check against the held clock wires that follows this stage (Makefile,
-# eco-functional, and flow/eco_clock_check.tcl)
-set routed_nets [concat $touched [lmap {name record} $branches {lindex $record 0}]]
-if {[info exists diode_nets]} {
-  lappend routed_nets {*}[dict keys $diode_nets]
-}
-set box {}
-foreach name $routed_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    set rect [$guide getBox]
-    set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    if {$box eq ""} {
-      set box $edges
-    } else {
-      set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
-        [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
-    }
-  }
-}
-set box_file $::env(OBJECTS_DIR)/eco_route_box.txt
-set file [open $box_file w]
-puts $file $box
-close $file
-utl::info FLW 965 "[llength $routed_nets] routed nets within [lmap edge $box {expr {$edge / 1000.0}}] um"
-
 utl::info FLW 985 "routing done after [expr {[clock seconds] - $started}] s"
 
 # FINISH

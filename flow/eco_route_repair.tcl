@@ -41,3 +41,4 @@ if {![design_is_routed]} {
   utl::error FLW 980 "the patched design has unrouted nets"
 }
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+

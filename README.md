@@ -140,9 +140,10 @@ other heavy job beside `make signoff`.
 The release runs are made on `make signoff`'s results, one at a time, from the checkout's root:
 
     signoff run signoff/pi0_rejector.toml -D results=build/flow/results/asap7/pi0_rejector/eco --release
-    cd build/flow/sources/eco_b && signoff run signoff/pi0_rejector_eco_b.toml --release \
-        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b \
-        -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco
-    cd build/flow/sources/eco_a && signoff run signoff/pi0_rejector_eco_a.toml --release \
-        -D results=<checkout>/build/flow/results/asap7/pi0_rejector/eco_a \
-        -D start=<checkout>/build/flow/results/asap7/pi0_rejector/eco_b
+    signoff run signoff/pi0_rejector_eco_b.toml --release -D results=build/flow/results/asap7/pi0_rejector/eco_b \
+        -D start=build/flow/results/asap7/pi0_rejector/eco -D sources=build/flow/sources/eco_b
+    signoff run signoff/pi0_rejector_eco_a.toml --release -D results=build/flow/results/asap7/pi0_rejector/eco_a \
+        -D start=build/flow/results/asap7/pi0_rejector/eco_b -D sources=build/flow/sources/eco_a
+
+A revision's configuration reads `revision.json` in its patched sources copy, which `make signoff-eco-b` (or `-a`)
+writes with `scripts/revision_design.py`: the copy's RTL, testbench and vector sets, named from the root.
