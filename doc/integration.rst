@@ -323,7 +323,7 @@ The SRAM has one Liberty view, typical at 0.7 V and 25 C, which every corner use
 Sign-off state
 --------------
 
-Release 1.0 is built from commit 0ffcfe2; the commit tagged ``release-1.0`` adds its records (ECO A's figures in
+Release 1.0 is built from commit 0ffcfe2; commit cc991be holds its records (ECO A's figures in
 ``runs/signoff.csv`` and the notes) and a change to the model's float sums that writes the same vectors and that
 no build or sign-off step uses. One ``make signoff`` in a clean checkout of it (run 14, ``runs/flow_14_release.rst``)
 built the base and the ECO revision and signed off both: ``SIGNOFF PASS pi0_rejector`` (28 passed), ``SIGNOFF PASS
@@ -331,6 +331,11 @@ pi0_rejector-eco_b`` (28 passed) and ``SIGNOFF PASS pi0_rejector-eco_a`` (28 pas
 passing on each and an empty pending list (Sign-off runs of release 1.0). The checks that do not apply are antenna,
 rebuilt, levels, faults and record, frozen for the base, and lock for the revisions' runs, whose lock is checked from
 the checkout in a separate run. The revision to integrate is ``pi0_rejector-eco_a``, which carries both ECOs.
+
+A release 1.1, whose ECOs keep the clock tree's wires, is not signed off. In run 15 (``runs/flow_15_release.rst``)
+the base was rebuilt byte for byte and signed off again, ECO B kept every clock wire but the new flop's branch and
+failed its sign-off on three corner-spacing violations at clock wires, and ECO A's route left one marker. The
+revision to integrate stays release 1.0's.
 
 .. list-table::
    :header-rows: 1

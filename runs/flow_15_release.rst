@@ -84,4 +84,116 @@ judging them; sign-off's routing check judges the whole die.
 Run 15
 ------
 
-RUN15_BODY
+Run 15 was meant to build release 1.1: ``make signoff`` in a clean clone beside the locked limits, build folder an
+empty link under ``/var/cache``, eight threads. The clone was made from 4840fc4 at 15:39. Its processes were stopped
+from 15:52 to 16:41, during the base's clock tree step, while the last trial above ran, since two detailed routes do
+not fit in the machine's memory. At 16:49, during the base's global route, the clone was moved to a24e4b2, which
+changes only the ECO stage's check (``Makefile`` recipe ``eco-functional``, ``flow/eco_clock_check.tcl``,
+``flow/eco_route.tcl``, ``flow/eco_route_repair.tcl``, ``scripts/eco_clock_check.py``); no step before ECO B reads
+those files. The run is therefore not a clean-checkout run of one commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - base to GDS, timing ECO
+     - 64,818 cells at synthesis, 0 router markers, nothing to repair. ``6_final.odb``, ``6_final.v`` and
+       ``1_2_yosys.v`` equal release 1.0's byte for byte; ``6_final.spef`` equals it but for its ``*DATE`` line; the
+       GDS differs only in its time stamps (KLayout's ``LayoutDiff`` finds the 197 cells equal)
+   * - base sign-off run with ``--record``, project scripts
+     - ``SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``,
+       lock passed. Setup +41.5 ps at SS, hold +9.9 ps (``func``) and +11.2 ps (``shift``) at FF, 85.70 mW, as in
+       run 14; every project script passed (skew 59.5 ps at SS and 54.2 ps at FF, idle power 3.1%)
+   * - ECO B route
+     - one attempt: 203 nets in 1301 s, 0 markers, no DRT-1231. The check found the same 9 corner-spacing markers at
+       clock wires as the trial; its round routed 8 signal nets again in 1106 s with 0 markers, and the next check
+       found none at a clock net
+   * - ECO B checks
+     - patch equal to the new netlist at all 7,725 endpoints; ``eco_check.py`` PASS: 30 added, 19 removed, 0 moved;
+       every clock net unchanged but ``clknet_4_12__leaf_clk_always``, which keeps its shapes and gains the branch to
+       the new flop; 198 nets with other wires, 89 of them with other pins. Flow timing after extraction: setup
+       +23.5 ps at SS, hold +8.4 ps at FF
+   * - ECO B sign-off run
+     - ``SIGNOFF FAIL pi0_rejector-eco_b: 27 passed; failed: routing, drc``, lock passed. Setup +22.9 ps at SS,
+       hold +8.4 ps at FF, 85.70 mW, 64,914 cells at synthesis
+   * - ECO A
+     - the route left one router marker after ten passes (459, 57, 44, 4, 4, then 1), a short on M2 between
+       ``_000023_`` and the held ``clknet_leaf_3_clk_min`` at (166.20, 92.15) um, and the stage stopped at
+       FLW-0986. ECO A was not built further, nor signed off, and make's call ended with status 1
+
+ECO B's sign-off failed on three corner-spacing violations on M3, each between a signal net and a clock wire::
+
+    fail rules/Corner_Spacing/M3: 3 ...: _000147_ and clknet_leaf_50_g_lane[1].clk_lane at 165.303 106.440 um,
+        _015922_ and clknet_2_3_0_clk_fifo at 19.611 107.741 um, clknet_leaf_35_g_lane[2].clk_lane and net9538 at
+        153.819 54.600 um
+    fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (19.61, 107.74), (165.30, 106.44)
+
+All three lie outside the box of the routed nets' guides (53.9 to 148.5 um by 11.1 to 149.6 um) that the check
+covered: the router also moves signal nets far from the change where they meet a held clock wire. The third is a
+patch rectangle that the router added to ``_000147_`` (two before, three after), whose paths did not change; the
+wire comparison read paths only, so it counted that net unchanged. From 626540d the check covers every 25 um tile
+that holds a changed or new wire (``scripts/eco_changed_tiles.py``), and the comparisons of ``eco_changed_tiles.py``
+and ``eco_check.py`` count patch rectangles too. On run 15's ECO B that gives 245 nets in 39 tiles, and the check
+reports all three as new markers at clock nets, and no other one (7 new off the tiles' edges, 4 of them
+single-net markers that are not judged). ``eco_check.py`` with patches counted still passes: every clock net is unchanged but the leaf, which
+keeps its 41 shapes and gains 16.
+
+Clock arrivals before and after ECO B at SS (``scripts/clock_compare.py`` on the skew reports):
+
+::
+
+    gated group                                    registers           mean ps  change            max ps  change
+    g_lane[0].u_gate_lane.u_icg                  995     995    350.0    350.3    +0.3    365.5    365.8    +0.3
+    g_lane[1].u_gate_lane.u_icg                  983     983    341.0    341.2    +0.2    350.7    350.9    +0.2
+    g_lane[2].u_gate_lane.u_icg                  983     983    336.1    336.3    +0.2    347.5    347.7    +0.2
+    u_gate_always.u_icg                          121     122    332.1    332.4    +0.3    337.2    337.5    +0.3
+    u_gate_fifo.u_icg                            970     970    355.9    356.2    +0.3    367.2    367.4    +0.2
+    u_gate_min.u_icg                             473     473    335.1    335.3    +0.2    342.2    342.5    +0.3
+    u_gate_norm.u_icg                           1142    1142    351.2    351.7    +0.5    386.1    386.5    +0.4
+    u_gate_port.u_icg                            320     320    347.7    348.1    +0.4    367.0    367.4    +0.4
+    u_gate_reg_port.u_icg                         80      80    128.8    128.8    +0.0    130.9    130.9    +0.0
+    u_gate_regs.u_icg                            519     519    343.1    344.5    +1.4    350.7    352.2    +1.5
+
+    macro clock pin                                         arrival ps  change
+    g_lane[0].u_lane.g_part[0].u_ram.u_macro            269.7    270.0    +0.3
+    g_lane[0].u_lane.g_part[1].u_ram.u_macro            269.4    269.7    +0.3
+    g_lane[0].u_lane.g_part[2].u_ram.u_macro            271.7    272.0    +0.3
+    g_lane[1].u_lane.g_part[0].u_ram.u_macro            281.8    282.0    +0.2
+    g_lane[1].u_lane.g_part[1].u_ram.u_macro            280.4    280.7    +0.3
+    g_lane[1].u_lane.g_part[2].u_ram.u_macro            282.9    283.1    +0.2
+    g_lane[2].u_lane.g_part[0].u_ram.u_macro            274.2    274.4    +0.2
+    g_lane[2].u_lane.g_part[1].u_ram.u_macro            269.6    269.8    +0.2
+    g_lane[2].u_lane.g_part[2].u_ram.u_macro            272.5    272.7    +0.2
+    u_fifo.g_slice[0].u_ram.u_macro                     304.1    304.3    +0.2
+    u_fifo.g_slice[1].u_ram.u_macro                     290.8    291.1    +0.3
+    u_fifo.g_slice[2].u_ram.u_macro                     301.9    302.2    +0.3
+    u_fifo.g_slice[3].u_ram.u_macro                     300.3    300.6    +0.3
+    u_fifo.g_slice[4].u_ram.u_macro                     299.1    299.3    +0.2
+
+    clock_compare: clk_core register skew 59.5 ps before, 59.7 ps after
+    clock_compare: clk_reg register skew 5.3 ps before, 5.3 ps after
+    clock_compare: largest change of a group's mean or a macro's arrival 1.4 ps
+
+At FF::
+
+    clock_compare: clk_core register skew 54.2 ps before, 54.3 ps after
+    clock_compare: clk_reg register skew 5.1 ps before, 5.1 ps after
+    clock_compare: largest change of a group's mean or a macro's arrival 0.8 ps
+
+Against run 14's ECO B, whose route moved 25 clock nets (mean arrivals +0.6 to +1.6 ps, register skew 59.5 to 57.8
+ps), the held tree moves the arrivals by the new flop's load and the neighbours' coupling only.
+
+ECO A's marker is one that a held wire cannot give way to: the router cannot rip the clock leaf up, and
+``_000023_`` could not be routed around it in ten passes. The route stage's own markers at a clock net need the same
+round as the check's markers, with that clock net left free; such a round on run 15's ECO A database, with
+``clknet_leaf_3_clk_min`` free, was started after the run and is not part of this record.
+
+Not done in this session: ECO B and ECO A through the new check in a ``make signoff``, the views of ECO A, the
+release runs, and a second ``make signoff`` in a checkout without the locked limits beside it. Release 1.1 is not
+signed off, and release 1.0 stands.
+
+Pictures: ``runs/placed.png`` (run 15's placed base) and ``runs/routed_units.png`` (its routed base) show every cell
+by unit, by name, by the registers that it feeds or, failing those, by the registers that drive it, with the clock
+tree's buffers and gates as a group of their own (``flow/picture_units.py``). ECO B's routed layout is
+``runs/flow_15_routed_eco_b.png`` and its cells by unit ``runs/flow_15_routed_units_eco_b.png``; ECO A was not built.

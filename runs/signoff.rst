@@ -1,7 +1,7 @@
 Sign-off runs of release 1.0
 ============================
 
-Release 1.0 is built from commit 0ffcfe2; the commit tagged ``release-1.0`` adds its records (ECO A's figures in
+Release 1.0 is built from commit 0ffcfe2; commit cc991be holds its records (ECO A's figures in
 ``runs/signoff.csv`` and the notes) and a change to the model's float sums that writes the same vectors and that
 no build or sign-off step uses. Its sign-off runs are those of run 14, one ``make signoff`` in a clean checkout of
 that commit (``runs/flow_14_release.rst``), which made the recorded run of each revision on the results it had just
@@ -198,3 +198,12 @@ Own scripts on the same results
      - standard-cell power 0.826 mW idle against 26.92 mW at full load, 3.1%; pass (at most 15%)
    * - ``clock_gating.py``
      - every gate closed and every macro off on the idle block in all 12 runs, every gate open under load; pass
+
+Run 15's sign-off runs, made for a release 1.1 that is not signed off (``runs/flow_15_release.rst``), from the
+checkout's root with the lock beside it::
+
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL pi0_rejector-eco_b (not signed off): 27 passed; failed: routing, drc; not applicable: antenna,
+        rebuilt, levels, faults, record
+
+Their figures are not written to ``runs/signoff.csv``, which keeps release 1.0's.

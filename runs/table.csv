@@ -30,3 +30,6 @@ flow_13_eco_b,755a7ca,eco,23.7,0.0,7.9,n/a,0,9641,72018,"make signoff third call
 flow_14_base,0ffcfe2,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.0, one make signoff in a clean checkout (192.6 min, status 0): base to GDS 63 min, SIGNOFF PASS pi0_rejector (28 passed) with every project script passing, figures equal to run 09"
 flow_14_eco_b,0ffcfe2,eco,23.7,0.0,7.9,n/a,0,9641,72018,"release 1.0: ECO B as in runs 12 and 13 (DRT-1231 on the first route attempt, second attempt 235 nets in 1289 s, 0 markers); SIGNOFF PASS pi0_rejector-eco_b (28 passed), project scripts pass"
 flow_14_eco_a,0ffcfe2,eco,23.7,0.0,7.9,n/a,0,9659,72178,"release 1.0: ECO A on ECO B with the detailed router's route, first attempt 566 nets in 1323 s, 0 markers; 186 added, 26 removed, 0 moved; SIGNOFF PASS pi0_rejector-eco_a (28 passed), project scripts pass; views written"
+flow_15_base,4840fc4,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.1 attempt: base rebuilt byte for byte as release 1.0 (SPEF date and GDS time stamps aside); SIGNOFF PASS pi0_rejector (28 passed, lock passed)"
+flow_15_eco_b,a24e4b2,eco,22.9,0.0,8.4,n/a,0,9641,72018,"clock wires held: one route attempt, 203 nets in 1301 s, check round 8 nets; every clock net unchanged but the new flop's branch; SIGNOFF FAIL pi0_rejector-eco_b (routing, drc: 3 corner-spacing violations at clock wires outside the checked box)"
+flow_15_eco_a,a24e4b2,eco,n/a,n/a,n/a,n/a,1,n/a,n/a,"route of 542 nets left 1 router marker (short on M2 with the held clknet_leaf_3_clk_min); not built further"

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes the 25 um tiles that hold a wire which an ECO changed or added, as dbu boxes a line, for the check against
 the held clock wires (flow/eco_clock_check.tcl). Wires are compared shape by shape with the start, as by
-scripts/eco_check.py, since the router can encode an unchanged wire anew.
+scripts/eco_check.py, with the count of the router's patch rectangles, since the router can encode an unchanged
+wire anew.
 
     openroad -python -no_init -no_splash -exit scripts/eco_changed_tiles.py START RESULT OUTPUT
 """
@@ -31,7 +32,8 @@ def main():
         if net.isSpecial() or wire is None:
             continue
         shapes = database.wire_shapes(odb, wire)
-        if start_wires.get(net.getName(), (None, None))[1] == tuple(sorted(shape[1:] for shape in shapes)):
+        compared = [shape[1:] for shape in shapes] + [("patch",)] * database.wire_patches(odb, wire)
+        if start_wires.get(net.getName(), (None, None))[1] == tuple(sorted(compared)):
             continue
         changed += 1
         for _, _, x1, y1, x2, y2 in shapes:

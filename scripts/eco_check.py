@@ -86,6 +86,8 @@ def wires(odb, block):
         if net.isSpecial() or wire is None:
             continue
         shapes = [shape[1:] for shape in database.wire_shapes(odb, wire)]
+        # the router's patch rectangles are counted, each as one entry
+        shapes += [("patch",)] * database.wire_patches(odb, wire)
         found[net.getName()] = (net.getSigType(), tuple(sorted(shapes)))
     return found
 

@@ -76,6 +76,18 @@ def wire_shapes(odb, wire):
     return shapes
 
 
+def wire_patches(odb, wire):
+    """Count of the patch rectangles of a wire, which its paths leave out."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    count = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return count
+        count += opcode == odb.dbWireDecoder.RECT
+
+
 def physical_kind(master):
     """'taps' or 'fill and decap' for a cell with no logic, else None."""
     if master.getType() == "CORE_WELLTAP" or master.getName().startswith("TAPCELL"):

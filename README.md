@@ -7,35 +7,43 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 
 ![routed layout](runs/routed.png)
 
-Release 1.0 is built from commit 0ffcfe2, and the commit tagged `release-1.0` holds its records: ECO A's figures in
-`runs/signoff.csv`, written by the run's `--record`, and these notes. The only other change since 0ffcfe2 is the
-model's fixed-order float sums (00eba51), which write the same vectors and which no build or sign-off step uses. One
-`make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt the base from synthesis to GDS,
-applied the timing ECO and both functional ECOs on the routed database, ran the recorded sign-off run of each revision
-and every project script on it, and wrote the hand-off views of both revisions; it ended with status 0 after 192.6 min
-(run 14, `runs/flow_14_release.rst`). Both revisions are signed off:
+| release | sources | records | run | state |
+|---|---|---|---|---|
+| 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
+| 1.1 | not released | | run 15 (`runs/flow_15_release.rst`) | base signed off again; ECO B failed sign-off, see Open |
+
+Release 1.0 stands. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv`, written by the run's
+`--record`, and these notes. One `make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt
+the base from synthesis to GDS, applied the timing ECO and both functional ECOs on the routed database, ran the
+recorded sign-off run of each revision and every project script on it, and wrote the hand-off views of both
+revisions; it ended with status 0 after 192.6 min (run 14). Both revisions are signed off:
 
     SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector-eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-`signoff run --release` on each configuration, made on run 14's results one at a time (the revisions' runs from
-their copies of the sources, as in the make target), gave:
+`signoff run --release` on each configuration, made on run 14's results one at a time, gave `SIGNOFF PASS` with 29
+passed for each.
 
-    SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-    SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+Release 1.1 is to keep the frozen clock tree's wires through both ECOs and route each ECO in one attempt. Run 15
+(`make signoff` in a clean checkout beside the locked limits, from 4840fc4 and moved to a24e4b2 before its ECO B
+step, as its record says) rebuilt the base byte for byte as release 1.0 (netlist and database equal, the SPEF equal
+but its date line, the GDS equal in content) and signed it off again (`SIGNOFF PASS pi0_rejector: 28 passed`, lock
+passed inside the run). ECO B routed in one attempt with every clock wire held: each of the 512 clock nets keeps its
+wire shape for shape, but the leaf that gains the new flop, which keeps its 41 shapes and gains a 16-shape branch.
+Its sign-off run failed routing and drc on three corner-spacing violations between signal nets and clock wires
+outside the area that the route stage checked; the stage's check now covers every tile with a changed wire and the
+router's patch rectangles, and finds all three on run 15's ECO B, but the fix is not yet through a `make signoff`.
 
 The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
 at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
-exactly by runs 11, 13 and 14). The timing ECO found nothing to repair, so the signed base is the routed base. ECO B
-(ready at 6 free FIFO entries and a sticky high-water flag) and then ECO A (the wider separation wins an exact
+exactly by runs 11, 13, 14 and 15). The timing ECO found nothing to repair, so the signed base is the routed base.
+ECO B (ready at 6 free FIFO entries and a sticky high-water flag) and then ECO A (the wider separation wins an exact
 two-photon tie) were built on the routed database (plan, section Engineering change orders); the delivered second
-revision, `pi0_rejector-eco_a`, carries both. Each ECO routes its touched nets with the detailed router on the ECO's
-own database, every other wire kept (`runs/flow_12_eco_route.rst`).
+revision, `pi0_rejector-eco_a`, carries both.
 
-Figures below come from run 14 at 0ffcfe2 and its three recorded sign-off runs (`runs/signoff.csv`) unless a row
-says otherwise; the base's figures are the same as run 09's.
+Figures below are release 1.0's, from run 14 at 0ffcfe2 and its three recorded sign-off runs (`runs/signoff.csv`)
+unless a row says otherwise; the base's figures are the same as run 09's and run 15's.
 
 | target | limit | base | second revision (ECO B and ECO A) | run | state |
 |---|---|---|---|---|---|
@@ -70,25 +78,37 @@ The verdicts and items of the sign-off runs are in `runs/signoff.rst`, and their
 ECO B's worst setup path ends at its new flag (`clu_valid` through 12 cells); in the second revision the register
 port's read path and that path are within 0.1 ps of each other.
 
-Closed: the base and the second revision signed off from one `make signoff` on a clean checkout (run 14), every
-project script passing on base, ECO B and ECO A, and the views of both revisions written.
+Closed:
+- Release 1.0: the base and the second revision signed off from one `make signoff` on a clean checkout (run 14),
+  every project script passing on base, ECO B and ECO A, and the views of both revisions written.
+- Why the ECO routes rewired the clock tree and why ECO B's first attempt stopped at DRT-1231 (run 15's record):
+  the router reports markers at the tree's non-default-rule nets against the rails on wires that its own checker
+  passes, rips those nets up, and the rework tore up `net9548`, whose pins had no access points. The ECO route now
+  holds every clock wire, and ECO B routed in one attempt with every clock net unchanged but the new flop's branch.
+- Each revision's sign-off runs from the checkout's root with `revision.json` of its patched sources, so lock is
+  judged inside the run (passed in run 15's base and ECO B runs); the separate lock runs are gone. The timing ECO is
+  redone only when its inputs' content changes, so the views target no longer repeats it.
+- Every cell of the layout pictures is attributed to its unit: `runs/placed.png` and `runs/routed_units.png`
+  (run 15's base), and `runs/flow_15_routed_units_eco_b.png` (run 15's ECO B).
 
 Open:
+- Release 1.1 is not signed off. In run 15, ECO B's sign-off failed `routing` and `drc` on three corner-spacing
+  violations between signal nets and held clock wires, which the router does not check against special wiring and
+  which lay outside the box that the route stage checked. The check now covers the tiles of every changed wire,
+  patches included (`scripts/eco_changed_tiles.py`), and finds all three on run 15's ECO B; it must go through a
+  new `make signoff`, with the locked limits beside the checkout and without them, and the release runs after it.
+- The route stage's check leaves out markers within 50 nm of a tile's edge, where the checker cuts wires; sign-off's
+  routing check covers the whole die.
+- ECO A under the held route left one router marker in run 15, a short on M2 between a signal net and a held
+  clock leaf that the router cannot rip up, and was not built further. The route stage must give its own markers at
+  clock nets the same round as the check's, with that clock net left free. Each ECO route with a round takes about
+  40 min (two whole-die router passes of 17 to 22 min and 27 GB each).
 - The SRAM timing and power rest on a typical-only view; the views and corners that rest on it are listed in
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- Each ECO's route attempt is a whole-die pass of the detailed router (about 22 min, 27.6 GB). ECO B's first attempt
-  stops at DRT-1231 on a pin 61 um from any new cell in every run so far, and the stage's second attempt routes it.
-  The router moved wires of 25 clock nets in ECO B and of 23 in ECO A (the tree's cells, places and sinks are
-  unchanged).
-- In `make signoff` the base's views target runs the timing ECO again (14 min in run 14), rewriting its folder with
-  the same bytes.
-- The revisions' own sign-off runs read their configuration from a copy of the sources and report lock as not
-  applicable there; the make target checks each revision's lock from the checkout in a separate run.
-- CI took 11.3 min on 00eba51 on this machine (clean clone, empty HOME, `python3` 3.13.5), against the aim of 20.
-  On 45af59a and earlier, CI fails its model test on a host whose `python3` is 3.12 or later, where `sum()` adds
-  floats with compensation and one committed vector came out different; 00eba51 fixes the order of those sums.
+- CI took 13.6 min on a24e4b2 on this machine (clean clone, empty HOME), beside a detailed route, against the aim
+  of 20.
 
 ## Documents
 
