@@ -187,7 +187,13 @@ ps), the held tree moves the arrivals by the new flop's load and the neighbours'
 ECO A's marker is one that a held wire cannot give way to: the router cannot rip the clock leaf up, and
 ``_000023_`` could not be routed around it in ten passes. The route stage's own markers at a clock net need the same
 round as the check's markers, with that clock net left free; such a round on run 15's ECO A database, with
-``clknet_leaf_3_clk_min`` free, was started after the run and is not part of this record.
+``clknet_leaf_3_clk_min`` free, was started after the run and was killed by the machine's memory at 19:37, beside
+the ECO B release run and a CI run that were started with it; it gave no result.
+
+After the call, ``signoff run --release`` on the base gave ``SIGNOFF PASS pi0_rejector: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (19:19 to 19:33). The release runs of the revisions were not
+made, since ECO B failed its sign-off and ECO A was not built. The views of the base were written, with the timing
+ECO kept as it was (``eco-timing: inputs unchanged``).
 
 Not done in this session: ECO B and ECO A through the new check in a ``make signoff``, the views of ECO A, the
 release runs, and a second ``make signoff`` in a checkout without the locked limits beside it. Release 1.1 is not

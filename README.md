@@ -29,7 +29,7 @@ Release 1.1 is to keep the frozen clock tree's wires through both ECOs and route
 (`make signoff` in a clean checkout beside the locked limits, from 4840fc4 and moved to a24e4b2 before its ECO B
 step, as its record says) rebuilt the base byte for byte as release 1.0 (netlist and database equal, the SPEF equal
 but its date line, the GDS equal in content) and signed it off again (`SIGNOFF PASS pi0_rejector: 28 passed`, lock
-passed inside the run). ECO B routed in one attempt with every clock wire held: each of the 512 clock nets keeps its
+passed inside the run; `signoff run --release` on it gave 29 passed). ECO B routed in one attempt with every clock wire held: each of the 512 clock nets keeps its
 wire shape for shape, but the leaf that gains the new flop, which keeps its 41 shapes and gains a 16-shape branch.
 Its sign-off run failed routing and drc on three corner-spacing violations between signal nets and clock wires
 outside the area that the route stage checked; the stage's check now covers every tile with a changed wire and the
@@ -107,8 +107,8 @@ Open:
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- CI took 13.6 min on a24e4b2 on this machine (clean clone, empty HOME), beside a detailed route, against the aim
-  of 20.
+- CI passed on 82d026a in 17.4 min (clean clone, empty HOME), beside a detailed route and a sign-off run, and on
+  a24e4b2 in 13.6 min beside a detailed route, against the aim of 20.
 
 ## Documents
 
