@@ -29,11 +29,13 @@ Release 1.1 is to keep the frozen clock tree's wires through both ECOs and route
 (`make signoff` in a clean checkout beside the locked limits, from 4840fc4 and moved to a24e4b2 before its ECO B
 step, as its record says) rebuilt the base byte for byte as release 1.0 (netlist and database equal, the SPEF equal
 but its date line, the GDS equal in content) and signed it off again (`SIGNOFF PASS pi0_rejector: 28 passed`, lock
-passed inside the run; `signoff run --release` on it gave 29 passed). ECO B routed in one attempt with every clock wire held: each of the 512 clock nets keeps its
-wire shape for shape, but the leaf that gains the new flop, which keeps its 41 shapes and gains a 16-shape branch.
-Its sign-off run failed routing and drc on three corner-spacing violations between signal nets and clock wires
-outside the area that the route stage checked; the stage's check now covers every tile with a changed wire and the
-router's patch rectangles, and finds all three on run 15's ECO B, but the fix is not yet through a `make signoff`.
+passed inside the run; `signoff run --release` on it gave 29 passed). ECO B routed in one attempt with every
+clock wire held: each of the 512 clock nets keeps its wire shape for shape, but the leaf that gains the new flop,
+which keeps its 41 shapes and gains a 16-shape branch. Its sign-off run failed routing and drc on three
+corner-spacing violations between signal nets and clock wires outside the area that the route stage checked; the
+stage's check now covers every tile with a changed wire and the router's patch rectangles, and finds all three on
+run 15's ECO B, but the fix is not yet through a `make signoff`. ECO A's route left one router marker against a
+held clock leaf, so ECO A was not built, and the call ended with status 2.
 
 The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
 at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
