@@ -120,7 +120,7 @@ those files. The run is therefore not a clean-checkout run of one commit.
    * - ECO A
      - the route left one router marker after ten passes (459, 57, 44, 4, 4, then 1), a short on M2 between
        ``_000023_`` and the held ``clknet_leaf_3_clk_min`` at (166.20, 92.15) um, and the stage stopped at
-       FLW-0986. ECO A was not built further, nor signed off, and make's call ended with status 1
+       FLW-0986. ECO A was not built further, nor signed off, and the call ended with status 2 after 219 min
 
 ECO B's sign-off failed on three corner-spacing violations on M3, each between a signal net and a clock wire::
 
