@@ -188,7 +188,12 @@ ECO A's marker is one that a held wire cannot give way to: the router cannot rip
 ``_000023_`` could not be routed around it in ten passes. The route stage's own markers at a clock net need the same
 round as the check's markers, with that clock net left free; such a round on run 15's ECO A database, with
 ``clknet_leaf_3_clk_min`` free, was started after the run and was killed by the machine's memory at 19:37, beside
-the ECO B release run and a CI run that were started with it; it gave no result.
+the ECO B release run and a CI run that were started with it. Run again alone from 19:47, it routed ``_000023_`` in
+1179 s with 0 markers, but the router moved the freed leaf: ``eco_check.py`` against ECO B's result fails with
+``clock net clknet_leaf_3_clk_min keeps 108 of its 113 shapes and has 6 others``, every other clock net unchanged.
+Freeing the clock net clears the marker and costs that leaf part of its wire, so ECO A's target of no changed clock
+wire is missed by one leaf on this attempt; holding the leaf and giving the signal net another access to the new
+cell is the next attempt.
 
 After the call, ``signoff run --release`` on the base gave ``SIGNOFF PASS pi0_rejector: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`` (19:19 to 19:33). The release runs of the revisions were not

@@ -103,7 +103,8 @@ Open:
   routing check covers the whole die.
 - ECO A under the held route left one router marker in run 15, a short on M2 between a signal net and a held
   clock leaf that the router cannot rip up, and was not built further. The route stage must give its own markers at
-  clock nets the same round as the check's, with that clock net left free. Each ECO route with a round takes about
+  clock nets a round of its own: with the leaf left free, a round after run 15 cleared the marker but moved 6 of the
+  leaf's 113 shapes, so `eco_check.py` fails on it. Each ECO route with a round takes about
   40 min (two whole-die router passes of 17 to 22 min and 27 GB each).
 - The SRAM timing and power rest on a typical-only view; the views and corners that rest on it are listed in
   `doc/integration.rst` (section Estimates resting on the SRAM model).
