@@ -216,6 +216,12 @@ eco-timing-test:
 	ECO_TEST_DIR=build/eco_timing_test FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -threads 1 -exit flow/eco_timing_test.tcl
 
+# The clock clearance of the functional ECOs' placement (flow/eco_clock_clearance.tcl) on the signed database.
+.PHONY: eco-clearance-test
+eco-clearance-test:
+	CLEARANCE_TEST_DB=$(SIGNED)/6_final.odb openroad -no_init -no_splash -threads 1 -exit \
+		flow/eco_clock_clearance_test.tcl
+
 # FUNCTIONAL ECOS
 # Each ECO applies its RTL patches to a copy of the sources and synthesises the copy with the flow's settings, from
 # inside the copy so that the netlist names the same source files as the base's. flow/eco_patch.py copies the changed
@@ -391,6 +397,8 @@ final-targets:
 	python3 scripts/targets/scan_shift.py $(SIGNED)/6_final.v --work build/targets/scan_shift \
 		| tee $(REPORTS)/final_scan_shift.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) --no-print-directory targets TARGET_RESULTS=$(RESULTS) || status=1; \
+	$(MAKE) --no-print-directory eco-clearance-test > $(REPORTS)/final_clock_clearance_test.txt 2>&1 || status=1; \
+	grep '^eco_clock_clearance_test' $(REPORTS)/final_clock_clearance_test.txt; \
 	exit $$status
 
 record:

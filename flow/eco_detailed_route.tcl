@@ -130,6 +130,15 @@ proc eco_detailed_route {route_arguments names} {
 # is detached and kept, its shapes stand in as special wiring of the net, and afterwards the copies are removed and
 # the same wire is attached again. The router does not apply every rule against special wiring (the corner-to-corner
 # spacing rule in run 10), so the route stage checks the result with the checker (flow/eco_route.tcl, check rounds).
+# The via of a wire's via shape, a technology via or a block via.
+proc eco_shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
 proc eco_hold_clock_wires {{free {}}} {
   set block [ord::get_db_block]
   set paths [odb::new_dbWirePathItr]
@@ -148,11 +157,7 @@ proc eco_hold_clock_wires {{free {}}} {
       while {[$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+          odb::dbSBox_create $swire [eco_shape_via $shape] {*}[$shape getViaXY] NONE
         } else {
           odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }

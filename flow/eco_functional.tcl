@@ -133,7 +133,12 @@ utl::info FLW 975 "[dict size $added] cells added, [dict size $touched] nets tou
 elapsed "edits"
 
 # PLACEMENT
-# Every other cell is locked while the new ones are legalised, and set back to PLACED afterwards.
+# Every other cell is locked while the new ones are legalised, and set back to PLACED afterwards. The cells placed
+# keep one site clear of the clock wires' M1 and M2 shapes (flow/eco_clock_clearance.tcl).
+source [file join [file dirname [info script]] eco_clock_clearance.tcl]
+if {![env_var_exists_and_non_empty ECO_CLOCK_CLEARANCE]} {
+  set ::env(ECO_CLOCK_CLEARANCE) 0.054
+}
 proc place_only {movable} {
   global block
   set locked {}
@@ -145,9 +150,15 @@ proc place_only {movable} {
   }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set blockages [eco_clock_blockages $::env(ECO_CLOCK_CLEARANCE)]
   log_cmd detailed_placement
+  eco_clock_blockages_remove $blockages
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  set under [eco_clock_clearance_check [dict keys $movable] $::env(ECO_CLOCK_CLEARANCE)]
+  if {[llength $under] > 0} {
+    utl::error FLW 999 "[llength $under] placed cells lie under clock wires: [join [lrange $under 0 9] {, }]"
   }
 }
 
