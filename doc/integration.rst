@@ -333,9 +333,11 @@ rebuilt, levels, faults and record, frozen for the base, and lock for the revisi
 the checkout in a separate run. The revision to integrate is ``pi0_rejector-eco_a``, which carries both ECOs.
 
 A release 1.1, whose ECOs keep the clock tree's wires, is not signed off. In run 15 (``runs/flow_15_release.rst``)
-the base was rebuilt byte for byte and signed off again, ECO B kept every clock wire but the new flop's branch and
-failed its sign-off on three corner-spacing violations at clock wires, and ECO A's route left one marker. The
-revision to integrate stays release 1.0's.
+ECO B failed its sign-off on three corner-spacing violations at clock wires and ECO A's route left one marker. In
+run 16 (``runs/flow_16_release.rst``), from 3352870, where the ECO's placed cells keep clear of the clock wires, the
+base and ECO B were signed off (``SIGNOFF PASS pi0_rejector-eco_b``, 29 passed, every clock net unchanged but the new
+flop's branch, register skew 59.5 to 59.7 ps at SS) and ECO A routed in one attempt; its sign-off and the release
+runs were not finished when this was written. The revision to integrate stays release 1.0's.
 
 .. list-table::
    :header-rows: 1

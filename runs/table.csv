@@ -33,3 +33,5 @@ flow_14_eco_a,0ffcfe2,eco,23.7,0.0,7.9,n/a,0,9659,72178,"release 1.0: ECO A on E
 flow_15_base,4840fc4,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.1 attempt: base rebuilt byte for byte as release 1.0 (SPEF date and GDS time stamps aside); SIGNOFF PASS pi0_rejector (28 passed, lock passed)"
 flow_15_eco_b,a24e4b2,eco,22.9,0.0,8.4,n/a,0,9641,72018,"clock wires held: one route attempt, 203 nets in 1301 s, check round 8 nets; every clock net unchanged but the new flop's branch; SIGNOFF FAIL pi0_rejector-eco_b (routing, drc: 3 corner-spacing violations at clock wires outside the checked box)"
 flow_15_eco_a,a24e4b2,eco,n/a,n/a,n/a,n/a,1,n/a,n/a,"route of 542 nets left 1 router marker (short on M2 with the held clknet_leaf_3_clk_min); not built further"
+flow_16_base,3352870,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.1 run: base the same bytes as 98d4c8c's in the same session; SIGNOFF PASS pi0_rejector (28 passed, lock passed)"
+flow_16_eco_b,3352870,eco,23.3,0.0,8.1,n/a,0,9641,72018,"placed cells clear of clock wires; one route attempt (207 nets), one check round (9 nets); every clock net unchanged but the new flop's branch; SIGNOFF PASS pi0_rejector-eco_b (29 passed, lock passed)"

@@ -10,7 +10,7 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 | release | sources | records | run | state |
 |---|---|---|---|---|
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
-| 1.1 | not released | | run 15 (`runs/flow_15_release.rst`) | base signed off again; ECO B failed sign-off, see Open |
+| 1.1 | 3352870 (candidate) | | run 16 (`runs/flow_16_release.rst`) | in progress: base and ECO B signed off, ECO A routed; see Open |
 
 Release 1.0 stands. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv`, written by the run's
 `--record`, and these notes. One `make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt
@@ -26,16 +26,16 @@ revisions; it ended with status 0 after 192.6 min (run 14). Both revisions are s
 passed for each.
 
 Release 1.1 is to keep the frozen clock tree's wires through both ECOs and route each ECO in one attempt. Run 15
-(`make signoff` in a clean checkout beside the locked limits, from 4840fc4 and moved to a24e4b2 before its ECO B
-step, as its record says) rebuilt the base byte for byte as release 1.0 (netlist and database equal, the SPEF equal
-but its date line, the GDS equal in content) and signed it off again (`SIGNOFF PASS pi0_rejector: 28 passed`, lock
-passed inside the run; `signoff run --release` on it gave 29 passed). ECO B routed in one attempt with every
-clock wire held: each of the 512 clock nets keeps its wire shape for shape, but the leaf that gains the new flop,
-which keeps its 41 shapes and gains a 16-shape branch. Its sign-off run failed routing and drc on three
-corner-spacing violations between signal nets and clock wires outside the area that the route stage checked; the
-stage's check now covers every tile with a changed wire and the router's patch rectangles, and finds all three on
-run 15's ECO B, but the fix is not yet through a `make signoff`. ECO A's route left one router marker against a
-held clock leaf, so ECO A was not built, and the call ended with status 2.
+held the clock wires, but its ECO B failed sign-off on three corner-spacing violations at clock wires outside the
+area that the route stage checked, and ECO A's route left one marker against a held clock leaf. Run 16 traced that
+marker to the ECO's placement: a new cell sat under the leaf's M2 wire, and 16 of ECO A's 186 new cells lay under
+clock shapes. From 3352870 the cells that an ECO places keep one site clear of the clock wires' M1 and M2 shapes
+(`flow/eco_clock_clearance.tcl`). Run 16, one `make signoff` in a clean clone of 3352870 beside the locked limits,
+rebuilt the base (the same bytes as 98d4c8c built in that session) and signed it off (`SIGNOFF PASS pi0_rejector: 28
+passed`, lock passed); ECO B routed in one attempt, every clock net unchanged but the new flop's branch, and was signed
+off (`SIGNOFF PASS pi0_rejector-eco_b: 29 passed`, lock passed inside the run); ECO A routed in one attempt with 0
+markers. ECO A's checks and sign-off, the views and the release runs were still running when these notes were
+written; the run record says how far the call got.
 
 The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
 at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
@@ -94,24 +94,24 @@ Closed:
   (run 15's base), and `runs/flow_15_routed_units_eco_b.png` (run 15's ECO B).
 
 Open:
-- Release 1.1 is not signed off. In run 15, ECO B's sign-off failed `routing` and `drc` on three corner-spacing
-  violations between signal nets and held clock wires, which the router does not check against special wiring and
-  which lay outside the box that the route stage checked. The check now covers the tiles of every changed wire,
-  patches included (`scripts/eco_changed_tiles.py`), and finds all three on run 15's ECO B; it must go through a
-  new `make signoff`, with the locked limits beside the checkout and without them, and the release runs after it.
+- Release 1.1 is not signed off. Run 16 (3352870) signed off the base and ECO B; ECO A's checks and sign-off, the
+  views, the release runs and a second `make signoff` in a checkout without the locked limits beside it remain.
+  Run 16's base was not compared byte for byte with release 1.0's, whose files are not on the replaced machine; run
+  15 found them equal, and run 16's record keeps the base's SHA-256 digests for the next comparison.
 - The route stage's check leaves out markers within 50 nm of a tile's edge, where the checker cuts wires; sign-off's
   routing check covers the whole die.
-- ECO A under the held route left one router marker in run 15, a short on M2 between a signal net and a held
-  clock leaf that the router cannot rip up, and was not built further. The route stage must give its own markers at
-  clock nets a round of its own: with the leaf left free, a round after run 15 cleared the marker but moved 6 of the
-  leaf's 113 shapes, so `eco_check.py` fails on it. Each ECO route with a round takes about
-  40 min (two whole-die router passes of 17 to 22 min and 27 GB each).
+- With the clock wires held, the router's first pass reports end-of-line markers between signal wires and held clock
+  wires across the die (67 in ECO B), which the base's route did not have, and routes those signal nets again: 49 of
+  ECO B's 230 changed nets keep their pins and were neither released nor checked again, and lie a median 23 um and up
+  to 143 um from the nearest added cell (`scripts/eco_net_groups.py`), and each ECO
+  needs a check round for the corner-spacing markers that such moves leave at clock wires. Each ECO route with a
+  round takes about 40 min (two whole-die router passes of 16 to 19 min and 27 GB each).
 - The SRAM timing and power rest on a typical-only view; the views and corners that rest on it are listed in
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- CI passed on 82d026a in 17.4 min (clean clone, empty HOME), beside a detailed route and a sign-off run, and on
-  a24e4b2 in 13.6 min beside a detailed route, against the aim of 20.
+- CI passed on 3352870 in 12.3 min (clean clone, empty HOME) beside a detailed route, against the aim of 20; on
+  82d026a it took 17.4 min beside a detailed route and a sign-off run.
 
 ## Documents
 
