@@ -332,12 +332,13 @@ passing on each and an empty pending list (Sign-off runs of release 1.0). The ch
 rebuilt, levels, faults and record, frozen for the base, and lock for the revisions' runs, whose lock is checked from
 the checkout in a separate run. The revision to integrate is ``pi0_rejector-eco_a``, which carries both ECOs.
 
-A release 1.1, whose ECOs keep the clock tree's wires, is not signed off. In run 15 (``runs/flow_15_release.rst``)
-ECO B failed its sign-off on three corner-spacing violations at clock wires and ECO A's route left one marker. In
-run 16 (``runs/flow_16_release.rst``), from 3352870, where the ECO's placed cells keep clear of the clock wires, the
-base and ECO B were signed off (``SIGNOFF PASS pi0_rejector-eco_b``, 29 passed, every clock net unchanged but the new
-flop's branch, register skew 59.5 to 59.7 ps at SS) and ECO A routed in one attempt; its sign-off and the release
-runs were not finished when this was written. The revision to integrate stays release 1.0's.
+A release 1.1, whose ECOs keep the clock tree's wires, is a candidate. Run 16 (``runs/flow_16_release.rst``), one
+``make signoff`` in a clean checkout of 3352870 beside the locked limits, signed off the base (28 passed) and both
+revisions (``pi0_rejector-eco_b`` and ``pi0_rejector-eco_a``, 29 passed each, lock passed inside each run). ECO A
+changes no clock net's wire and ECO B only adds the new flop's branch to ``clknet_4_12__leaf_clk_always``; the clock
+insertion delays of the tables above hold for the revision to 1.5 ps (register skew 59.7 ps at SS and 54.3 ps at
+FF). Its release runs and a build without the locked limits are still to be made, so the revision to integrate stays
+release 1.0's.
 
 .. list-table::
    :header-rows: 1

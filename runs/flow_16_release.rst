@@ -95,7 +95,19 @@ third and fourth pass and are gone after the fifth. Of the 49 nets, 18 are
 named by such a marker and 7 by markers with signal nets only; the other 24 are named by no marker that a pass
 reported, and were presumably routed again because they lie in a repair window around a marker (not traced).
 These moves cost nothing in the clock wires, but they are the changes far from the ECO that the check rounds then
-have to look at.
+have to look at. In the release run ECO B gives the same groups, and ECO A, against ECO B's result::
+
+    eco_net_groups: 358 nets with other wires, 186 new nets; 139 listed to route again, 1 check rounds
+    eco_net_groups: other pins: 216 (signal)
+    eco_net_groups: released: 131 (signal)
+    eco_net_groups: check round: 2 (signal)
+    eco_net_groups: moved by the router: 9 (signal)
+    eco_net_groups: moved by the router, distance of the start wire's box from the nearest added cell: median
+        0.0 um, largest 1.7 um, 9 within 5 um
+    eco_net_groups: moved by the router: of 9, 0 named by a marker beside a held clock net and 7 by markers
+        beside signal nets only, in 7 pass reports
+
+ECO A's route moved no net far from its cells.
 
 Release run
 -----------
@@ -135,6 +147,68 @@ else changed the clone.
        lock passed inside the run (1 of 1 item). Setup +23.3 ps at SS, hold +8.1 ps at FF, 85.70 mW, 64,914 cells
        at synthesis. Every project script passed; register skew 59.5 to 59.7 ps at SS and 54.2 to 54.3 ps at FF, no
        group's mean or macro's arrival moved by more than 1.5 ps
-   * - ECO A route
+   * - ECO A
      - placement 186 added, 26 removed, 15 reconnected, none under a clock wire. One route attempt: 541 nets in
-       972 s, 0 markers
+       972 s, 0 markers. The check found 5 new markers at clock nets in 15 tiles; its round routed 4 signal nets
+       again in 1025 s with 0 markers, and the next check found none. ``eco_check.py`` PASS: 512 clock nets compared
+       shape by shape, every one unchanged; 358 nets with other wires, 216 of them with other pins; 186 new nets.
+       Flow timing after extraction: setup +23.5 ps at SS, hold +8.1 ps at FF
+   * - ECO A sign-off run
+     - ``SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``,
+       lock passed inside the run (1 of 1 item). Setup +23.9 ps at SS, hold +8.1 ps at FF, 85.77 mW, 64,923 cells at
+       synthesis. Every project script passed; register skew 59.7 ps at SS and 54.3 ps at FF before and after
+   * - views
+     - the base's and ECO A's hand-off views written; each mode's SDC reads cleanly against its netlist
+       (``views check: PASS``). The base's views target kept the timing ECO's results (``eco-timing: inputs
+       unchanged``)
+   * - the call
+     - ``signoff: make signoff ended with status 0`` at 03:11, after 212.3 min
+
+Clock arrivals
+--------------
+
+``scripts/clock_compare.py`` on the skew reports of the start and of the result, at SS. ECO B against the base (the
+macros' arrivals moved by 0.1 to 0.3 ps)::
+
+    gated group                                    registers           mean ps  change            max ps  change
+    g_lane[0].u_gate_lane.u_icg                  995     995    350.0    350.2    +0.2    365.5    365.7    +0.2
+    g_lane[1].u_gate_lane.u_icg                  983     983    341.0    341.1    +0.1    350.7    350.8    +0.1
+    g_lane[2].u_gate_lane.u_icg                  983     983    336.1    336.2    +0.1    347.5    347.6    +0.1
+    u_gate_always.u_icg                          121     122    332.1    332.3    +0.2    337.2    337.4    +0.2
+    u_gate_fifo.u_icg                            970     970    355.9    356.1    +0.2    367.2    367.3    +0.1
+    u_gate_min.u_icg                             473     473    335.1    335.2    +0.1    342.2    342.4    +0.2
+    u_gate_norm.u_icg                           1142    1142    351.2    351.6    +0.4    386.1    386.4    +0.3
+    u_gate_port.u_icg                            320     320    347.7    348.0    +0.3    367.0    367.3    +0.3
+    u_gate_reg_port.u_icg                         80      80    128.8    128.8    +0.0    130.9    130.9    +0.0
+    u_gate_regs.u_icg                            519     519    343.1    344.6    +1.5    350.7    352.3    +1.6
+    clock_compare: clk_core register skew 59.5 ps before, 59.7 ps after
+    clock_compare: largest change of a group's mean or a macro's arrival 1.5 ps
+
+ECO A against ECO B (every macro's arrival unchanged to 0.1 ps)::
+
+    u_gate_min.u_icg                             473     473    335.2    335.9    +0.7    342.4    343.0    +0.6
+    u_gate_regs.u_icg                            519     519    344.6    344.7    +0.1    352.3    352.5    +0.2
+    (every other group +0.0)
+    clock_compare: clk_core register skew 59.7 ps before, 59.7 ps after
+    clock_compare: largest change of a group's mean or a macro's arrival 0.7 ps
+
+At FF the register skew is 54.2, 54.3 and 54.3 ps, and no arrival moved by more than 0.8 ps. With every clock wire
+held, the arrivals move only through the loads and the coupling of the nets that the ECOs routed: ECO A's cells sit
+by the minimum tree, whose group moved 0.7 ps.
+
+Worst paths
+-----------
+
+From ``flow/worst_paths.tcl`` on each revision's final database with its extracted wires (``final_paths_slow.txt``
+and ``final_paths_fast.txt`` of the call):
+
+- ECO B, setup at SS: +23.3 ps from ``clu_valid`` to the new ``u_fifo.high_water`` (12 cells, 422.9 ps of data
+  path, the largest the new ``eco_b_cell1`` at 53.3 ps); then the register port's read path from
+  ``access_address[0]`` to ``read_hold_q[2]`` and ``[1]``.
+- ECO A, setup at SS: +23.9 ps on the same path to ``u_fifo.high_water``; then +24.3 ps on the read paths to
+  ``read_hold_q[2]`` and ``[1]`` (17 cells, 842.5 ps). Hold at SS +23.5 ps from ``scan_in[5]``; at FF the worst
+  setup path keeps +229.9 ps (``dec_ready`` to ``u_decision.credit_q[1]``).
+
+Pictures: ECO A's routed layout ``runs/flow_16_routed_eco_a.png`` and its cells by unit
+``runs/flow_16_routed_units_eco_a.png``; the base's are those of run 15 (``runs/placed.png``,
+``runs/routed_units.png``), whose base is the same.

@@ -1,8 +1,19 @@
-Sign-off runs of release 1.0
-============================
+Sign-off runs of releases 1.0 and 1.1
+=====================================
+
+Release 1.1, a candidate, is built from commit 3352870 (run 16, ``runs/flow_16_release.rst``): one ``make signoff``
+in a clean checkout beside the locked limits, each revision signed off from the checkout's root with its patched
+sources given by ``-D sources``, so that lock is judged inside each run. Its recorded runs wrote the rows of
+``runs/signoff.csv``::
+
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The sections below are release 1.0's.
 
 Release 1.0 is built from commit 0ffcfe2; commit cc991be holds its records (ECO A's figures in
-``runs/signoff.csv`` and the notes) and a change to the model's float sums that writes the same vectors and that
+``runs/signoff.csv`` as of that commit, and the notes) and a change to the model's float sums that writes the same vectors and that
 no build or sign-off step uses. Its sign-off runs are those of run 14, one ``make signoff`` in a clean checkout of
 that commit (``runs/flow_14_release.rst``), which made the recorded run of each revision on the results it had just
 built::

@@ -35,3 +35,4 @@ flow_15_eco_b,a24e4b2,eco,22.9,0.0,8.4,n/a,0,9641,72018,"clock wires held: one r
 flow_15_eco_a,a24e4b2,eco,n/a,n/a,n/a,n/a,1,n/a,n/a,"route of 542 nets left 1 router marker (short on M2 with the held clknet_leaf_3_clk_min); not built further"
 flow_16_base,3352870,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.1 run: base the same bytes as 98d4c8c's in the same session; SIGNOFF PASS pi0_rejector (28 passed, lock passed)"
 flow_16_eco_b,3352870,eco,23.3,0.0,8.1,n/a,0,9641,72018,"placed cells clear of clock wires; one route attempt (207 nets), one check round (9 nets); every clock net unchanged but the new flop's branch; SIGNOFF PASS pi0_rejector-eco_b (29 passed, lock passed)"
+flow_16_eco_a,3352870,eco,23.9,0.0,8.1,n/a,0,9659,72178,"placed cells clear of clock wires (16 of 186 new cells under clock shapes before); one route attempt (541 nets, 0 markers), one check round (4 nets); no clock net changed; SIGNOFF PASS pi0_rejector-eco_a (29 passed, lock passed); make signoff status 0 in 212.3 min"

@@ -10,10 +10,10 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 | release | sources | records | run | state |
 |---|---|---|---|---|
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
-| 1.1 | 3352870 (candidate) | | run 16 (`runs/flow_16_release.rst`) | in progress: base and ECO B signed off, ECO A routed; see Open |
+| 1.1 | 3352870 (candidate) | | run 16 (`runs/flow_16_release.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits; release runs and the run without the limits open |
 
-Release 1.0 stands. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv`, written by the run's
-`--record`, and these notes. One `make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt
+Release 1.0 stands. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv` as of that commit,
+written by the run's `--record`, and the notes. One `make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt
 the base from synthesis to GDS, applied the timing ECO and both functional ECOs on the routed database, ran the
 recorded sign-off run of each revision and every project script on it, and wrote the hand-off views of both
 revisions; it ended with status 0 after 192.6 min (run 14). Both revisions are signed off:
@@ -31,11 +31,17 @@ area that the route stage checked, and ECO A's route left one marker against a h
 marker to the ECO's placement: a new cell sat under the leaf's M2 wire, and 16 of ECO A's 186 new cells lay under
 clock shapes. From 3352870 the cells that an ECO places keep one site clear of the clock wires' M1 and M2 shapes
 (`flow/eco_clock_clearance.tcl`). Run 16, one `make signoff` in a clean clone of 3352870 beside the locked limits,
-rebuilt the base (the same bytes as 98d4c8c built in that session) and signed it off (`SIGNOFF PASS pi0_rejector: 28
-passed`, lock passed); ECO B routed in one attempt, every clock net unchanged but the new flop's branch, and was signed
-off (`SIGNOFF PASS pi0_rejector-eco_b: 29 passed`, lock passed inside the run); ECO A routed in one attempt with 0
-markers. ECO A's checks and sign-off, the views and the release runs were still running when these notes were
-written; the run record says how far the call got.
+ended with status 0 after 212 min. It rebuilt the base (the same bytes as 98d4c8c built in that session) and signed
+off all three configurations, lock passed inside each run:
+
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Each ECO routed in one attempt with one check round. ECO A changes no clock net's wire; ECO B changes only
+`clknet_4_12__leaf_clk_always`, which keeps its 41 shapes and gains a 16-shape branch to the new flop. Register skew
+at SS is 59.5 ps (base), 59.7 ps (ECO B) and 59.7 ps (both ECOs). The release runs and a `make signoff` in a checkout
+without the locked limits beside it remain, so 1.1 is a candidate and release 1.0 stands.
 
 The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
 at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
@@ -44,8 +50,9 @@ ECO B (ready at 6 free FIFO entries and a sticky high-water flag) and then ECO A
 two-photon tie) were built on the routed database (plan, section Engineering change orders); the delivered second
 revision, `pi0_rejector-eco_a`, carries both.
 
-Figures below are release 1.0's, from run 14 at 0ffcfe2 and its three recorded sign-off runs (`runs/signoff.csv`)
-unless a row says otherwise; the base's figures are the same as run 09's and run 15's.
+Figures below are release 1.0's, from run 14 at 0ffcfe2, unless a row says otherwise; the base's figures are the
+same as run 09's, run 15's and run 16's. `runs/signoff.csv` holds the recorded runs of run 16 (3352870): the base's
+rows equal run 14's, and the revisions' rows are run 16's.
 
 | target | limit | base | second revision (ECO B and ECO A) | run | state |
 |---|---|---|---|---|---|
@@ -58,9 +65,9 @@ unless a row says otherwise; the base's figures are the same as run 09's and run
 | cells at synthesis | about 50,000 | 64,818 at `LANES` = 3 (ceiling 100,000) | 64,923 | signoff `size`, runs/lanes.rst | nearest of 3 to 5 lanes |
 | cycles per cluster | 8.0 | 8 | 8 | bench `workload` | met |
 | latency, port register to decision register | 27 | 26 | 26 | bench `workload` | met |
-| setup, SS, `func` at 943 ps, extracted | 0 ps | +41.5 ps | +23.7 ps | signoff `slack` | met |
+| setup, SS, `func` at 943 ps, extracted | 0 ps | +41.5 ps | +23.9 ps (run 16; +23.7 ps in run 14) | signoff `slack` | met |
 | ECO A's compare and select, one cycle at 943 ps, SS | 0 ps | +95.1 ps (ECO B, base rule) | +69.3 ps at `u_min_tree.best_q` | one-off report in runs/flow_14_release.rst | met |
-| hold, FF, both modes, extracted | 0 ps | +9.9 ps (`func`), +11.2 ps (`shift`) | +7.9 ps (`func`), +11.6 ps (`shift`) | signoff `slack` | met |
+| hold, FF, both modes, extracted | 0 ps | +9.9 ps (`func`), +11.2 ps (`shift`) | +8.1 ps (`func`), +11.2 ps (`shift`) (run 16; +7.9 and +11.6 ps in run 14) | signoff `slack` | met |
 | slew, capacitance, fanout | Liberty's | worst slew 299 ps against 320 ps; every port buffered | worst slew 299 ps | signoff `electrical` | met |
 | cells added and moved by each ECO | at most 300 | | ECO B 30 added, 0 moved; ECO A 186 added, 0 moved | scripts/eco_check.py, signoff `frozen` | met |
 | macros, pins, grid, clock tree cells frozen by each ECO | unchanged | | unchanged (14 macros, 470 pins, 100,441 grid shapes, 510 clock tree cells) | scripts/eco_check.py, signoff `frozen` | met |
@@ -69,7 +76,7 @@ unless a row says otherwise; the base's figures are the same as run 09's and run
 | flops behind a functional gate | 85% | 97.0% (6,385 of 6,585) | 96.9% (6,385 of 6,586) | scripts/targets/gated_flops.py | met |
 | clock gates closed and macros off when idle | every gate and macro | all 12 runs pass | all 12 runs pass | scripts/targets/clock_gating.py | met |
 | SLVT share of cells | at most 28% | 5.7% of 72,007 cells | 5.7% of 72,178 cells | scripts/targets/slvt_share.py on the final database | met |
-| clock skew over registers | 80 ps | 59.5 ps at SS, 54.2 ps at FF (extracted); macros lead their input registers by 40 to 74 ps, inside the 30 to 130 ps window | 58.7 ps at SS, 53.4 ps at FF; macros lead by 41 to 74 ps | scripts/targets/clock_skew.tcl on 6_final.spef | met |
+| clock skew over registers | 80 ps | 59.5 ps at SS, 54.2 ps at FF (extracted); macros lead their input registers by 40 to 74 ps, inside the 30 to 130 ps window | 59.7 ps at SS, 54.3 ps at FF; macros lead by 41 to 75 ps (run 16, clock wires as the base's; 58.7 and 53.4 ps in run 14, whose ECO routes rewired 23 to 25 clock nets) | scripts/targets/clock_skew.tcl on 6_final.spef | met |
 | idle power against full-load cell power | at most 15% | 3.1% (0.826 mW idle, 26.92 mW at full load, macros aside) | 3.1% (0.828 mW idle, 26.99 mW) | scripts/targets/idle_power.py on two signoff `power` runs | met |
 | static IR drop per rail | 2% | VDD 1.76% (12.4 mV), VSS 1.75% (12.2 mV), at 85.7 mW of which 58.8 mW in the macros | VDD 1.76%, VSS 1.75%, at 85.77 mW | signoff `ir`, fed at the bump points of the plan | met |
 | routing, DRC, LVS | clean | no router marker; DRC clean on 89 of 441 windows and the grid clean over the whole die (`make grid-drc`); LVS 7 of 7 | no router marker; DRC clean on 89 of 441 windows; LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
@@ -91,11 +98,16 @@ Closed:
   judged inside the run (passed in run 15's base and ECO B runs); the separate lock runs are gone. The timing ECO is
   redone only when its inputs' content changes, so the views target no longer repeats it.
 - Every cell of the layout pictures is attributed to its unit: `runs/placed.png` and `runs/routed_units.png`
-  (run 15's base), and `runs/flow_15_routed_units_eco_b.png` (run 15's ECO B).
+  (run 15's base, the same as run 16's), and `runs/flow_16_routed_units_eco_a.png` (run 16's revision with both
+  ECOs).
+- The ECOs keep the frozen clock tree's wires and route in one attempt each (run 16): the route holds every clock wire,
+  the placed cells keep clear of the clock wires' M1 and M2 shapes, and `scripts/eco_check.py` compares every clock
+  net shape by shape; the retry on FLW-0938 stays as a logged guard and was not used.
 
 Open:
-- Release 1.1 is not signed off. Run 16 (3352870) signed off the base and ECO B; ECO A's checks and sign-off, the
-  views, the release runs and a second `make signoff` in a checkout without the locked limits beside it remain.
+- Release 1.1 is a candidate: run 16's `make signoff` from 3352870 signed off all three configurations beside the
+  locked limits; the release runs (`signoff run --release` on each) and a second `make signoff` in a checkout without
+  the locked limits beside it remain.
   Run 16's base was not compared byte for byte with release 1.0's, whose files are not on the replaced machine; run
   15 found them equal, and run 16's record keeps the base's SHA-256 digests for the next comparison.
 - The route stage's check leaves out markers within 50 nm of a tile's edge, where the checker cuts wires; sign-off's
