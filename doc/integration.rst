@@ -337,8 +337,8 @@ A release 1.1, whose ECOs keep the clock tree's wires, is a candidate. Run 16 (`
 revisions (``pi0_rejector-eco_b`` and ``pi0_rejector-eco_a``, 29 passed each, lock passed inside each run). ECO A
 changes no clock net's wire and ECO B only adds the new flop's branch to ``clknet_4_12__leaf_clk_always``; the clock
 insertion delays of the tables above hold for the revision to 1.5 ps (register skew 59.7 ps at SS and 54.3 ps at
-FF). Its release runs and a build without the locked limits are still to be made, so the revision to integrate stays
-release 1.0's.
+FF). ``signoff run --release`` passed on each configuration. A build without the locked limits beside the checkout
+is still to be made, so the revision to integrate stays release 1.0's.
 
 .. list-table::
    :header-rows: 1

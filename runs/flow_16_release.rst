@@ -164,6 +164,21 @@ else changed the clone.
    * - the call
      - ``signoff: make signoff ended with status 0`` at 03:11, after 212.3 min
 
+Release runs
+------------
+
+After the call, ``signoff run --release`` on each configuration in the clone, with the call's results, the
+revisions from the checkout's root with ``-D results``, ``-D start`` and ``-D sources`` as the make targets give
+them; the base's and ECO B's side by side from 03:21, ECO A's after ECO B's::
+
+    SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lock passed in each (2 of 2 items for the base, 1 of 1 for each revision). Not done in this session: a second
+``make signoff`` in a checkout without the locked limits beside it, and the byte comparison of the base with
+release 1.0's files.
+
 Clock arrivals
 --------------
 

@@ -10,6 +10,12 @@ sources given by ``-D sources``, so that lock is judged inside each run. Its rec
     SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Its release runs, ``signoff run --release`` on the same results::
+
+    SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The sections below are release 1.0's.
 
 Release 1.0 is built from commit 0ffcfe2; commit cc991be holds its records (ECO A's figures in

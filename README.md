@@ -10,7 +10,7 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 | release | sources | records | run | state |
 |---|---|---|---|---|
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
-| 1.1 | 3352870 (candidate) | | run 16 (`runs/flow_16_release.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits; release runs and the run without the limits open |
+| 1.1 | 3352870 (candidate) | | run 16 (`runs/flow_16_release.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits, release runs passed; the build without the limits open |
 
 Release 1.0 stands. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv` as of that commit,
 written by the run's `--record`, and the notes. One `make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt
@@ -40,8 +40,9 @@ off all three configurations, lock passed inside each run:
 
 Each ECO routed in one attempt with one check round. ECO A changes no clock net's wire; ECO B changes only
 `clknet_4_12__leaf_clk_always`, which keeps its 41 shapes and gains a 16-shape branch to the new flop. Register skew
-at SS is 59.5 ps (base), 59.7 ps (ECO B) and 59.7 ps (both ECOs). The release runs and a `make signoff` in a checkout
-without the locked limits beside it remain, so 1.1 is a candidate and release 1.0 stands.
+at SS is 59.5 ps (base), 59.7 ps (ECO B) and 59.7 ps (both ECOs). `signoff run --release` on run 16's results
+gave `SIGNOFF PASS` for each configuration (29 passed for the base, 30 for each revision). A `make signoff` in a
+checkout without the locked limits beside it remains, so 1.1 is a candidate and release 1.0 stands.
 
 The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
 at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
@@ -106,8 +107,8 @@ Closed:
 
 Open:
 - Release 1.1 is a candidate: run 16's `make signoff` from 3352870 signed off all three configurations beside the
-  locked limits; the release runs (`signoff run --release` on each) and a second `make signoff` in a checkout without
-  the locked limits beside it remain.
+  locked limits and the release runs passed; a second `make signoff` in a checkout without the locked limits beside
+  it remains, and then the records commit that names 1.1 as released.
   Run 16's base was not compared byte for byte with release 1.0's, whose files are not on the replaced machine; run
   15 found them equal, and run 16's record keeps the base's SHA-256 digests for the next comparison.
 - The route stage's check leaves out markers within 50 nm of a tile's edge, where the checker cuts wires; sign-off's
