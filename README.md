@@ -123,8 +123,8 @@ Open:
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- CI passed on 3352870 in 12.3 min (clean clone, empty HOME) beside a detailed route, against the aim of 20; on
-  82d026a it took 17.4 min beside a detailed route and a sign-off run.
+- CI passed on efcf36e in 14.1 min (clean clone, empty HOME) beside a sign-off run, and on 3352870 in 12.3 min
+  beside a detailed route, against the aim of 20; later commits change only records.
 
 ## Documents
 
