@@ -330,6 +330,38 @@ eco-functional:
 		test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
+# PATCH ORDER
+# The edit list of an ECO must not depend on Python's string hashing, which changes from run to run: until the
+# sweep's queue was sorted, ECO A's removals came in another order in each build, and its database then held 34
+# fillers in another order (runs/flow_17_nolock.rst). This writes the variant's edit list from its built netlist and
+# start under two hash seeds, in a folder of its own, and fails if the two lists differ. It needs a built ECO
+# (make eco-b, or eco-a), and is run by hand: make signoff does not run it.
+ORDER_WORK = build/eco_order/$(FUNCTIONAL_VARIANT)
+ORDER_START = $(if $(filter eco_a,$(FUNCTIONAL_VARIANT)),$(FUNCTIONAL_RESULTS)/eco_b,$(SIGNED))
+.PHONY: eco-patch-order-test
+eco-patch-order-test:
+	@test -n "$(FUNCTIONAL_VARIANT)" || { echo "eco-patch-order-test: FUNCTIONAL_VARIANT is needed"; exit 1; }
+	rm -rf $(ORDER_WORK)
+	for seed in 1 2; do \
+		mkdir -p $(ORDER_WORK)/$$seed/results/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT) || exit 1; \
+		for file in 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc mem.json clock_period.txt; do \
+			cp $(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/$$file \
+				$(ORDER_WORK)/$$seed/results/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)/ || exit 1; \
+		done; \
+		PYTHONHASHSEED=$$seed $(FUNCTIONAL_ORFS) WORK_HOME=$(abspath $(ORDER_WORK))/$$seed run \
+			RUN_SCRIPT=flow/eco_patch.py RUN_LOG_NAME_STEM=6_0_eco_patch \
+			ECO_START_ODB=$(abspath $(ORDER_START))/6_final.odb ECO_START_SDC=$(abspath $(ORDER_START))/6_final.sdc \
+			ECO_START_SPEF=$(abspath $(ORDER_START))/6_final.spef > $(ORDER_WORK)/seed$$seed.log 2>&1 \
+			|| { tail -3 $(ORDER_WORK)/seed$$seed.log; echo "eco-patch-order-test: FAIL, no edit list at seed $$seed"; exit 1; }; \
+	done; \
+	edits=$(ORDER_WORK)/1/results/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)/eco_patch.tcl; \
+	echo "eco-patch-order-test: $(FUNCTIONAL_VARIANT), $$(grep -c . $$edits) edits, $$(grep -c '^eco_remove' $$edits) removals"; \
+	if cmp -s $$edits $(ORDER_WORK)/2/results/asap7/pi0_rejector/$(FUNCTIONAL_VARIANT)/eco_patch.tcl; then \
+		echo "eco-patch-order-test: the edit lists under hash seeds 1 and 2 are equal: PASS"; \
+	else \
+		echo "eco-patch-order-test: the edit lists under hash seeds 1 and 2 differ: FAIL"; exit 1; \
+	fi
+
 # SIGN-OFF
 # The base is built to GDS, the timing ECO is applied, and the result is signed off with --record and checked by the
 # project's own scripts. ECO B and ECO A are then built on it in turn and signed off, and the views of the base and of

@@ -807,7 +807,9 @@ class Patch:
 
     def sweep(self):
         """Removes the gates whose outputs no longer reach anything."""
-        queue = list(self.touched)
+        # sorted, so that the removal order, and with it the database's instance order, does not follow Python's
+        # string hashing, which changes from run to run
+        queue = sorted(self.touched)
         while queue:
             net = queue.pop()
             if self.start.loads.get(net):
