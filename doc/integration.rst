@@ -24,9 +24,9 @@ Views
 
 ``make views`` writes the hand-off views of the signed-off base into ``build/views/base``, and ``make views-eco-a``
 writes those of the ECO revision, which carries both ECOs, into ``build/views/eco_a``. Release 1.0's views of both
-revisions were written by run 14 (``make signoff`` at 0ffcfe2, ``runs/flow_14_release.rst``), each from its own final
-database, and each mode's SDC was read back on its own against its netlist without a warning. None of them is
-committed.
+revisions were written by run 14 (``make signoff`` at 0ffcfe2, ``runs/flow_14_release.rst``), and release 1.1's by
+runs 16 and 17 (``make signoff`` at 3352870), each from its own final database, and each mode's SDC was read back on
+its own against its netlist without a warning. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -330,15 +330,18 @@ built the base and the ECO revision and signed off both: ``SIGNOFF PASS pi0_reje
 pi0_rejector-eco_b`` (28 passed) and ``SIGNOFF PASS pi0_rejector-eco_a`` (28 passed), with every project script
 passing on each and an empty pending list (Sign-off runs of release 1.0). The checks that do not apply are antenna,
 rebuilt, levels, faults and record, frozen for the base, and lock for the revisions' runs, whose lock is checked from
-the checkout in a separate run. The revision to integrate is ``pi0_rejector-eco_a``, which carries both ECOs.
+the checkout in a separate run. Its revision, ``pi0_rejector-eco_a``, carries both ECOs; release 1.1 below replaces it.
 
-A release 1.1, whose ECOs keep the clock tree's wires, is a candidate. Run 16 (``runs/flow_16_release.rst``), one
-``make signoff`` in a clean checkout of 3352870 beside the locked limits, signed off the base (28 passed) and both
-revisions (``pi0_rejector-eco_b`` and ``pi0_rejector-eco_a``, 29 passed each, lock passed inside each run). ECO A
+Release 1.1, whose ECOs keep the clock tree's wires, is built from commit 3352870 and is the release to integrate;
+its revision to integrate is ``pi0_rejector-eco_a``. Run 16 (``runs/flow_16_release.rst``), one ``make signoff`` in a
+clean checkout beside the locked limits, signed off the base (28 passed) and both revisions (``pi0_rejector-eco_b``
+and ``pi0_rejector-eco_a``, 29 passed each, lock passed inside each run), and ``signoff run --release`` passed on
+each configuration. Run 17 (``runs/flow_17_nolock.rst``), the same call in a clean checkout with no locked limits
+beside it, signed off all three with lock not applicable (27, 28 and 28 passed) and the same figures. ECO A
 changes no clock net's wire and ECO B only adds the new flop's branch to ``clknet_4_12__leaf_clk_always``; the clock
 insertion delays of the tables above hold for the revision to 1.5 ps (register skew 59.7 ps at SS and 54.3 ps at
-FF). ``signoff run --release`` passed on each configuration. A build without the locked limits beside the checkout
-is still to be made, so the revision to integrate stays release 1.0's.
+FF). Two builds of 1.1 give ECO A the same netlist, wires and GDS, but its database and SPEF hold 34 filler cells in
+another order (run 17); commit 39ba242, after the release, sorts the order that causes it.
 
 .. list-table::
    :header-rows: 1

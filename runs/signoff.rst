@@ -1,7 +1,7 @@
 Sign-off runs of releases 1.0 and 1.1
 =====================================
 
-Release 1.1, a candidate, is built from commit 3352870 (run 16, ``runs/flow_16_release.rst``): one ``make signoff``
+Release 1.1 is built from commit 3352870 (run 16, ``runs/flow_16_release.rst``): one ``make signoff``
 in a clean checkout beside the locked limits, each revision signed off from the checkout's root with its patched
 sources given by ``-D sources``, so that lock is judged inside each run. Its recorded runs wrote the rows of
 ``runs/signoff.csv``::
@@ -15,6 +15,16 @@ Its release runs, ``signoff run --release`` on the same results::
     SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pi0_rejector-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS pi0_rejector-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 17 (``runs/flow_17_nolock.rst``) made the same call in a clean checkout with no locked limits beside it. Its
+recorded runs wrote ``runs/signoff.csv`` again with the same figures in every row, and gave every verdict of run
+16's but lock, which is not applicable there::
+
+    SIGNOFF PASS pi0_rejector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``signoff run --release`` was not run on run 17's results.
 
 The sections below are release 1.0's.
 

@@ -36,3 +36,6 @@ flow_15_eco_a,a24e4b2,eco,n/a,n/a,n/a,n/a,1,n/a,n/a,"route of 542 nets left 1 ro
 flow_16_base,3352870,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.1 run: base the same bytes as 98d4c8c's in the same session; SIGNOFF PASS pi0_rejector (28 passed, lock passed)"
 flow_16_eco_b,3352870,eco,23.3,0.0,8.1,n/a,0,9641,72018,"placed cells clear of clock wires; one route attempt (207 nets), one check round (9 nets); every clock net unchanged but the new flop's branch; SIGNOFF PASS pi0_rejector-eco_b (29 passed, lock passed)"
 flow_16_eco_a,3352870,eco,23.9,0.0,8.1,n/a,0,9659,72178,"placed cells clear of clock wires (16 of 186 new cells under clock shapes before); one route attempt (541 nets, 0 markers), one check round (4 nets); no clock net changed; SIGNOFF PASS pi0_rejector-eco_a (29 passed, lock passed); make signoff status 0 in 212.3 min"
+flow_17_base,3352870,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.1 without the locked limits: base the same bytes as run 16's; SIGNOFF PASS pi0_rejector (27 passed, lock not applicable)"
+flow_17_eco_b,3352870,eco,23.3,0.0,8.1,n/a,0,9641,72018,"one route attempt (207 nets), one check round (9 nets); the same bytes as run 16's; SIGNOFF PASS pi0_rejector-eco_b (28 passed, lock not applicable)"
+flow_17_eco_a,3352870,eco,23.9,0.0,8.1,n/a,0,9659,72178,"one route attempt (541 nets), one check round (4 nets); netlist, wires and GDS as run 16's, 34 fillers in another order in the odb and SPEF; SIGNOFF PASS pi0_rejector-eco_a (28 passed, lock not applicable); make signoff status 0 in 236.3 min"

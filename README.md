@@ -10,9 +10,10 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 | release | sources | records | run | state |
 |---|---|---|---|---|
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
-| 1.1 | 3352870 (candidate) | | run 16 (`runs/flow_16_release.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits, release runs passed; the build without the limits open |
+| 1.1 | 3352870 | the commit that adds `runs/flow_17_nolock.rst` | runs 16 and 17 (`runs/flow_16_release.rst`, `runs/flow_17_nolock.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits (run 16) and one without them (run 17), with the same figures; release runs passed (run 16) |
 
-Release 1.0 stands. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv` as of that commit,
+Release 1.1 is the current release, and its ECO revision `pi0_rejector-eco_a` is the one to integrate. Release 1.0
+stays as it was released. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv` as of that commit,
 written by the run's `--record`, and the notes. One `make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt
 the base from synthesis to GDS, applied the timing ECO and both functional ECOs on the routed database, ran the
 recorded sign-off run of each revision and every project script on it, and wrote the hand-off views of both
@@ -25,7 +26,7 @@ revisions; it ended with status 0 after 192.6 min (run 14). Both revisions are s
 `signoff run --release` on each configuration, made on run 14's results one at a time, gave `SIGNOFF PASS` with 29
 passed for each.
 
-Release 1.1 is to keep the frozen clock tree's wires through both ECOs and route each ECO in one attempt. Run 15
+Release 1.1 keeps the frozen clock tree's wires through both ECOs and routes each ECO in one attempt. Run 15
 held the clock wires, but its ECO B failed sign-off on three corner-spacing violations at clock wires outside the
 area that the route stage checked, and ECO A's route left one marker against a held clock leaf. Run 16 traced that
 marker to the ECO's placement: a new cell sat under the leaf's M2 wire, and 16 of ECO A's 186 new cells lay under
@@ -41,8 +42,23 @@ off all three configurations, lock passed inside each run:
 Each ECO routed in one attempt with one check round. ECO A changes no clock net's wire; ECO B changes only
 `clknet_4_12__leaf_clk_always`, which keeps its 41 shapes and gains a 16-shape branch to the new flop. Register skew
 at SS is 59.5 ps (base), 59.7 ps (ECO B) and 59.7 ps (both ECOs). `signoff run --release` on run 16's results
-gave `SIGNOFF PASS` for each configuration (29 passed for the base, 30 for each revision). A `make signoff` in a
-checkout without the locked limits beside it remains, so 1.1 is a candidate and release 1.0 stands.
+gave `SIGNOFF PASS` for each configuration (29 passed for the base, 30 for each revision).
+
+Run 17 made the same call in a clean clone of 3352870 with no locked limits beside it, as a new user would. It ended
+with status 0 after 236 min, every project script passed, and each sign-off run gave every verdict of run 16's but
+lock, which is not applicable there:
+
+    SIGNOFF PASS pi0_rejector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its recorded figures equal run 16's in every row of `runs/signoff.csv`. Its base and ECO B equal run 16's byte for
+byte (the GDS but for time stamps, the SPEF but for its date), and so does the base that release 1.0's sources
+(0ffcfe2) built again in the same session; release 1.0's own files are gone with the machine that built them. Its
+ECO A has run 16's netlist, wires and GDS, but its database and SPEF hold 34 filler cells in another order: the
+ECO's edit list took its removals in an order that followed Python's string hashing. From commit 39ba242 that order
+is sorted, and `make eco-patch-order-test` checks it (`runs/flow_17_nolock.rst`); the ECOs have not been built with
+it yet.
 
 The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
 at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
@@ -51,9 +67,10 @@ ECO B (ready at 6 free FIFO entries and a sticky high-water flag) and then ECO A
 two-photon tie) were built on the routed database (plan, section Engineering change orders); the delivered second
 revision, `pi0_rejector-eco_a`, carries both.
 
-Figures below are release 1.0's, from run 14 at 0ffcfe2, unless a row says otherwise; the base's figures are the
-same as run 09's, run 15's and run 16's. `runs/signoff.csv` holds the recorded runs of run 16 (3352870): the base's
-rows equal run 14's, and the revisions' rows are run 16's.
+Figures below are release 1.1's, from runs 16 and 17 at 3352870, which gave the same figures, but where a row gives
+its figure as run 14's (release 1.0, 0ffcfe2). The base's figures are the same in runs 09, 14, 15, 16 and 17.
+`runs/signoff.csv` holds the recorded runs of run 16, which run 17 wrote again unchanged: the base's rows equal
+run 14's, and the revisions' rows differ from run 14's only in slack, power and wire length.
 
 | target | limit | base | second revision (ECO B and ECO A) | run | state |
 |---|---|---|---|---|---|
@@ -101,16 +118,19 @@ Closed:
 - Every cell of the layout pictures is attributed to its unit: `runs/placed.png` and `runs/routed_units.png`
   (run 15's base, the same as run 16's), and `runs/flow_16_routed_units_eco_a.png` (run 16's revision with both
   ECOs).
+- Release 1.1 (sources 3352870): `make signoff` from a clean checkout ended with status 0 and signed off the base and
+  both revisions beside the locked limits (run 16, lock passed inside each run) and without them (run 17, lock not
+  applicable), with the same figures; `signoff run --release` passed on each configuration (run 16).
+  Its base equals byte for byte what release 1.0's sources build (run 17: netlist, database, SPEF but for its date,
+  GDS but for its time stamps).
 - The ECOs keep the frozen clock tree's wires and route in one attempt each (run 16): the route holds every clock wire,
   the placed cells keep clear of the clock wires' M1 and M2 shapes, and `scripts/eco_check.py` compares every clock
   net shape by shape; the retry on FLW-0938 stays as a logged guard and was not used.
 
 Open:
-- Release 1.1 is a candidate: run 16's `make signoff` from 3352870 signed off all three configurations beside the
-  locked limits and the release runs passed; a second `make signoff` in a checkout without the locked limits beside
-  it remains, and then the records commit that names 1.1 as released.
-  Run 16's base was not compared byte for byte with release 1.0's, whose files are not on the replaced machine; run
-  15 found them equal, and run 16's record keeps the base's SHA-256 digests for the next comparison.
+- ECO A's database is not the same byte for byte from build to build (run 17): its netlist, wires and GDS are, but
+  34 filler cells come in another order. The edit list's order is sorted from commit 39ba242 and `make
+  eco-patch-order-test` passes on it, but no ECO has been built with it, and `make signoff` does not run the test.
 - The route stage's check leaves out markers within 50 nm of a tile's edge, where the checker cuts wires; sign-off's
   routing check covers the whole die.
 - With the clock wires held, the router's first pass reports end-of-line markers between signal wires and held clock
@@ -161,6 +181,7 @@ needs and calls it.
     make eco-b eco-a                          # the two functional ECOs on the routed database, in that order
     make signoff-base signoff-eco-b signoff-eco-a    # a revision's whole sign-off run and the project's scripts
     make signoff                              # all of the above from the flow's first step, then the views
+    make eco-patch-order-test FUNCTIONAL_VARIANT=eco_a    # a built ECO's edit list is the same under two hash seeds
     make record                               # the base's sign-off run again, recording its figures
     make views views-eco-a                    # GDS, netlist, SPEF, SDC per mode, LEF and Liberty per corner
     make targets                              # the project's own target checks on the latest stage
