@@ -56,7 +56,14 @@ clone.
 The recorded runs wrote ``runs/signoff.csv`` in the clone, which equals run 16's file as committed: every figure of
 the three configurations came out the same (setup +41.5, +23.3 and +23.9 ps at SS; hold +9.9, +8.1 and +8.1 ps at
 FF; 85.70, 85.70 and 85.77 mW). Lock was not applicable in each run, where run 16 passed it; every other check gave
-the verdict of run 16. ``signoff run --release`` was not run on this build; run 16's release runs stand for 1.1.
+the verdict of run 16.
+
+``signoff run --release`` on this build, from the clone's root as the README gives it, the base's and ECO B's
+side by side from 09:01 and ECO A's after them (09:38 to 10:02)::
+
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Bytes against run 16
 --------------------

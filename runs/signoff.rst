@@ -24,7 +24,11 @@ recorded runs wrote ``runs/signoff.csv`` again with the same figures in every ro
     SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector-eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-``signoff run --release`` was not run on run 17's results.
+Its release runs, ``signoff run --release`` on the same results::
+
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 The sections below are release 1.0's.
 

@@ -10,7 +10,7 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 | release | sources | records | run | state |
 |---|---|---|---|---|
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
-| 1.1 | 3352870 | the commit that adds `runs/flow_17_nolock.rst` | runs 16 and 17 (`runs/flow_16_release.rst`, `runs/flow_17_nolock.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits (run 16) and one without them (run 17), with the same figures; release runs passed (run 16) |
+| 1.1 | 3352870 | the commit that adds `runs/flow_17_nolock.rst` | runs 16 and 17 (`runs/flow_16_release.rst`, `runs/flow_17_nolock.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits (run 16) and one without them (run 17), with the same figures; release runs passed in both |
 
 Release 1.1 is the current release, and its ECO revision `pi0_rejector-eco_a` is the one to integrate. Release 1.0
 stays as it was released. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv` as of that commit,
@@ -46,7 +46,7 @@ gave `SIGNOFF PASS` for each configuration (29 passed for the base, 30 for each 
 
 Run 17 made the same call in a clean clone of 3352870 with no locked limits beside it, as a new user would. It ended
 with status 0 after 236 min, every project script passed, and each sign-off run gave every verdict of run 16's but
-lock, which is not applicable there:
+lock, which is not applicable there; its release runs passed too (28 passed for the base, 29 for each revision):
 
     SIGNOFF PASS pi0_rejector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector-eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
@@ -120,7 +120,8 @@ Closed:
   ECOs).
 - Release 1.1 (sources 3352870): `make signoff` from a clean checkout ended with status 0 and signed off the base and
   both revisions beside the locked limits (run 16, lock passed inside each run) and without them (run 17, lock not
-  applicable), with the same figures; `signoff run --release` passed on each configuration (run 16).
+  applicable), with the same figures; `signoff run --release` passed on each configuration in both (29 and 30
+  passed beside the limits, 28 and 29 without).
   Its base equals byte for byte what release 1.0's sources build (run 17: netlist, database, SPEF but for its date,
   GDS but for its time stamps).
 - The ECOs keep the frozen clock tree's wires and route in one attempt each (run 16): the route holds every clock wire,
@@ -143,8 +144,9 @@ Open:
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- CI passed on efcf36e in 14.1 min (clean clone, empty HOME) beside a sign-off run, and on 3352870 in 12.3 min
-  beside a detailed route, against the aim of 20; later commits change only records.
+- CI passed on 86b9508 in 13.4 min (clean clone, empty HOME), against the aim of 20, after the sorted edit list's
+  commit 39ba242; earlier it passed on efcf36e in 14.1 min and on 3352870 in 12.3 min. Later commits change only
+  records.
 
 ## Documents
 
