@@ -578,3 +578,14 @@ views: $(if $(filter base,$(VIEWS_VARIANT)),eco-timing)
 		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
 		printf 'views: %-24s %12d bytes\n' $$file $$(stat -c %s $$file); \
 	done
+
+# FOUR-LANE DERIVATIVE
+# pi0_rejector_4lane runs the delivered revision's function at four lanes. Its RTL and testbench are this checkout's
+# with the two ECO patches applied, in a sources copy, and design_4lane.json sets the lane count.
+DERIVATIVE = pi0_rejector_4lane
+DERIVATIVE_SOURCES = $(FLOW_DIR)/sources/$(DERIVATIVE)
+DERIVATIVE_PATCHES = eco/eco_b.patch eco/eco_a.patch
+
+.PHONY: sources-4lane
+sources-4lane:
+	eco/apply.sh $(DERIVATIVE_SOURCES) $(DERIVATIVE_PATCHES)

@@ -299,7 +299,7 @@ diff -ruN a/rtl/pi0_rejector.sv b/rtl/pi0_rejector.sv
 +  logic         fifo_high_water;
 +  logic         high_water_clear;
  
-   cluster_fifo u_fifo (
+   cluster_fifo #(.SLOTS (SLOTS)) u_fifo (
      .clk_port    (clk_port),
 @@ -135,7 +137,9 @@
      .level       (fifo_level),

@@ -1,5 +1,5 @@
-// Cluster input FIFO with port register, bypass and two-entry read-ahead.
-module cluster_fifo (
+// Cluster input FIFO with port register, bypass and a read-ahead of two or three entries.
+module cluster_fifo #(parameter int SLOTS = 8, localparam int DEPTH = SLOTS < 8 ? 3 : 2) (
   input  logic         clk_port,
   input  logic         clk_fifo,
   input  logic         clk_always,
@@ -85,13 +85,13 @@ module cluster_fifo (
   assign reading = read_issued | read_return_q;
   assign bypass = port_valid_q & ~stored & ~reading & (~tail_valid_q | ra_take);
   assign load_write = port_valid_q & ~bypass;
+  assign issue_read = stored & ~port_valid_q & read_room;   // room for every read in flight
 
-  // Reads are issued only when the read-ahead has room for every read in
-  // flight, so a returning read never finds it full.
-  assign ra_count = {1'b0, head_valid_q} + {1'b0, tail_valid_q};
-  assign reserved = {1'b0, ra_count} + {2'd0, read_issued} + {2'd0, read_return_q};
-  assign read_room = (reserved < 3'd2) | ((reserved == 3'd2) & ra_take);
-  assign issue_read = stored & ~port_valid_q & read_room;
+  if (DEPTH == 2) begin : g_pair_room
+    assign ra_count = {1'b0, head_valid_q} + {1'b0, tail_valid_q};
+    assign reserved = {1'b0, ra_count} + {2'd0, read_issued} + {2'd0, read_return_q};
+    assign read_room = (reserved < 3'd2) | ((reserved == 3'd2) & ra_take);
+  end
 
   // MACRO PORT
   always_ff @(posedge clk_fifo) begin
@@ -142,7 +142,7 @@ module cluster_fifo (
   assign incoming = bypass | read_return_q;
   assign incoming_data = read_return_q ? read_data : port_data_q;
   assign ra_count_next = ra_count - {1'b0, ra_take} + {1'b0, incoming};
-
+  if (DEPTH == 2) begin : g_pair
   always_ff @(posedge clk_always) begin
     if (reset) begin
       head_valid_q <= 1'b0;
@@ -163,7 +163,7 @@ module cluster_fifo (
       tail_data_q <= incoming_data;
     end
   end
-
+  end
   assign ra_valid = head_valid_q;
   assign ra_data = head_data_q;
 
@@ -205,12 +205,65 @@ module cluster_fifo (
       assert (used_q <= 9'(ENTRIES));
       assert (used_q == {8'd0, port_valid_q} + (write_pointer_q - read_pointer_q)
                         + {8'd0, read_issued} + {8'd0, read_return_q});
-      assert (reserved <= 3'd2);
+      assert (reserved <= 3'(DEPTH));
       assert (!tail_valid_q || head_valid_q);
       assert (!ra_take || head_valid_q);
       assert (!(bypass && (stored || reading)));
-      assert (!(read_return_q && (ra_count == 2'd2) && !ra_take));
+      assert (!(read_return_q && (ra_count == 2'(DEPTH)) && !ra_take));
       assert (!(write_enable_q && !chip_enable_q));
+    end
+  end
+
+  // THIRD READ-AHEAD ENTRY
+  // At six slots the lanes empty a pair of entries in 12 cycles, which hides write bursts of only 9, so a third entry
+  // is kept behind the pair. The bypass still stops at two stored entries: with two clusters waiting for the lanes, a
+  // cluster through the write stage and a read reaches the read-ahead in time.
+  if (DEPTH == 3) begin : g_triple
+    logic [319:0] back_data_q;
+    logic         back_valid_q;
+    logic         tail_next;
+    logic         back_next;
+
+    assign ra_count = {1'b0, head_valid_q} + {1'b0, tail_valid_q} + {1'b0, back_valid_q};
+    assign reserved = {1'b0, ra_count} + {2'd0, read_issued} + {2'd0, read_return_q};
+    assign read_room = (reserved < 3'd3) | ((reserved == 3'd3) & ra_take);
+
+    // An incoming cluster takes the first free entry after the cycle's take.
+    assign tail_next = incoming & (ra_take ? tail_valid_q & ~back_valid_q : head_valid_q & ~tail_valid_q);
+    assign back_next = incoming & (ra_take ? back_valid_q : tail_valid_q & ~back_valid_q);
+
+    always_ff @(posedge clk_always) begin
+      if (reset) begin
+        head_valid_q <= 1'b0;
+        tail_valid_q <= 1'b0;
+        back_valid_q <= 1'b0;
+      end else begin
+        head_valid_q <= ra_count_next != 2'd0;
+        tail_valid_q <= ra_count_next[1];
+        back_valid_q <= ra_count_next == 2'd3;
+      end
+    end
+
+    always_ff @(posedge clk_fifo) begin
+      if (ra_take & tail_valid_q) begin
+        head_data_q <= tail_data_q;
+      end else if (incoming & (~head_valid_q | ra_take)) begin
+        head_data_q <= incoming_data;
+      end
+      if (ra_take & back_valid_q) begin
+        tail_data_q <= back_data_q;
+      end else if (tail_next) begin
+        tail_data_q <= incoming_data;
+      end
+      if (back_next) begin
+        back_data_q <= incoming_data;
+      end
+    end
+
+    always_ff @(posedge clk_always) begin
+      if (!reset) begin
+        assert (!back_valid_q || tail_valid_q);
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 // Cluster-shape pi0 rejector: cluster FIFO, normalizer, hypothesis lanes, minimum tree and decision.
 module pi0_rejector #(
-  parameter int LANES = 3
+  parameter int LANES = `ifdef PI0_LANES `PI0_LANES `else 3 `endif
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -120,7 +120,7 @@ module pi0_rejector #(
   logic         cluster_taken;
   logic         cluster_dropped;
 
-  cluster_fifo u_fifo (
+  cluster_fifo #(.SLOTS (SLOTS)) u_fifo (
     .clk_port    (clk_port),
     .clk_fifo    (clk_fifo),
     .clk_always  (clk_always),

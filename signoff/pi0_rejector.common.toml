@@ -1,13 +1,4 @@
-# Settings shared by the block's sign-off configuration and the idle power run.
-
-# The flow's results; another run's folder is given with -D results=FOLDER.
-[vars]
-results = "build/flow/results/asap7/pi0_rejector/base"
-
-[files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+# Modes, scan, crossings and macros, shared by the three-lane block, its revisions and the four-lane derivative.
 
 # MODES
 [[mode]]

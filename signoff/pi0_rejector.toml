@@ -1,4 +1,4 @@
-include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.sources.toml"]
+include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.results.toml", "signoff/pi0_rejector.sources.toml"]
 design = "design.json"
 
 # POWER

@@ -1,4 +1,4 @@
-include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.sources.toml"]
+include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.results.toml", "signoff/pi0_rejector.sources.toml"]
 name = "pi0_rejector-eco_a"
 
 # The run is made from the checkout's root. The revision's description names the RTL, testbench and vectors of its

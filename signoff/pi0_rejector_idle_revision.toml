@@ -1,6 +1,6 @@
 # Power of an ECO revision's final netlist over the idle run's window, for its idle power target. Only the power
 # check is run from this file, from the checkout's root with -D sources and -D results.
-include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.sources.toml"]
+include = ["signoff/pi0_rejector.limits.toml", "signoff/pi0_rejector.common.toml", "signoff/pi0_rejector.results.toml", "signoff/pi0_rejector.sources.toml"]
 name = "pi0_rejector-idle-revision"
 design = "$sources/revision.json"
 

@@ -1,7 +1,7 @@
 package pi0_rejector_bench_pkg;
 
   // BUILD
-  localparam int LANES = 3;
+  localparam int LANES = `ifdef PI0_LANES `PI0_LANES `else 3 `endif;
   localparam int SLOTS = (24 + LANES - 1) / LANES;
   localparam int HYPOTHESES = 24;
   localparam int CRYSTALS = 25;
