@@ -2,22 +2,43 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 FLOW_DIR = build/flow
-RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/base
-REPORTS = $(FLOW_DIR)/reports/asap7/pi0_rejector/base
+
+# BLOCKS
+# The released three-lane block is the default. BLOCK=pi0_rejector_4lane runs the same stages on the four-lane
+# derivative, whose settings add to the block's in flow/config_4lane.mk.
+BLOCK ?= pi0_rejector
+BLOCK_CONFIG = $(if $(filter pi0_rejector_4lane,$(BLOCK)),flow/config_4lane.mk,flow/config.mk)
+RESULTS = $(FLOW_DIR)/results/asap7/$(BLOCK)/base
+REPORTS = $(FLOW_DIR)/reports/asap7/$(BLOCK)/base
+LOGS = $(FLOW_DIR)/logs/asap7/$(BLOCK)/base
 
 # The platform sets DONT_USE_CELLS after the design's config, so it is given here. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BLOCK_CONFIG) WORK_HOME=$(FLOW_DIR) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth cells floorplan place route finish ci-flow early
 
 # FLOW
+# The derivative is synthesized inside its sources copy, so that its netlist names the same source files as the
+# block's.
+ORFS_DERIVATIVE = cd $(DERIVATIVE_SOURCES) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BLOCK_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)
+
 synth:
+ifeq ($(BLOCK),pi0_rejector_4lane)
+	$(MAKE) --no-print-directory sources-4lane
+	$(ORFS_DERIVATIVE) synth
+else
 	$(ORFS) synth
+endif
 
 cells:
+ifeq ($(BLOCK),pi0_rejector_4lane)
+	$(MAKE) --no-print-directory sources-4lane
+	$(ORFS_DERIVATIVE) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/unit_cells.tcl"
+else
 	$(ORFS) run-yosys RUN_YOSYS_ARGS="-c flow/unit_cells.tcl"
+endif
 
 floorplan:
 	$(ORFS) floorplan
@@ -41,22 +62,22 @@ ir-estimate:
 	openroad -python -no_init -no_splash -exit scripts/power_sources.py $(RESULTS)/3_place.odb $(REPORTS)/3_ir_points.txt
 	IR_DB=$(RESULTS)/3_place.odb IR_POINTS=$(REPORTS)/3_ir_points.txt IR_CELL_POWER_MW=$(IR_CELL_POWER_MW) \
 		IR_MACRO_POWER_MW=$(IR_MACRO_POWER_MW) IR_REPORT=$(REPORTS)/3_ir_estimate.rpt IR_VOLTAGES=$(REPORTS)/3_ir_voltage \
-		openroad -no_init -no_splash -threads 8 -exit flow/ir_estimate.tcl > $(FLOW_DIR)/logs/asap7/pi0_rejector/base/3_ir_estimate.log 2>&1
+		openroad -no_init -no_splash -threads 8 -exit flow/ir_estimate.tcl > $(LOGS)/3_ir_estimate.log 2>&1
 	@grep '^ir_drop\|^M7' $(REPORTS)/3_ir_estimate.rpt
 
 # GRID RULES
 # The platform's rule deck on the grid of the placed block, over the whole die rather than sign-off's sample of
 # windows. The placed database is streamed to GDS in a work folder of its own.
-GRID_WORK = build/grid_drc
-GRID_RESULTS = $(GRID_WORK)/results/asap7/pi0_rejector/base
+GRID_WORK = build/grid_drc/$(BLOCK)
+GRID_RESULTS = $(GRID_WORK)/results/asap7/$(BLOCK)/base
 
 .PHONY: grid-drc
 grid-drc:
 	rm -rf $(GRID_WORK)
-	mkdir -p $(GRID_RESULTS) $(GRID_WORK)/logs/asap7/pi0_rejector/base
+	mkdir -p $(GRID_RESULTS) $(GRID_WORK)/logs/asap7/$(BLOCK)/base
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(GRID_RESULTS)/6_final.def" > $(GRID_WORK)/write_def.tcl
 	openroad -no_init -no_splash -exit $(GRID_WORK)/write_def.tcl > $(GRID_WORK)/write_def.log 2>&1
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(GRID_WORK) do-gds \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BLOCK_CONFIG) WORK_HOME=$(GRID_WORK) do-gds \
 		> $(GRID_WORK)/gds.log 2>&1
 	$(PYTHON_EXE) scripts/grid_drc.py $(GRID_RESULTS)/6_final.gds $(GRID_WORK)
 
@@ -67,10 +88,10 @@ ci-flow: place
 	done
 	$(ORFS) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=3_checks
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
-	signoff run signoff/pi0_rejector.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_place.odb
 
 early:
-	signoff run signoff/pi0_rejector.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_place.odb
 
 # TARGETS
 # Every check runs, and the target fails at the end if any of them failed.
@@ -589,3 +610,19 @@ DERIVATIVE_PATCHES = eco/eco_b.patch eco/eco_a.patch
 .PHONY: sources-4lane
 sources-4lane:
 	eco/apply.sh $(DERIVATIVE_SOURCES) $(DERIVATIVE_PATCHES)
+
+# VECTORS
+# The derivative's vector sets come from the delivered revision's model (ECO A's tie rule) in the sources copy, at
+# the lane count of design_4lane.json. The generator rewrites only the sets it makes, so the three-lane sets in
+# tests/cases and these stay apart whichever is made again.
+DERIVATIVE_CASES = tests/cases/lanes4
+DERIVATIVE_LANES_SET = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["PI0_LANES"])' \
+	design_4lane.json)
+
+.PHONY: vectors-4lane
+vectors-4lane: sources-4lane
+	cd $(DERIVATIVE_SOURCES) && python3 -m model.generate --out $(CURDIR)/$(DERIVATIVE_CASES) \
+		--lanes $(DERIVATIVE_LANES_SET) --tie-rule eco_a
+	printf '%s\n' "Generated by \`\`make vectors-4lane\`\`: in the sources copy of \`\`make sources-4lane\`\` (both ECO patches" \
+		"applied), \`\`python3 -m model.generate --out tests/cases/lanes4 --lanes $(DERIVATIVE_LANES_SET) --tie-rule eco_a\`\`," \
+		"with the output folder named from the checkout's root. Do not edit." > $(DERIVATIVE_CASES)/README.rst

@@ -1,7 +1,11 @@
 # OUTLINE
-# The core side was fixed at RTL freeze from the synthesized area at 46% utilization (plan, section Floorplan). Sides
-# are whole multiples of 1.08 um (four rows, twenty sites), and the die adds 1.08 um on every side.
-set side 199.80
+# Each block's core side was fixed at its RTL freeze from the synthesized area at 46% utilization (plan, section
+# Floorplan) and is set in its flow configuration. Sides are whole multiples of 1.08 um (four rows, twenty sites), and
+# the die adds 1.08 um on every side.
+set side $::env(OUTLINE_CORE_SIDE)
+if {abs($side / 1.08 - round($side / 1.08)) > 1e-6} {
+  utl::error FLW 900 "core side $side um is not a multiple of 1.08 um"
+}
 set margin 1.08
 set die_side [expr {$side + 2 * $margin}]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]

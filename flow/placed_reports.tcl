@@ -32,6 +32,9 @@ foreach path_end [lrange $worst 0 9] {
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 
+source flow/path_classes.tcl
+report_path_classes $report
+
 # AREA
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -51,8 +51,9 @@ def main():
     rails = {"VDD": straps(block, "VDD"), "VSS": straps(block, "VSS")}
     sources = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
-    columns = int((width - FIRST_UM) // PITCH_UM) + 1
-    rows = int((height - FIRST_UM) // PITCH_UM) + 1
+    # A bump counts only where its whole pad lies over the die.
+    columns = int((width - FIRST_UM - PAD_UM / 2.0) // PITCH_UM) + 1
+    rows = int((height - FIRST_UM - PAD_UM / 2.0) // PITCH_UM) + 1
     for column in range(columns):
         for row in range(rows):
             x = FIRST_UM + column * PITCH_UM

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import pathlib
 import sys
 
@@ -10,6 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 RESULTS = ROOT / "build/flow/results/asap7/pi0_rejector/base"
 TARGET_PCT = 46.0
 TOLERANCE_PCT = 1.0
+STEP_UM = 1.08
 NAME = "utilization"
 
 
@@ -19,15 +21,28 @@ def fail(message):
     sys.exit(1)
 
 
+def outline_side(cell_area, macro_count, macro_area):
+    # The side is a whole number of 1.08 um steps (four rows, twenty sites), the one nearest the target.
+    exact = math.sqrt((cell_area + macro_area) / (TARGET_PCT / 100.0))
+    steps = min((math.floor(exact / STEP_UM), math.ceil(exact / STEP_UM)),
+                key=lambda count: abs(100.0 * (cell_area + macro_area) / (count * STEP_UM) ** 2 - TARGET_PCT))
+    side = steps * STEP_UM
+    print(f"{NAME}: cells at synthesis {cell_area:.2f} um2, {macro_count} macros {macro_area:.2f} um2")
+    print(f"{NAME}: core side at {TARGET_PCT:.0f}% sqrt({cell_area + macro_area:.2f} / {TARGET_PCT / 100:.2f})"
+          f" = {exact:.2f} um, nearest multiple of {STEP_UM} um {side:.2f} um"
+          f" ({100.0 * (cell_area + macro_area) / side ** 2:.2f}%)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=str(RESULTS / "3_place.odb"))
     parser.add_argument("--synth", default=str(RESULTS / "1_synth.odb"))
+    parser.add_argument("--side", action="store_true", help="print the core side for the target from --synth alone")
     arguments = parser.parse_args()
     try:
         odb = database.odb_module(__file__)
         synthesized = database.load(odb, arguments.synth)
-        placed = database.load(odb, arguments.database)
+        placed = synthesized if arguments.side else database.load(odb, arguments.database)
     except database.DatabaseError as error:
         fail(str(error))
 
@@ -36,6 +51,9 @@ def main():
                     if not instance.getMaster().isBlock() and not database.physical_kind(instance.getMaster()))
     macros = [instance for instance in placed.getInsts() if instance.getMaster().isBlock()]
     macro_area = sum(database.area_um2(placed, instance.getMaster()) for instance in macros)
+    if arguments.side:
+        outline_side(cell_area, len(macros), macro_area)
+        return
     core = placed.getCoreArea()
     scale = placed.getDbUnitsPerMicron()
     core_area = core.dx() / scale * core.dy() / scale

@@ -1,0 +1,14 @@
+# The four-lane derivative adds to the three-lane block's settings. Its top and ports are the block's, and its
+# results go to their own folder under its own name.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export DESIGN_NICKNAME = pi0_rejector_4lane
+
+# SYNTHESIS
+# The lane count is the design description's (design_4lane.json).
+DERIVATIVE_LANES := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["PI0_LANES"])' \
+	$(dir $(lastword $(MAKEFILE_LIST)))../design_4lane.json)
+export VERILOG_DEFINES = -D PI0_LANES=$(DERIVATIVE_LANES)
+
+# FLOORPLAN
+export OUTLINE_CORE_SIDE = 219.24
