@@ -257,8 +257,9 @@ Cluster FIFO
 - The read-ahead holds two clusters, and reads are issued so that it stays full while clusters are stored. A read
   takes two cycles from the read address register to the read-ahead, and the address register is loaded in the cycle
   after the last write of a burst. At 3 lanes (8 cycles per cluster) the two entries hide write bursts of up to 10
-  cycles. In a longer burst the lanes wait for the first cycle without a write. At 4 lanes an admission in the first
-  cycle of a 10-cycle burst costs the lanes one cycle, and bursts of 9 are hidden.
+  cycles. In a longer burst the lanes wait for the first cycle without a write. Two entries would hide only 9 cycles
+  at 4 lanes, so below 8 slots the read-ahead keeps a third entry behind the pair. Only a read fills it, and the
+  bypass still stops at two entries.
 - The free count is kept at the handshake: the port register, the write stage and the stored words all count as used,
   and a transfer on the pins counts in the cycle in which it happens. A cluster that reaches the read-ahead, through the
   bypass or from a read, frees its entry. There are 256 entries.

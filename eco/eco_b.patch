@@ -539,14 +539,14 @@ diff -ruN a/tb/pi0_rejector_high_water.svh b/tb/pi0_rejector_high_water.svh
 +    if (during !== expected)
 +      bench.fail($sformatf("read %0d cycles from the fall of ready: STATUS %h, expected %h", target, during,
 +                           expected));
-+    if (after !== (STATUS_FLAG | STATUS_HIGH_WATER | STATUS_BUSY | 32'(FIFO_ENTRIES)))
++    if (after !== (STATUS_FLAG | STATUS_HIGH_WATER | STATUS_BUSY | 32'(FILLED_LEVEL)))
 +      bench.fail($sformatf("STATUS %h after a fill", after));
 +
 +    locked_fill(1, ticks, delay, during, after, write_fall);
 +    if (write_fall != read_fall)
 +      bench.fail($sformatf("bench: ready fell in cycle %0d with the write and in cycle %0d with the read", write_fall,
 +                           read_fall));
-+    expected = STATUS_FLAG | STATUS_BUSY | 32'(FIFO_ENTRIES);
++    expected = STATUS_FLAG | STATUS_BUSY | 32'(FILLED_LEVEL);
 +    if (target < 0)
 +      expected |= STATUS_HIGH_WATER;
 +    if (after !== expected)
@@ -637,7 +637,7 @@ diff -ruN a/tb/pi0_rejector_runs.svh b/tb/pi0_rejector_runs.svh
      bench.fail($sformatf("bench: %0d clusters sent into a full block, expected %0d", bench.count_in,
                           FIFO_ENTRIES + READ_AHEAD));
 -  bench.op_expect(ADDR_STATUS, STATUS_FLAG | STATUS_BUSY | 32'(FIFO_ENTRIES), "full FIFO, STATUS");
-+  bench.op_expect(ADDR_STATUS, STATUS_FLAG | STATUS_HIGH_WATER | STATUS_BUSY | 32'(FIFO_ENTRIES),
++  bench.op_expect(ADDR_STATUS, STATUS_FLAG | STATUS_HIGH_WATER | STATUS_BUSY | 32'(FILLED_LEVEL),
 +                  "full FIFO, STATUS");
    bench.op_counters("full FIFO");
    reg_run();

@@ -17,6 +17,16 @@ package pi0_rejector_bench_pkg;
   localparam int MAX_TEMPLATES = 1280;
   localparam int MAX_ERRORS = 10;
 
+  // READ-AHEAD AND BURSTS
+  // READ_AHEAD clusters reach the read-ahead through the bypass. Below 8 slots it keeps a third entry, which only a
+  // read from the macros fills, in a cycle with no cluster in the port register. The read-ahead hides write bursts of
+  // up to HIDDEN_BURST back-to-back cycles (plan, Cluster FIFO).
+  localparam int READ_AHEAD_DEPTH = (SLOTS < 8) ? 3 : 2;
+  localparam int HIDDEN_BURST = 10;
+  // FIFO level after an empty block is filled with admission off: once the port is quiet, a read moves one stored
+  // cluster into each read-ahead entry that the bypass did not fill.
+  localparam int FILLED_LEVEL = FIFO_ENTRIES - READ_AHEAD_DEPTH + READ_AHEAD;
+
   // REGISTER MAP
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
@@ -126,6 +136,16 @@ package pi0_rejector_bench_pkg;
     int pool_pairs [$];
     int tag_next;
 
+    // COVERAGE OF LANES AND SLOTS
+    // Filled by decide for the last cluster it fitted, and counted by check_word for every word that the block
+    // delivered.
+    int last_single_hyp;
+    int last_two_hyp;
+    bit last_single_below;
+    bit last_tied_lanes [LANES];
+    int hyp_decided [HYPOTHESES];
+    int lanes_tied [LANES][LANES];
+
     // LOOP BOUNDS
     // Runtime bounds keep the loops from being unrolled in the simulator build.
     int config_count;
@@ -159,6 +179,11 @@ package pi0_rejector_bench_pkg;
       matched_version = 0;
       pool_next = 0;
       tag_next = 'h100;
+      for (int hyp = 0; hyp < HYPOTHESES; hyp++)
+        hyp_decided[hyp] = 0;
+      for (int first = 0; first < LANES; first++)
+        for (int second = 0; second < LANES; second++)
+          lanes_tied[first][second] = 0;
       clear_counts();
       for (int i = 0; i < config_count; i++)
         cfg_shadow[i] = cfg_default(i);
@@ -390,6 +415,7 @@ package pi0_rejector_bench_pkg;
       int best_single_hyp;
       int best_two_hyp;
       int two_code;
+      longint residuals [HYPOTHESES];
       logic flag;
 
       // NORMALIZATION
@@ -454,6 +480,18 @@ package pi0_rejector_bench_pkg;
           best_two = residual;
           best_two_hyp = hyp;
         end
+        residuals[hyp] = residual;
+      end
+
+      // WINNERS
+      // The lanes of the two-photon winner's slot whose residual ties with the winner's are decided in the lane stage.
+      last_single_hyp = best_single_hyp;
+      last_two_hyp = best_two_hyp;
+      last_single_below = best_single < best_two;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        last_tied_lanes[lane] = 0;
+        if (best_two_hyp / LANES * LANES + lane >= 4 && best_two_hyp / LANES * LANES + lane < hyp_count)
+          last_tied_lanes[lane] = residuals[best_two_hyp / LANES * LANES + lane] == best_two;
       end
 
       // DECISION
@@ -512,9 +550,52 @@ package pi0_rejector_bench_pkg;
                          entry.send_cycle));
         return;
       end
+      cover_word();
       if (found > 0 && model_word(entry.data, 0, found - 1, complete) != word)
         history[found - 1].shown++;
       matched_version = found;
+    endfunction
+
+    // COVERAGE OF LANES AND SLOTS
+    // A delivered word counts for the hypotheses that decided it: the two-photon winner, whose number the word
+    // carries, and the single-shower winner when its residual is below R2. A hypothesis taken on the wrong track, or
+    // in the wrong lane or slot, would then change the word. At 3 lanes slot 1 holds s3 beside t0 and t1; at 4
+    // lanes no slot holds both tracks, and the track changes with the slot. The lanes of the winner's slot that tie
+    // with it are counted in pairs, because the lane stage decides between them.
+    function void cover_word();
+      hyp_decided[last_two_hyp]++;
+      if (last_single_below)
+        hyp_decided[last_single_hyp]++;
+      for (int first = 0; first < lane_count; first++)
+        for (int second = first + 1; second < lane_count; second++)
+          if (last_tied_lanes[first] && last_tied_lanes[second])
+            lanes_tied[first][second]++;
+    endfunction
+
+    function void check_numbering(input string what);
+      int missing;
+      missing = 0;
+      for (int hyp = 0; hyp < hyp_count; hyp++)
+        if (hyp_decided[hyp] == 0) begin
+          missing++;
+          fail($sformatf("%s: hypothesis %0d (%s, slot %0d, lane %0d) decided no delivered word", what, hyp,
+                         (hyp < 4) ? "single" : "two-photon", hyp / LANES, hyp % LANES));
+        end
+      if (missing == 0)
+        $display("%s: every hypothesis of the %0d slots and %0d lanes decided a delivered word", what, SLOTS, LANES);
+    endfunction
+
+    function void check_slot_ties(input string what);
+      int pairs;
+      pairs = 0;
+      for (int first = 0; first < lane_count; first++)
+        for (int second = first + 1; second < lane_count; second++)
+          if (lanes_tied[first][second] == 0)
+            fail($sformatf("%s: no two-photon tie between lanes %0d and %0d of one slot decided a word", what, first,
+                           second));
+          else
+            pairs++;
+      $display("%s: two-photon ties inside one slot between %0d pairs of lanes", what, pairs);
     endfunction
 
     // REGISTER OPERATIONS

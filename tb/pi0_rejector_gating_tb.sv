@@ -5,8 +5,8 @@ module pi0_rejector_gating_tb;
 
   import pi0_rejector_bench_pkg::*;
 
-  localparam int GATES = 8;
-  localparam int MACROS = 14;
+  localparam int GATES = 5 + LANES;
+  localparam int MACROS = 5 + 3 * LANES;
   localparam int SETTLE = 8;         // core cycles from the last port activity to the first checked cycle
   localparam int MAX_REPORTS = 10;
 
@@ -17,51 +17,52 @@ module pi0_rejector_gating_tb;
   logic [GATES-1:0]  gate_clock;
   logic [MACROS-1:0] macro_enable;
   logic              core_reset;
-
-  string gate_names [GATES] = '{"u_gate_port", "u_gate_fifo", "u_gate_norm", "g_lane[0].u_gate_lane",
-                                "g_lane[1].u_gate_lane", "g_lane[2].u_gate_lane", "u_gate_min", "u_gate_regs"};
-
-  string macro_names [MACROS] = '{"u_fifo.g_slice[0]", "u_fifo.g_slice[1]", "u_fifo.g_slice[2]",
-                                  "u_fifo.g_slice[3]", "u_fifo.g_slice[4]", "g_lane[0].u_lane.g_part[0]",
-                                  "g_lane[0].u_lane.g_part[1]", "g_lane[0].u_lane.g_part[2]",
-                                  "g_lane[1].u_lane.g_part[0]", "g_lane[1].u_lane.g_part[1]",
-                                  "g_lane[1].u_lane.g_part[2]", "g_lane[2].u_lane.g_part[0]",
-                                  "g_lane[2].u_lane.g_part[1]", "g_lane[2].u_lane.g_part[2]"};
+  string gate_names [GATES];
+  string macro_names [MACROS];
 
   assign core_reset = tb.dut.core_reset;
 
   assign gate_enable[0] = tb.dut.u_gate_port.enable;
   assign gate_enable[1] = tb.dut.u_gate_fifo.enable;
   assign gate_enable[2] = tb.dut.u_gate_norm.enable;
-  assign gate_enable[3] = tb.dut.g_lane[0].u_gate_lane.enable;
-  assign gate_enable[4] = tb.dut.g_lane[1].u_gate_lane.enable;
-  assign gate_enable[5] = tb.dut.g_lane[2].u_gate_lane.enable;
-  assign gate_enable[6] = tb.dut.u_gate_min.enable;
-  assign gate_enable[7] = tb.dut.u_gate_regs.enable;
+  assign gate_enable[GATES-2] = tb.dut.u_gate_min.enable;
+  assign gate_enable[GATES-1] = tb.dut.u_gate_regs.enable;
 
   assign gate_clock[0] = tb.dut.u_gate_port.gated_clk;
   assign gate_clock[1] = tb.dut.u_gate_fifo.gated_clk;
   assign gate_clock[2] = tb.dut.u_gate_norm.gated_clk;
-  assign gate_clock[3] = tb.dut.g_lane[0].u_gate_lane.gated_clk;
-  assign gate_clock[4] = tb.dut.g_lane[1].u_gate_lane.gated_clk;
-  assign gate_clock[5] = tb.dut.g_lane[2].u_gate_lane.gated_clk;
-  assign gate_clock[6] = tb.dut.u_gate_min.gated_clk;
-  assign gate_clock[7] = tb.dut.u_gate_regs.gated_clk;
+  assign gate_clock[GATES-2] = tb.dut.u_gate_min.gated_clk;
+  assign gate_clock[GATES-1] = tb.dut.u_gate_regs.gated_clk;
 
   assign macro_enable[0] = tb.dut.u_fifo.g_slice[0].u_ram.chip_enable;
   assign macro_enable[1] = tb.dut.u_fifo.g_slice[1].u_ram.chip_enable;
   assign macro_enable[2] = tb.dut.u_fifo.g_slice[2].u_ram.chip_enable;
   assign macro_enable[3] = tb.dut.u_fifo.g_slice[3].u_ram.chip_enable;
   assign macro_enable[4] = tb.dut.u_fifo.g_slice[4].u_ram.chip_enable;
-  assign macro_enable[5] = tb.dut.g_lane[0].u_lane.g_part[0].u_ram.chip_enable;
-  assign macro_enable[6] = tb.dut.g_lane[0].u_lane.g_part[1].u_ram.chip_enable;
-  assign macro_enable[7] = tb.dut.g_lane[0].u_lane.g_part[2].u_ram.chip_enable;
-  assign macro_enable[8] = tb.dut.g_lane[1].u_lane.g_part[0].u_ram.chip_enable;
-  assign macro_enable[9] = tb.dut.g_lane[1].u_lane.g_part[1].u_ram.chip_enable;
-  assign macro_enable[10] = tb.dut.g_lane[1].u_lane.g_part[2].u_ram.chip_enable;
-  assign macro_enable[11] = tb.dut.g_lane[2].u_lane.g_part[0].u_ram.chip_enable;
-  assign macro_enable[12] = tb.dut.g_lane[2].u_lane.g_part[1].u_ram.chip_enable;
-  assign macro_enable[13] = tb.dut.g_lane[2].u_lane.g_part[2].u_ram.chip_enable;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign gate_enable[3+l] = tb.dut.g_lane[l].u_gate_lane.enable;
+    assign gate_clock[3+l] = tb.dut.g_lane[l].u_gate_lane.gated_clk;
+    for (genvar p = 0; p < 3; p++) begin : g_part
+      assign macro_enable[5+3*l+p] = tb.dut.g_lane[l].u_lane.g_part[p].u_ram.chip_enable;
+    end
+  end
+
+  initial begin
+    gate_names[0] = "u_gate_port";
+    gate_names[1] = "u_gate_fifo";
+    gate_names[2] = "u_gate_norm";
+    gate_names[GATES-2] = "u_gate_min";
+    gate_names[GATES-1] = "u_gate_regs";
+    for (int slice = 0; slice < 5; slice++)
+      macro_names[slice] = $sformatf("u_fifo.g_slice[%0d]", slice);
+    for (int lane = 0; lane < LANES; lane++) begin
+      gate_names[3+lane] = $sformatf("g_lane[%0d].u_gate_lane", lane);
+      for (int part = 0; part < 3; part++)
+        macro_names[5+3*lane+part] = $sformatf("g_lane[%0d].u_lane.g_part[%0d]", lane, part);
+    end
+    $display("GATING watches %0d lanes", LANES);
+  end
 
   // IDLE STRETCHES
   // Each gate opens only for its group's activity (design plan, section Clocks, gating and scan). Once the ports

@@ -18,6 +18,26 @@ task automatic wait_until_ready_low(input int cycles, input int max_cycles);
   end
 endtask
 
+// Write bursts of HIDDEN_BURST cycles sent into a steady stream since the last call, and the cycles of the lanes'
+// round in which they began. The read-ahead must hide them at any lane count, so each run that claims it must have
+// sent some.
+task automatic check_write_bursts(input string what, input int least);
+  int phases;
+  phases = 0;
+  for (int k = 0; k < SLOTS; k++)
+    phases += burst_phases[k];
+  $display("%s: %0d write bursts of %0d cycles into a steady stream, in %0d of the %0d phases of the lanes", what,
+           write_bursts, HIDDEN_BURST, phases, SLOTS);
+  if (write_bursts < least)
+    bench.fail($sformatf("bench: %s sent %0d write bursts of %0d cycles into a steady stream, expected %0d or more",
+                         what, write_bursts, HIDDEN_BURST, least));
+  write_bursts = 0;
+  for (int k = 0; k < SLOTS; k++) begin
+    burst_phases_seen[k] = burst_phases[k];
+    burst_phases[k] = 0;
+  end
+endtask
+
 task automatic wait_access_open(input logic [7:0] addr);
   while (!(reg_active && rp_addr == addr))
     @(reg_tick);
@@ -61,9 +81,11 @@ task automatic run_workload();
   // DENSE STREAM
   // Bursts of up to 10 back-to-back cycles with 2 to 12 idle cycles between them give about one cluster every
   // 2.3 cycles, against one every SLOTS cycles through the lanes.
-  bench.queue_set_stream(2 * sparse, bench.cluster_count - 2 * sparse, 10, 2, 12);
+  write_bursts = 0;
+  bench.queue_set_stream(2 * sparse, bench.cluster_count - 2 * sparse, HIDDEN_BURST, 2, 12);
   drain(bench.cluster_count * 12 + 2000);
   measure_on = 0;
+  check_write_bursts("workload", 3);
   bench.op_counters("workload");
   bench.op_expect(ADDR_STATUS, STATUS_FLAG, "workload, STATUS after the stream");
   reg_run();
@@ -90,6 +112,7 @@ task automatic run_burst_empty();
   int sizes [8] = '{4, 8, 1, 2, 3, 10, 4, 8};
   int pauses [8] = '{0, 0, 1, 2, 5, 9, 30, 3};
   int count_before;
+  int timeout;
   start_run(REG_FAST_NS, 1.0e6);
   prepare("workload", 1);
   measure_on = 1;
@@ -125,15 +148,49 @@ task automatic run_burst_empty();
   // decision words must come exactly SLOTS cycles apart.
   best_words = 0;
   steady_waits = 0;
-  bench.queue_pool_stream(400, 10, 2, 8);
+  write_bursts = 0;
+  bench.queue_pool_stream(400, HIDDEN_BURST, 2, 8);
   drain(6000);
   measure_on = 0;
   $display("steady stream: %0d words, %0d waits of the lanes", best_words, steady_waits);
+  check_write_bursts("steady stream", 3);
   if (best_words < 200)
     bench.fail($sformatf("bench: only %0d words in the steady stream", best_words));
   if (steady_waits > 0)
     bench.fail($sformatf("the lanes waited %0d times in a stream of bursts of up to 10 cycles", steady_waits));
   check_counters("steady stream");
+
+  // WRITE BURSTS IN EVERY PHASE
+  // A write burst of HIDDEN_BURST cycles begins in each cycle of the lanes' round of SLOTS cycles, counted from a
+  // decision word, into a stream with clusters stored behind a full read-ahead. The lanes must not wait.
+  best_words = 0;
+  steady_waits = 0;
+  measure_on = 1;
+  for (int phase = 0; phase < SLOTS; phase++) begin
+    bench.queue_pool_stream(16, 3, 1, 2);
+    wait_source_empty(2000);
+    timeout = 0;
+    while (!(run_open && bench.expect_queue.size() > CREDITS + READ_AHEAD_DEPTH + 1 &&
+             last_transfer_cycle == bench.core_cycle) && timeout < 2000) begin
+      @(core_tick);
+      timeout++;
+    end
+    if (timeout >= 2000)
+      bench.fail($sformatf("bench: no decision word with %0d clusters between the ports before the burst of phase %0d",
+                           CREDITS + READ_AHEAD_DEPTH + 2, phase));
+    for (int i = 0; i < HIDDEN_BURST; i++)
+      bench.queue_cluster(bench.pool_cluster(), 0, bench.core_cycle + 1 + phase);
+    drain(2000);
+  end
+  measure_on = 0;
+  check_write_bursts("bursts in every phase", SLOTS);
+  for (int phase = 0; phase < SLOTS; phase++)
+    if (!burst_phases_seen[phase])
+      bench.fail($sformatf("bench: no write burst of %0d cycles began %0d cycles after a decision word", HIDDEN_BURST,
+                           phase));
+  if (steady_waits > 0)
+    bench.fail($sformatf("the lanes waited %0d times after write bursts of %0d cycles", steady_waits, HIDDEN_BURST));
+  check_counters("bursts in every phase");
 endtask
 
 // LONG BURSTS
@@ -483,7 +540,7 @@ task automatic run_regmap();
   for (int i = 0; i < 7; i++)
     bench.queue_cluster(bench.pool_cluster(), 0, 0);
   wait_core(40);
-  bench.op_expect(ADDR_STATUS, STATUS_BUSY | 32'(7 - READ_AHEAD), "STATUS with 7 clusters held");
+  bench.op_expect(ADDR_STATUS, STATUS_BUSY | 32'(7 - READ_AHEAD_DEPTH), "STATUS with 7 clusters held");
   bench.op_write(ADDR_CTRL, 32'h1);
   reg_run();
   drain(2000);
@@ -514,6 +571,17 @@ task automatic run_regmap();
   // the acknowledge and the drops after the request.
   bench.op_write(ADDR_CTRL, 32'h0);
   reg_run();
+  // Below 8 slots only a read fills the read-ahead's third entry, in a cycle with no cluster in the port register,
+  // as the first drop leaves one. Filled then, it would free a FIFO entry for one more cluster. Clusters sent ahead
+  // with a pause fill it first, so that the FIFO takes exactly those sent up to TURNAROUND cycles after ready falls.
+  if (READ_AHEAD_DEPTH > READ_AHEAD) begin
+    for (int i = 0; i < READ_AHEAD_DEPTH; i++)
+      bench.queue_cluster(bench.pool_cluster(), 0, 0);
+    wait_source_empty(100);
+    wait_core(20);
+    bench.op_expect(ADDR_STATUS, STATUS_BUSY, "STATUS with a full read-ahead");
+    reg_run();
+  end
   drops_when_full = 1;
   turnaround = -1;
   for (int i = 0; i < FIFO_ENTRIES + READ_AHEAD + 400; i++)
@@ -610,7 +678,8 @@ task automatic run_tpl_stream();
   // STREAM WITH COMMITS, FETCHES AND A RATIO WRITE
   // About one cluster every 5.5 cycles keeps clusters in the FIFO through every access. Each template command
   // takes the place of one admission, so the lanes wait one cycle for each command and for nothing else.
-  bench.queue_pool_stream(1600, 10, 20, 30);
+  write_bursts = 0;
+  bench.queue_pool_stream(1600, HIDDEN_BURST, 20, 30);
   measure_on = 1;
   steady_waits = 0;
   steady_excess = 0;
@@ -638,6 +707,7 @@ task automatic run_tpl_stream();
   drain(30000);
   measure_on = 0;
   $display("template commands in the stream: %0d, lanes waited %0d cycles", commands, steady_excess);
+  check_write_bursts("template access during the stream", 3);
   if (steady_excess > commands)
     bench.fail($sformatf("the lanes waited %0d cycles in the stream, expected at most %0d, one per command",
                          steady_excess, commands));
@@ -676,6 +746,7 @@ endtask
 task automatic run_ties();
   start_run(REG_FAST_NS, 1.0e6);
   run_vector_set("ties");
+  bench.check_slot_ties("ties set");
   orientation_ties();
   run_vector_set("rounding");
   run_vector_set("sides");
@@ -691,6 +762,7 @@ task automatic run_physics_edges();
   orientation_ties();
   run_vector_set("edges");
   run_vector_set("overfit");
+  bench.check_numbering("physics, edges and overfit sets");
 
   // RANDOM WINDOWS
   // Checked against the bench's own arithmetic, which agrees with every expected word of the sets. Each window is

@@ -73,6 +73,12 @@ module pi0_rejector_tb;
   longint ready_falls;
   logic [31:0] taken_at_fall;
   longint last_send_cycle;
+  int burst_cycles;                  // back-to-back cycles of the burst being sent
+  bit burst_stored;                  // the burst began in a steady stretch with clusters stored behind the read-ahead
+  int write_bursts;                  // bursts of HIDDEN_BURST cycles or more that began so
+  int burst_phase;                   // cycles from the last decision word to the burst's first cycle, modulo SLOTS
+  bit burst_phases [SLOTS];          // phases of the write bursts counted
+  bit burst_phases_seen [SLOTS];     // the phases that the last check_write_bursts found
 
   // DECISION SINK
   int sink_low_cycles;
@@ -218,6 +224,16 @@ module pi0_rejector_tb;
       clu_valid = 1;
       clu_data = item.data;
       source_idle = 0;
+
+      // WRITE BURSTS
+      // With more than CREDITS + READ_AHEAD_DEPTH clusters between the ports, some are stored behind a full
+      // read-ahead, so every cluster of the burst goes through the write stage into the macros.
+      if (burst_cycles == 0) begin
+        burst_stored = measure_on && run_open && bench.expect_queue.size() > CREDITS + READ_AHEAD_DEPTH &&
+                       last_transfer_cycle >= 0;
+        burst_phase = int'((bench.core_cycle - last_transfer_cycle) % SLOTS);
+      end
+      burst_cycles++;
       if (core_send_lost(bench.core_cycle)) begin
         sent_lost++;
       end else if (drops_when_full && ready_low_run > TURNAROUND) begin
@@ -241,6 +257,11 @@ module pi0_rejector_tb;
       if (junk_data)
         clu_data = bench.random_data();
       source_idle++;
+      if (burst_cycles >= HIDDEN_BURST && burst_stored) begin
+        write_bursts++;
+        burst_phases[burst_phase] = 1;
+      end
+      burst_cycles = 0;
     end
 
     // SINK
@@ -626,6 +647,14 @@ module pi0_rejector_tb;
     ready_falls = 0;
     taken_at_fall = 0;
     last_send_cycle = 0;
+    burst_cycles = 0;
+    burst_stored = 0;
+    write_bursts = 0;
+    burst_phase = 0;
+    for (int k = 0; k < SLOTS; k++) begin
+      burst_phases[k] = 0;
+      burst_phases_seen[k] = 0;
+    end
     sink_low_cycles = 0;
     sink_high_cycles = 0;
     sink_random_percent = 0;

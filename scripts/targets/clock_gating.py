@@ -22,6 +22,14 @@ NAME = "clock_gating"
 
 STRETCH = re.compile(r"^GATING checked \d+ idle cycles, longest stretch \d+ cycles from ([\d.]+) to ([\d.]+) ns$", re.M)
 
+# The block's lane count, printed from inside the top by a bound probe.
+LANE_PROBE = """module clock_gating_lanes #(parameter int LANES = 0) ();
+  initial $display("GATING lanes %0d", LANES);
+endmodule
+
+bind {top} clock_gating_lanes #(.LANES(LANES)) u_clock_gating_lanes ();
+"""
+
 
 def fail(message):
     print(f"{NAME}: {message}")
@@ -43,7 +51,7 @@ def judge(run, log):
         problems.append("no monitor verdict")
 
     # The idle run's window must lie inside one checked stretch.
-    if run == "test=idle":
+    if run.split(",")[0] == "test=idle":
         start = re.search(r"^FIGURE idle_start_ns ([\d.]+)$", log, re.M)
         end = re.search(r"^FIGURE idle_end_ns ([\d.]+)$", log, re.M)
         stretch = STRETCH.search(log)
@@ -55,8 +63,21 @@ def judge(run, log):
     return problems
 
 
+# LANES
+def lane_problems(log):
+    """Problems when the block has other lanes than the monitor watches."""
+    lanes = re.search(r"^GATING lanes (\d+)$", log, re.M)
+    watched = re.search(r"^GATING watches (\d+) lanes$", log, re.M)
+    if lanes is None or watched is None:
+        return ["no lane count printed by the block or the monitor"]
+    if lanes[1] != watched[1]:
+        return [f"the block has {lanes[1]} lanes and the monitor watches {watched[1]}, so lane gates and macros go "
+                f"unchecked"]
+    return []
+
+
 # BUILD
-def models(work):
+def models(work, top):
     if not RAM_MODEL.is_file():
         fail(f"missing model {RAM_MODEL}")
     if not CLOCK_GATES.is_file():
@@ -67,15 +88,18 @@ def models(work):
     # The kit model ORs a write into the old word.
     ram = work / RAM_MODEL.name
     ram.write_text(text.replace(RAM_WRITE, "mem[addr_in] <= (wd_in);"))
-    return [ram, CLOCK_GATES]
+    probe = work / "lane_probe.sv"
+    probe.write_text(LANE_PROBE.format(top=top))
+    return [ram, CLOCK_GATES, probe]
 
 
-def build(work, sources, includes):
+def build(work, sources, includes, defines):
     binary = work / "obj" / "gating"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j",
                str(THREADS), "--Mdir", str(work / "obj"), "--top-module", TOP, "-o", "gating"]
     command += [f"-I{path}" for path in includes]
+    command += [f"-D{define}" for define in defines]
     command += [str(path) for path in sources]
 
     # A build of the same sources and command is reused.
@@ -105,22 +129,26 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/targets/clock_gating"))
     parser.add_argument("--override", action="append", default=[], help="RTL file that replaces the one of its name")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every run")
-    parser.add_argument("--run", action="append", default=[], help="run name, such as test=idle (default: all)")
+    parser.add_argument("--run", action="append", default=[],
+                        help="run name, such as test=idle, or its first part (default: all)")
+    parser.add_argument("--design", default="design.json", help="design description, named from the checkout's root")
     arguments = parser.parse_args()
 
     work = pathlib.Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / arguments.design).read_text())
+        top = design["top"]
         files = [ROOT / name for name in design["files"]]
+        defines = [f"{name}={value}" for name, value in design.get("defines", {}).items()]
         bench = design["bench"]
         bench_files = [ROOT / name for name in bench["files"]]
-        includes = [ROOT / name for name in bench["inc"]]
+        includes = [ROOT / name for name in design.get("inc", []) + bench["inc"]]
         runs = {" ".join(entry.split()).replace(" +", ",").lstrip("+"): entry.split() for entry in bench["plusargs"]}
         period_ns = design["clocks"][0]["period_ns"]
-    except (OSError, KeyError, IndexError, ValueError) as error:
-        fail(f"cannot read design.json: {error}")
+    except (OSError, KeyError, IndexError, AttributeError, TypeError, ValueError) as error:
+        fail(f"cannot read {arguments.design}: {error}")
     overrides = {pathlib.Path(path).name: pathlib.Path(path).resolve() for path in arguments.override}
     unmatched = set(overrides) - {path.name for path in files}
     if unmatched:
@@ -129,12 +157,15 @@ def main():
     for path in rtl + bench_files + [MONITOR]:
         if not path.is_file():
             fail(f"missing source {path}")
-    chosen = arguments.run or list(runs)
-    unknown = [name for name in chosen if name not in runs]
+    chosen, unknown = [], []
+    for name in arguments.run or list(runs):
+        matches = [run for run in runs if run == name or run.startswith(name + ",")]
+        unknown += [] if matches else [name]
+        chosen += [run for run in matches if run not in chosen]
     if unknown:
-        fail(f"no run named {', '.join(unknown)} in design.json")
+        fail(f"no run named {', '.join(unknown)} in {arguments.design}")
 
-    binary = build(work, models(work) + rtl + bench_files + [MONITOR], includes)
+    binary = build(work, models(work, top) + rtl + bench_files + [MONITOR], includes, defines)
 
     # RUNS
     failed = 0
@@ -145,8 +176,9 @@ def main():
             log, status = simulated.stdout + simulated.stderr, simulated.returncode
         except (OSError, subprocess.TimeoutExpired) as error:
             log, status = f"did not finish: {error}\n", None
-        (work / f"run.{name}.log").write_text(log)
-        problems = judge(name, log)
+        # A run's name may hold the slashes of its vector folder.
+        (work / f"run.{name.replace('/', '_')}.log").write_text(log)
+        problems = judge(name, log) + lane_problems(log)
         if status != 0:
             problems.append(f"simulation exit {status}")
         summary = STRETCH.search(log)
@@ -160,8 +192,9 @@ def main():
         failed += bool(problems)
 
     verdict = "PASS" if failed == 0 else "FAIL"
+    workload = any(name.split(",")[0] == "test=workload" for name in chosen)
     print(f"{NAME}: {len(chosen) - failed} of {len(chosen)} runs keep every gate shut and every macro off while "
-          f"idle{' and open each in the workload' if 'test=workload' in chosen else ''}: {verdict}")
+          f"idle{' and open each in the workload' if workload else ''}: {verdict}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

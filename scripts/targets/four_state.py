@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/targets/four_state"))
     parser.add_argument("--override", action="append", default=[], help="RTL file that replaces the one of its name")
     parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--design", default="design.json", help="design description, named from the checkout's root")
     arguments = parser.parse_args()
 
     work = pathlib.Path(arguments.work).resolve()
@@ -55,10 +56,12 @@ def main():
     work.mkdir(parents=True)
 
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / arguments.design).read_text())
         files = [ROOT / name for name in design["files"]]
-    except (OSError, KeyError, ValueError) as error:
-        fail(f"cannot read design.json: {error}")
+        includes = [ROOT / name for name in design.get("inc", [])]
+        defines = [f"{name}={value}" for name, value in design.get("defines", {}).items()]
+    except (OSError, KeyError, AttributeError, ValueError) as error:
+        fail(f"cannot read {arguments.design}: {error}")
     overrides = {pathlib.Path(path).name: pathlib.Path(path) for path in arguments.override}
     unmatched = set(overrides) - {path.name for path in files}
     if unmatched:
@@ -72,7 +75,8 @@ def main():
     models = copy_models(work)
     binary = work / "four_state.vvp"
     command = ["iverilog", "-g2012", "-s", "four_state_tb", "-o", str(binary)]
-    command += [f"-D{define}" for define in arguments.define]
+    command += [f"-I{path}" for path in includes]
+    command += [f"-D{define}" for define in defines + arguments.define]
     command += [str(path) for path in models + rtl + [BENCH]]
     try:
         compiled = subprocess.run(command, capture_output=True, text=True, timeout=300)

@@ -1,3 +1,4 @@
+import json
 import os
 import pathlib
 import subprocess
@@ -9,7 +10,7 @@ ROOT = HERE.parents[1]
 SCRATCH = pathlib.Path(os.environ.get("CLOCK_GATING_SCRATCH", ROOT / "build/targets/tests/clock_gating"))
 
 sys.path.insert(0, str(HERE))
-from clock_gating import judge  # noqa: E402
+from clock_gating import judge, lane_problems  # noqa: E402
 
 PASSING_IDLE = """FIGURE idle_start_ns 8227.4
 FIGURE idle_end_ns 11056.4
@@ -81,6 +82,25 @@ class Verdict(unittest.TestCase):
         log = PASSING_IDLE.replace("BENCH PASS", "BENCH FAIL: 1 errors in test idle")
         self.assertIn("the testbench did not pass", judge("test=idle", log))
 
+    def test_idle_run_with_vector_folder(self):
+        log = PASSING_IDLE.replace("to 11056.4 ns", "to 11000.0 ns")
+        problems = judge("test=idle,cases=tests/cases/lanes4/", log)
+        self.assertTrue(any("not inside" in problem for problem in problems))
+
+
+class Lanes(unittest.TestCase):
+    def test_same_count_passes(self):
+        self.assertEqual(lane_problems("GATING lanes 3\nGATING watches 3 lanes\n" + PASSING_IDLE), [])
+
+    def test_unwatched_lane_fails(self):
+        problems = lane_problems("GATING lanes 4\nGATING watches 3 lanes\n" + PASSING_IDLE)
+        self.assertEqual(len(problems), 1)
+        self.assertIn("4 lanes and the monitor watches 3", problems[0])
+
+    def test_missing_count_fails(self):
+        self.assertEqual(lane_problems("GATING lanes 3\n" + PASSING_IDLE),
+                         ["no lane count printed by the block or the monitor"])
+
 
 class Mutants(unittest.TestCase):
     @classmethod
@@ -122,6 +142,51 @@ class Mutants(unittest.TestCase):
         result = self.mutant("mutant_lane_shut", "test=workload")
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("g_lane[2].u_gate_lane never opened in the workload", result.stdout)
+
+
+class Design(unittest.TestCase):
+    """Descriptions other than design.json, named from the checkout's root."""
+
+    def describe(self, name, change):
+        design = json.loads((ROOT / "design.json").read_text())
+        change(design)
+        path = SCRATCH / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(json.dumps(design))
+        return os.path.relpath(path, ROOT)
+
+    def test_plusargs_of_the_description(self):
+        copies = {"pi0_rejector.sv": edit("pi0_rejector.sv", TOP_EDITS), "hyp_lane.sv": edit("hyp_lane.sv", LANE_EDITS)}
+
+        def change(design):
+            design["files"] = [os.path.relpath(copies[pathlib.Path(name).name], ROOT)
+                               if pathlib.Path(name).name in copies else name for name in design["files"]]
+            design["bench"]["plusargs"] = ["+test=idle +cases=tests/cases/ +mutant_norm_open", "+test=workload"]
+
+        description = self.describe("plusargs/design.json", change)
+        result = run_checked(["--design", description, "--work", str(SCRATCH / "plusargs/work"), "--run", "test=idle"])
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("clock_gating: test=idle,cases=tests/cases/,mutant_norm_open: ", result.stdout)
+        self.assertIn("u_gate_norm enable high on the idle block", result.stdout)
+        self.assertIn("0 of 1 runs", result.stdout)
+        log = SCRATCH / "plusargs/work/run.test=idle,cases=tests_cases_,mutant_norm_open.log"
+        self.assertIn("BENCH PASS", log.read_text())
+
+    def test_defines_of_the_description(self):
+        def change(design):
+            design["defines"] = {"PI0_LANES": 4}
+            design["bench"]["plusargs"] = ["+test=idle"]
+
+        description = self.describe("defines/design.json", change)
+        run_checked(["--design", description, "--work", str(SCRATCH / "defines/work")])
+        log = (SCRATCH / "defines/work/run.test=idle.log").read_text()
+        self.assertIn("GATING lanes 4", log)
+        self.assertIn("GATING watches 4 lanes", log)
+
+    def test_unknown_run_fails(self):
+        result = run("--run", "test=none")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("no run named test=none in design.json", result.stdout)
 
 
 class Build(unittest.TestCase):

@@ -1,3 +1,4 @@
+import json
 import pathlib
 import subprocess
 import sys
@@ -30,6 +31,26 @@ class FourState(unittest.TestCase):
         self.assertEqual(dropped.returncode, 1)
         self.assertIn("FOUR_STATE_SIGNAL dec_valid", dropped.stdout)
         self.assertTrue(dropped.stdout.rstrip().endswith("FAIL"))
+
+    def test_design_description_and_defines(self):
+        SCRATCH.mkdir(parents=True, exist_ok=True)
+        source = (ROOT / "rtl/decision.sv").read_text()
+        copy = SCRATCH / "decision.sv"
+        copy.write_text(source.replace(VALID_RESET, "`ifndef DROP_VALID_RESET\n" + VALID_RESET + "`endif\n", 1))
+        design = json.loads((ROOT / "design.json").read_text())
+        design["files"] = [str(copy.relative_to(ROOT)) if name == "rtl/decision.sv" else name
+                           for name in design["files"]]
+        design["defines"] = {"DROP_VALID_RESET": 1}
+        description = SCRATCH / "design.json"
+        description.write_text(json.dumps(design))
+
+        dropped = run("--work", str(SCRATCH / "described"), "--design", str(description.relative_to(ROOT)))
+        self.assertEqual(dropped.returncode, 1)
+        self.assertIn("FOUR_STATE_SIGNAL dec_valid", dropped.stdout)
+
+        missing = run("--work", str(SCRATCH / "missing"), "--design", str(SCRATCH.relative_to(ROOT) / "none.json"))
+        self.assertEqual(missing.returncode, 1)
+        self.assertIn("cannot read build/targets/tests/four_state/none.json", missing.stdout)
 
     def test_compile_error_fails(self):
         SCRATCH.mkdir(parents=True, exist_ok=True)
