@@ -12,3 +12,9 @@ export VERILOG_DEFINES = -D PI0_LANES=$(DERIVATIVE_LANES)
 
 # FLOORPLAN
 export OUTLINE_CORE_SIDE = 219.24
+
+# LANE REGIONS
+# Each lane is fenced inward of its own three macros for global and detailed placement, and the fences are removed
+# before the clock tree (flow/lane_regions.tcl).
+export POST_MACRO_PLACE_TCL = flow/lane_regions.tcl
+export PRE_DETAIL_PLACE_TCL = flow/lane_regions.tcl
