@@ -51,19 +51,41 @@ place:
 	PICTURE_BOXES=$(REPORTS)/placed_boxes.txt PICTURE=$(REPORTS)/placed.png klayout -zz -r flow/picture.py
 
 # DROP ESTIMATE
-# The static drop at placement, fed at the bump points with the sign-off's power figures of run 08: 26.65 mW in the
-# cells and 4.2 mW in each macro. It judges the grid before routing and stops nothing: sign-off's figure on the routed
-# block is the one that counts.
-IR_CELL_POWER_MW = 26.65
-IR_MACRO_POWER_MW = 4.2
+# The static drop before routing, fed at the bump points, with the power split of the base's sign-off (signoff --only
+# power,ir on the signed base: 85.70 mW; cells 26.92 mW, of it 9.61 mW in the clock tree and 9.41 mW in the
+# registers; 3.00 mW of Liberty power per macro plus the 1.2 mW macro rule). IR_STAGE=3_place makes up the clock tree
+# (mean of five trees and their range); IR_STAGE=4_cts takes the built tree and came within 0.1 point of sign-off on
+# the base. The derivative's figures are the base's scaled by its registers (1.198) and other cells' area (1.221).
+# The estimate judges the grid before routing and stops nothing: sign-off's figure on the routed block counts.
+IR_STAGE ?= 3_place
+IR_PREFIX = $(firstword $(subst _, ,$(IR_STAGE)))
+ifeq ($(BLOCK),pi0_rejector_4lane)
+IR_CELL_POWER_MW = 32.43
+IR_CLOCK_POWER_MW = 11.51
+IR_SEQUENTIAL_POWER_MW = 11.27
+else
+IR_CELL_POWER_MW = 26.92
+IR_CLOCK_POWER_MW = 9.61
+IR_SEQUENTIAL_POWER_MW = 9.41
+endif
+IR_MACRO_POWER_MW = 3.00
+IR_MACRO_RULE_MW = 1.2
+IR_CLOCK_ACTIVITY = clk_port=0.15 clk_reg_port=0.1 clk_regs=0.2 clk_always=0.8
 
-.PHONY: ir-estimate
+.PHONY: ir-estimate ir-estimate-cts
 ir-estimate:
-	openroad -python -no_init -no_splash -exit scripts/power_sources.py $(RESULTS)/3_place.odb $(REPORTS)/3_ir_points.txt
-	IR_DB=$(RESULTS)/3_place.odb IR_POINTS=$(REPORTS)/3_ir_points.txt IR_CELL_POWER_MW=$(IR_CELL_POWER_MW) \
-		IR_MACRO_POWER_MW=$(IR_MACRO_POWER_MW) IR_REPORT=$(REPORTS)/3_ir_estimate.rpt IR_VOLTAGES=$(REPORTS)/3_ir_voltage \
-		openroad -no_init -no_splash -threads 8 -exit flow/ir_estimate.tcl > $(LOGS)/3_ir_estimate.log 2>&1
-	@grep '^ir_drop\|^M7' $(REPORTS)/3_ir_estimate.rpt
+	openroad -python -no_init -no_splash -exit scripts/power_sources.py $(RESULTS)/$(IR_STAGE).odb \
+		$(REPORTS)/$(IR_PREFIX)_ir_points.txt
+	IR_DB=$(RESULTS)/$(IR_STAGE).odb IR_POINTS=$(REPORTS)/$(IR_PREFIX)_ir_points.txt \
+		IR_CELL_POWER_MW=$(IR_CELL_POWER_MW) IR_CLOCK_POWER_MW=$(IR_CLOCK_POWER_MW) \
+		IR_SEQUENTIAL_POWER_MW=$(IR_SEQUENTIAL_POWER_MW) IR_MACRO_POWER_MW=$(IR_MACRO_POWER_MW) \
+		IR_MACRO_RULE_MW=$(IR_MACRO_RULE_MW) IR_CLOCK_ACTIVITY="$(IR_CLOCK_ACTIVITY)" \
+		IR_REPORT=$(REPORTS)/$(IR_PREFIX)_ir_estimate.rpt IR_VOLTAGES=$(REPORTS)/$(IR_PREFIX)_ir_voltage \
+		openroad -no_init -no_splash -threads 8 -exit flow/ir_estimate.tcl > $(LOGS)/$(IR_PREFIX)_ir_estimate.log 2>&1
+	@grep '^ir_drop\|^  within\|^M7' $(REPORTS)/$(IR_PREFIX)_ir_estimate.rpt
+
+ir-estimate-cts:
+	$(MAKE) --no-print-directory ir-estimate IR_STAGE=4_cts
 
 # GRID RULES
 # The platform's rule deck on the grid of the placed block, over the whole die rather than sign-off's sample of
@@ -410,7 +432,7 @@ SIGNED = $(ECO_RESULTS)
 STEP = $(MAKE) --no-print-directory
 
 .PHONY: signoff signoff-base record final-targets
-signoff: place ir-estimate grid-drc cts groute finish eco-timing
+signoff: place ir-estimate grid-drc cts ir-estimate-cts groute finish eco-timing
 	mkdir -p $(SIGNOFF_OUT)/make
 	status=0; log=$(SIGNOFF_OUT)/make; \
 	$(STEP) signoff-base > $$log/signoff-base.log 2>&1 & job=$$!; \
