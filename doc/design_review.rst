@@ -154,3 +154,98 @@ found DR-13 to DR-17. The plan carries every fix below. The state column says wh
      - A write of 1 clears the flag only if a status read returned it as 1 since the latest core reset.
      - bench run ``reset_core`` (clearing write open across a reset)
      - closed: bench at e320676
+
+Four-lane derivative
+--------------------
+
+The plan's section on the four-lane derivative was reviewed in the same way, against the requirements, both limits
+files and the released block's records, and four findings were kept (DR-18 to DR-21). DR-22 to DR-26 were found while
+building the derivative's first full pass (run 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 18 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - DR-18
+     - serious
+     - Limits with ``cells`` at 154,000, twice the trial count, would let synthesis hold 231,000 logic cells, three
+       times the trial's 77,137, where the specification plans four lanes at about 50,000.
+     - ``cells`` is 100,000, twice the specification's figure at its planned four lanes, as in the block's limits.
+     - sign-off ``size`` on the derivative's first synthesis
+     - closed: 79,641 cells, 74,731 logic, at most 150,000 (run 18)
+   * - DR-19
+     - serious
+     - An outline from about 10,600 um2 of placed cells (core about 221 um) gives (11,934 + 9,700) / 221^2 = 44.2%
+       counted as the project counts it, from the cell area at synthesis, outside 46 +- 1%.
+     - The outline comes from the synthesized area at the derivative's RTL freeze, and the die area then becomes a
+       goal in its limits.
+     - ``scripts/targets/utilization.py`` on the derivative's placement; the die-area goal at freeze
+     - closed for the outline: 219.24 um core, 46.10% on the final database (run 18); the die-area goal is not yet in
+       the limits
+   * - DR-20
+     - serious
+     - The block's worst drop (1.76% against 2%) is at a FIFO clock leaf buffer between the FIFO columns. At four
+       lanes about a fifth more current flows through the same 13 VDD bumps, and scaled by current the drop is about
+       2.1%. The placement estimate read 1.00% where sign-off read 1.76%, so it cannot show the margin.
+     - The grid and feed points are sized from the derivative's own current, the estimate is calibrated against
+       sign-off, sign-off's drop is run on the first routed derivative before the grid is frozen, and the straps are
+       made denser over the FIFO and the lane macro rows wherever less than 10% of the limit is left.
+     - calibrated estimate after the clock tree and sign-off ``ir`` on the first routed derivative, each with the
+       worst point's place
+     - closed for the first pass: estimate after the tree VDD 1.77% and VSS 1.66%, sign-off ``ir`` 1.73% at
+       ``clkbuf_3_2__f_clk_norm`` (51.95, 123.93) um and 1.68% at lane 1's part 2 macro (194.59, 199.51) um, the
+       same places (run 18); more than 10% of the limit is left on both rails, so no strap was added
+   * - DR-21
+     - serious
+     - At 6 slots two read-ahead entries hide write bursts of 9 cycles, not 10, so each burst that starts on an
+       admission costs the lanes a cycle: ``burst_empty`` fails and cycles per cluster exceed 6.
+     - Below 8 slots the read-ahead keeps a third entry, its depth set from the slot count, so that the block's netlist
+       stays as released. The bench keeps its bursts of 10.
+     - bench runs ``workload``, ``burst_empty`` and ``tpl_stream`` at four lanes; ``bench_cycles_per_cluster``
+     - closed: 12 of 12 runs pass at four lanes, 6 cycles per cluster, latency 24 (run 18); the block's, ECO B's and
+       ECO A's synthesized netlists unchanged
+   * - DR-22
+     - minor
+     - ECO B's bench expects a FIFO level of 256 after an empty block is filled with admission off. At 6 slots a read
+       moves one stored cluster into the third read-ahead entry once the port is quiet, so the level reads 255 and
+       ``turnaround`` fails.
+     - The bench expects ``FILLED_LEVEL``, 256 at three lanes and 255 at four, in ECO B's patch.
+     - bench run ``turnaround`` at four lanes; the revisions' function checks
+     - closed: passes at four lanes; ECO B and ECO A keep run 16's function figures
+   * - DR-23
+     - minor
+     - The clock gating monitor lists the gates and macros of three lanes, so at four lanes lane 3's gate and its three
+       macros go unchecked and the target passes.
+     - The monitor builds its lists from the bench's lane count and prints it, and ``clock_gating.py`` fails a run
+       whose block has another count.
+     - ``scripts/targets/clock_gating.py --design design_4lane.json``; its unit tests
+     - closed: 12 of 12 runs pass at four lanes
+   * - DR-24
+     - minor
+     - Unfenced, the placer pulls every lane's back end toward the minimum tree and the normalizer's shared nets. In
+       the released placement 2,316 of lane 0's 11,887 cells stand east of lane 1's first macro.
+     - Each lane fenced inward of its own macros for placement (``flow/lane_regions.tcl``, ``LANE_REGIONS=1``).
+     - placed picture with every cell attributed to its unit; clock skew after the tree
+     - open: with the fences the lanes are whole and the placed slack is -0.8 ps, but the core clock's skew after the
+       tree is 83.8 ps against 80; run 18 is placed without them
+   * - DR-25
+     - minor
+     - A row cut beside a macro ends its M1 and M2 rails up to 5 um past the last core M5 stripe, and clock buffers at
+       those ends set the worst drop: both of the block's worst points stand on such stubs beside FIFO column 2.
+     - An M5 stripe pair half a pitch before the regular one at each row end that faces a macro, for the derivative.
+     - calibrated estimate after the clock tree (derivative: 1.77% without, 1.17% with the stripes)
+     - open: tested on the grid rules, not yet in the derivative's grid
+   * - DR-26
+     - serious
+     - On the derivative's grid an M7 strap of the SRAM grid above FIFO slice 0 ends inside a core VDD M8 strap, and the
+       via between them is 14 nm tall: 14 V7.AUX.1 markers at x 7.99 to 8.33 um, y 89.06 to 89.08 um. Sign-off's DRC
+       samples 106 of 529 windows and passed.
+     - none yet; the grid's strap ends over the FIFO macros are to be kept clear of the mesh's straps
+     - ``make BLOCK=pi0_rejector_4lane grid-drc``
+     - open: fails with 14 markers (run 18)

@@ -522,9 +522,22 @@ will be rather than over the whole length of every strap, which would hide the m
 - The M9 straps are offset so that a 16 um bump pad covers two straps of each rail, 2.5 um and 7.5 um from its
   center. The rail of the bump is fed on each such strap at three points, the pad's center row and 6 um either side.
 - ``scripts/power_sources.py`` writes the points into ``signoff/pi0_rejector.sources.toml`` from the placed database.
-- ``make ir-estimate`` computes the drop on the placed block with these points and sign-off's layer resistances. The
-  cells share run 08's 26.65 mW in proportion to their area and each macro draws 4.2 mW. On run 08's own grid it
-  gave 7.57% and 4.62% against sign-off's 7.68% and 5.00%.
+- ``make ir-estimate`` computes the drop on the placed block with these points and sign-off's layer resistances, and
+  ``make ir-estimate-cts`` on the block with its clock tree. Both take sign-off's power split: the cells' power, its
+  clock tree and register parts, each macro's Liberty power and the 1.2 mW rule.
+
+The first estimate spread the cells' power by area. On run 08's grid it gave 7.57% and 4.62% against sign-off's
+7.68% and 5.00%, but on the signed base it read 1.00% and 1.01% where sign-off read 1.76% (VDD, at
+``clkbuf_leaf_35_clk_fifo``, 32.08, 79.65 um) and 1.75% (VSS, at the FIFO slice 3 macro clock buffer, 32.67,
+100.98 um). Fed with sign-off's power of each instance, the estimate's solver gives 1.76% and 1.75% at the same two
+instances, so the resistances, feed points and solver were right. The difference is the clock tree: 9.6 of the
+cells' 26.9 mW is in about 500 buffers that placement does not have yet, at 10 to 40 times the density of the logic
+around them. Both worst points are such buffers on rail ends beside FIFO column 2, where a row cut at the macro's halo
+leaves its M1 and M2 rails 4.7 um past the last M5 stripe. ``flow/ir_estimate.tcl`` now puts the clock part on the
+tree's buffers, by a model fitted to sign-off's figures, and on a placed block it makes up the tree as the tree builder
+would. On the base it gives 1.66% and 1.73% after the clock tree at sign-off's own worst instances, and 1.75% and
+1.86% at placement as the mean of five made-up trees (1.48% to 2.18% on VDD, since the worst point depends on which
+buffers land on a rail end). The figure after the clock tree is the one to size a grid with.
 
 Engineering change orders
 -------------------------
@@ -589,6 +602,152 @@ In layout we expect about 2,000 hold cells on the 1,036 SRAM input pins (two buf
 with its registers, fewer with the early macro clock), about 1,700 for scan shift hold, and 8 to 24% growth from
 repair. With the early macro clock, run 08 took 2,743 hold buffers in all through global routing, and its cells grew
 from 64,818 at synthesis to 67,775 in the final database (``runs/flow_08_route.rst``).
+
+Four-lane derivative
+--------------------
+
+``pi0_rejector_4lane`` runs the function of the delivered revision (ECO B and ECO A) at the planned four lanes: six
+slots, one cluster every 6 cycles, four clusters per 25 ns crossing, and 17 macros. It is a block of its own beside
+the released three-lane block, which stays as released. Its ports, clocks, modes, resets, scan chains, port edges and
+constraints are the block's, from the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+   * - RTL and testbench
+     - this checkout's sources with both ECO patches applied, in the sources copy of ``make sources-4lane``
+   * - lane count
+     - ``PI0_LANES`` = 4 in ``design_4lane.json``; the top and the bench take it, and the flow reads it from there
+   * - vectors
+     - ``tests/cases/lanes4``, from the delivered revision's model (``make vectors-4lane``)
+   * - flow settings
+     - ``flow/config_4lane.mk``, which adds to the block's; ``make BLOCK=pi0_rejector_4lane`` runs each stage
+   * - sign-off
+     - ``signoff/pi0_rejector_4lane.toml`` with the derivative's own limits
+   * - goals
+     - 6 cycles per cluster, latency at most 25 cycles
+
+The RTL differs from the block's only where the lane count reaches it. The FIFO keeps a third read-ahead entry below 8
+slots (section Cluster FIFO), and its depth follows from ``SLOTS``, which the top passes down. The block's, ECO B's and
+ECO A's synthesized netlists stay the same byte for byte, since at 8 slots the same statements elaborate as before.
+
+Size
+~~~~
+
+The first synthesis of the derivative has 79,641 cells, 74,731 of them logic and 7,892 registers, against a ceiling of
+100,000 (twice the specification's 50,000 at its planned four lanes). The trial synthesis at four lanes gave 77,137
+with the RTL of that time. The same RTL and settings, synthesized in steps, show what each addition costs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells at synthesis
+     - registers
+   * - the block's RTL at four lanes with a two-entry read-ahead
+     - 77,463
+     - 7,570
+   * - with the third read-ahead entry
+     - 78,942 (+1,479)
+     - 7,891 (+321)
+   * - with ECO B and ECO A (the derivative)
+     - 79,641 (+699)
+     - 7,892 (+1)
+
+With the hierarchy kept, the split by unit is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - each lane (0 to 3)
+     - 17,418 to 17,445
+     - 1,090
+   * - normalizer
+     - 26,136
+     - 1,257
+   * - cluster FIFO
+     - 7,713
+     - 1,645
+   * - minimum tree and decision
+     - 5,711
+     - 478
+   * - register port and file
+     - 3,985
+     - 679
+   * - clock gates, synchronizers, glue
+     - 1,124
+     - 4
+   * - total (hierarchical)
+     - 114,398
+     - 8,423
+
+Outline
+~~~~~~~
+
+The first full pass called for no RTL change, so the derivative's RTL is frozen at the sources of commit 380594c (the
+RTL of the checkout and of both ECO patches), and the outline was fixed from that netlist's synthesized area
+(``scripts/targets/utilization.py --side``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells of the synthesized netlist
+     - 10,218.47 um2
+   * - 17 macros at 16.72 x 42.0 um
+     - 11,938.08 um2
+   * - core area at 46%
+     - 48,166 um2, a 219.47 um square
+   * - core side, the nearest multiple of 1.08 um
+     - 219.24 um (46.10% utilization)
+   * - die side, with 1.08 um on every side
+     - 221.40 um, 49,018 um2
+
+Floorplan
+~~~~~~~~~
+
+The scripts that place the block's macros, pins, grid, taps and clock gates find their objects by query, so they
+serve both blocks, with the core side (``OUTLINE_CORE_SIDE``) and the lane count as settings.
+
+- West: the five FIFO macros in two columns, as in the block.
+- North: lanes 0 and 1, six macros in three back-to-back pairs from x 67.89 to 202.95 um. South: lanes 2 and 3 in the
+  same columns. The pin channels between and beside the pairs are 17.37 um wide, so they take cells and need no
+  blockage. Lane 0's third macro and lane 1's first stand back to back in the middle pair.
+- Each lane is to lie in one region inward of its own three macros, from the macros to a corridor along the midline
+  that holds the normalizer's window bus, the minimum tree and the decision stage.
+- East: the minimum tree and decision stage, with the decision pins in the middle of the east edge. South-west: the
+  register port and file, with the register and scan pins on the south edge.
+
+Without the fences, the placer pulls the back end of every lane (cycles 11 to 14 and the tag pipeline) toward the
+minimum tree and the normalizer's shared nets (``sum_squares``, ``residual_shift``, the slot bits). In the released
+three-lane placement 2,316 of lane 0's 11,887 cells stood east of the first macro of lane 1 for that reason. With the
+fences each lane lies in its own region and the normalizer takes the corridor and the strip beside the FIFO.
+``flow/lane_regions.tcl`` makes the fences (one region per lane to a 21.6 um corridor, with the lane's registers and
+the logic that reaches only that lane) and removes them before the clock tree; ``LANE_REGIONS=1`` turns it on. In its
+first trial the placed worst setup slack was -0.8 ps at SS, but the core clock's skew after the tree was 83.8 ps
+against 80 ps, so the first full pass was placed without fences and the lanes there are not yet whole.
+
+Power grid
+~~~~~~~~~~
+
+The derivative takes the block's grid. The 40 um bump array still gives 5 x 5 bumps (13 VDD, 12 VSS) on the 221.40 um
+die, since a bump counts only where its whole pad lies over the die, and the strip beyond the last bump row and column
+widens from 22 to 41 um. ``signoff/pi0_rejector_4lane.sources.toml`` holds its feed points. Its power is sized from
+its own current: the block's cell power scaled by its registers (1.198) and other cells' area (1.221), 32.4 mW, and
+17 macros at 4.2 mW, about 104 mW in all.
+
+The calibrated estimate after the clock tree gave 1.77% on VDD at a normalizer clock buffer on a rail end beside FIFO
+column 2 (51.95, 123.93 um) and 1.66% on VSS at lane 1's part 2 macro in the north-east corner, beyond the last bump
+row and column. Sign-off on the first routed derivative read 1.73% and 1.68% at the same two places at 104.7 mW. Both
+rails keep more than 10% of the limit, so no strap was added and the grid stays the block's. An M5 stripe pair at each
+rail end that faces a macro took the VDD estimate to 1.17% and passed the grid rules on the block in a trial outside
+the flow; it is not in the flow.
 
 Verification
 ------------

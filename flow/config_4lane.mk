@@ -14,7 +14,11 @@ export VERILOG_DEFINES = -D PI0_LANES=$(DERIVATIVE_LANES)
 export OUTLINE_CORE_SIDE = 219.24
 
 # LANE REGIONS
-# Each lane is fenced inward of its own three macros for global and detailed placement, and the fences are removed
-# before the clock tree (flow/lane_regions.tcl).
+# LANE_REGIONS=1 fences each lane inward of its own three macros for global and detailed placement and removes the
+# fences before the clock tree (flow/lane_regions.tcl). It keeps every lane whole, but with it the core clock's skew
+# after the tree was 83.8 ps at SS against 80, the cluster port register's subtree being the latest, so the first full
+# pass (run 18) is placed without fences.
+ifeq ($(LANE_REGIONS),1)
 export POST_MACRO_PLACE_TCL = flow/lane_regions.tcl
 export PRE_DETAIL_PLACE_TCL = flow/lane_regions.tcl
+endif

@@ -1,6 +1,22 @@
 Sign-off runs of releases 1.0 and 1.1
 =====================================
 
+The four-lane derivative's first full pass (run 18, ``runs/flow_18_4lane.rst``, not a release) was signed off with
+``--record`` beside its locked limits, and its figures are the ``pi0_rejector_4lane`` rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+In the same run the configurations of the three-lane block as they now stand were run on release 1.1's results,
+beside the locked limits, without ``--record``: the base on the results in which run 16's base stands (the same
+bytes as the base rebuilt in run 18), ECO B and ECO A on run 17's, whose ECO B is run 16's byte for byte::
+
+    SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pi0_rejector-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` compared each run's figures with run 16's rows and passed 21 of 21 items in each, so the block signs off
+with run 16's figures. Lock passed in each.
+
 Release 1.1 is built from commit 3352870 (run 16, ``runs/flow_16_release.rst``): one ``make signoff``
 in a clean checkout beside the locked limits, each revision signed off from the checkout's root with its patched
 sources given by ``-D sources``, so that lock is judged inside each run. Its recorded runs wrote the rows of

@@ -39,3 +39,7 @@ flow_16_eco_a,3352870,eco,23.9,0.0,8.1,n/a,0,9659,72178,"placed cells clear of c
 flow_17_base,3352870,final,41.5,0.0,9.9,n/a,0,9640,72007,"release 1.1 without the locked limits: base the same bytes as run 16's; SIGNOFF PASS pi0_rejector (27 passed, lock not applicable)"
 flow_17_eco_b,3352870,eco,23.3,0.0,8.1,n/a,0,9641,72018,"one route attempt (207 nets), one check round (9 nets); the same bytes as run 16's; SIGNOFF PASS pi0_rejector-eco_b (28 passed, lock not applicable)"
 flow_17_eco_a,3352870,eco,23.9,0.0,8.1,n/a,0,9659,72178,"one route attempt (541 nets), one check round (4 nets); netlist, wires and GDS as run 16's, 34 fillers in another order in the odb and SPEF; SIGNOFF PASS pi0_rejector-eco_a (28 passed, lock not applicable); make signoff status 0 in 236.3 min"
+flow_18_4lane_place,4ed4f13,place,27.6,0.0,-8.4,n/a,n/a,10998,85606,"four-lane derivative, 219.24 um core; flow constraints at SS and FF with ideal clocks; hold before repair; no path class needed a fix"
+flow_18_4lane_fenced,2c94885,cts,24.5,0.0,19.5,n/a,n/a,n/a,n/a,"trial with LANE_REGIONS=1 in a clone: placed WNS -0.8 ps, lanes whole; core clock skew 83.8 ps at SS against 80, stopped at the clock tree"
+flow_18_4lane_grt,4ed4f13,groute,25.4,0.0,19.5,0,n/a,n/a,n/a,"four-lane derivative; 7,520 hold buffers at the tree and global route; skew 52.5 ps at SS after the tree"
+flow_18_4lane,4ed4f13,final,35.0,0.0,8.2,n/a,0,11697,88026,"four-lane derivative first full pass: route 54 min, 0 markers; SIGNOFF PASS pi0_rejector_4lane (28 passed, lock passed); IR 1.73% and 1.68%; make targets-4lane status 0; grid-drc 14 V7.AUX.1 markers"

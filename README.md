@@ -148,6 +148,57 @@ Open:
   commit 39ba242; earlier it passed on efcf36e in 14.1 min and on 3352870 in 12.3 min. Later commits change only
   records.
 
+## Four-lane derivative
+
+`pi0_rejector_4lane` is a block of its own beside the released one: the delivered revision's function (ECO B and
+ECO A) at the planned four lanes, six slots, one cluster every 6 cycles and 17 macros. Its RTL and testbench are this
+checkout's with both ECO patches applied (`make sources-4lane`), `design_4lane.json` sets `PI0_LANES` = 4, and
+`make BLOCK=pi0_rejector_4lane` runs each flow stage with `flow/config_4lane.mk`. Its state is a first full pass:
+run 18 (`runs/flow_18_4lane.rst`) built it from its first synthesis to GDS with the flow of commit 4ed4f13 and
+signed it off beside its locked limits, with nothing pending:
+
+    SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It is not released: it has no timing ECO, hand-off views or release run, and its die area is not yet a goal in its
+limits. Figures are run 18's.
+
+| target | limit | derivative | run | state |
+|---|---|---|---|---|
+| cells at synthesis | 100,000 planned, 150,000 at most | 79,641 (74,731 logic, 7,892 registers) | signoff `size` | met |
+| cycles per cluster | 6 | 6 | bench `workload` at four lanes | met |
+| latency | 25 | 24 | bench `workload` | met |
+| bench runs, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 12 of 12; 100% of 543 lines and 231 branches; 29 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` | met |
+| starting utilization | 46% | 46.10% (219.24 um core, 221.40 um die) | scripts/targets/utilization.py | met |
+| placed setup, SS, before the clock tree | -47 ps | +27.6 ps | `3_placed_summary.rpt` | met |
+| setup, SS, `func`, extracted | 0 ps | +35.0 ps | signoff `slack` | met |
+| hold, FF, both modes | 0 ps | +8.2 ps | signoff `slack` | met |
+| static IR drop per rail | 2% | VDD 1.73%, VSS 1.68% at 104.7 mW | signoff `ir` | met |
+| clock skew over registers | 80 ps | 47.0 ps at SS, 42.4 ps at FF (extracted); macros lead by 44.5 to 78.8 ps at SS | scripts/targets/clock_skew.tcl | met |
+| idle power against full load | 15% | 2.7% (0.891 mW idle, 33.44 mW at full load) | scripts/targets/idle_power.py | met |
+| flops behind a functional gate | 85% | 97.4% (7,690 of 7,892) | scripts/targets/gated_flops.py | met |
+| clock gates shut and macros off when idle | every gate and macro | 12 of 12 runs at four lanes | scripts/targets/clock_gating.py | met |
+| SLVT share | 28% | 4.7% of 88,026 cells | scripts/targets/slvt_share.py | met |
+| scan chains through the final netlist | 16 | 16 of 16, 493 flops each | scripts/targets/scan_shift.py | met |
+| four-state reset | no unknown | 0 of 840 samples | scripts/targets/four_state.py | met |
+| routing, DRC, LVS | clean | 0 markers; DRC clean on 106 of 529 windows; LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
+
+The three-lane block did not move: a clean clone of 4ed4f13 rebuilt its base from synthesis to GDS with the same
+bytes as run 16 (netlists, database, SPEF but for its date, GDS but for time stamps), ECO B's and ECO A's
+synthesized netlists are unchanged, and this checkout's configurations sign off the base (29 passed, `record`
+comparing against run 16's figures) and both revisions on the release 1.1 results (30 passed each).
+
+Open on the derivative:
+- Its lanes are not yet whole. Unfenced, every lane's back end is pulled toward the minimum tree (the same cause put
+  part of lane 0 east of lane 1 in the released placement). `LANE_REGIONS=1` fences each lane inward of its macros and
+  keeps the placed slack (-0.8 ps), but the core clock's skew after the tree was 83.8 ps against 80, so run 18 is
+  placed without fences.
+- The grid is the block's. Sign-off's drop leaves more than 10% of the limit on both rails, so no strap was added;
+  the rail-end stripes beside macros (1.77% to 1.17% on VDD in the estimate) were tested on the grid rules only.
+- Grid rules: `make BLOCK=pi0_rejector_4lane grid-drc` fails with 14 V7.AUX.1 markers (V7 not inside M7 and M8) at
+  x 7.99 to 8.33 um, y 89.06 to 89.08 um, where an SRAM-grid M7 strap above FIFO slice 0 meets a core VDD M8 strap
+  over 14 nm. Sign-off's DRC, on 106 of 529 windows, did not sample that place; the block's grid is clean there.
+- The die area is to become a goal in its limits at its freeze.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the pipeline, clocking, floorplan and budgets.
@@ -170,7 +221,9 @@ regenerate the same under 3.11.7 and 3.13.5). Only `SIGNOFF PASS` from
     make ci
 
 This runs the model's and the target scripts' unit tests, `signoff run signoff/pi0_rejector.toml --only
-lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement with its own checks,
+lock,design,bench,coverage,mutants` and the same function checks of the four-lane derivative (after its sources copy
+and a check that its committed vectors are what the model makes), the flow from synthesis through detailed placement
+with its own checks,
 `signoff run --early` on the placed database and the floorplan and scan settings check. `.ci/run` installs what it
 needs and calls it.
 
@@ -188,6 +241,9 @@ needs and calls it.
     make views views-eco-a                    # GDS, netlist, SPEF, SDC per mode, LEF and Liberty per corner
     make targets                              # the project's own target checks on the latest stage
     python3 -m model.generate --out tests/cases --lanes 3    # regenerate the vectors
+    make BLOCK=pi0_rejector_4lane synth floorplan place cts groute route finish    # the four-lane derivative
+    make vectors-4lane targets-4lane          # its vectors, and the project's targets on its final database
+    signoff run signoff/pi0_rejector_4lane.toml --out build/signoff/pi0_rejector_4lane    # its sign-off run
 
 `make signoff` runs outside CI. In run 14 a whole call took 192.6 min on eight threads: the base to GDS 63 min
 (detailed routing 38 min, 28 GB), each ECO about 40 to 60 min (each route attempt about 22 min, 27.6 GB), and each
