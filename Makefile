@@ -90,6 +90,7 @@ ir-estimate-cts:
 # GRID RULES
 # The platform's rule deck on the grid of the placed block, over the whole die rather than sign-off's sample of
 # windows. The placed database is streamed to GDS in a work folder of its own.
+GRID_STAGE ?= 3_place
 GRID_WORK = build/grid_drc/$(BLOCK)
 GRID_RESULTS = $(GRID_WORK)/results/asap7/$(BLOCK)/base
 
@@ -97,7 +98,7 @@ GRID_RESULTS = $(GRID_WORK)/results/asap7/$(BLOCK)/base
 grid-drc:
 	rm -rf $(GRID_WORK)
 	mkdir -p $(GRID_RESULTS) $(GRID_WORK)/logs/asap7/$(BLOCK)/base
-	echo "read_db $(RESULTS)/3_place.odb; write_def $(GRID_RESULTS)/6_final.def" > $(GRID_WORK)/write_def.tcl
+	echo "read_db $(RESULTS)/$(GRID_STAGE).odb; write_def $(GRID_RESULTS)/6_final.def" > $(GRID_WORK)/write_def.tcl
 	openroad -no_init -no_splash -exit $(GRID_WORK)/write_def.tcl > $(GRID_WORK)/write_def.log 2>&1
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BLOCK_CONFIG) WORK_HOME=$(GRID_WORK) do-gds \
 		> $(GRID_WORK)/gds.log 2>&1

@@ -82,3 +82,11 @@ max = 6.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 25.0
+
+# OUTLINE
+# Fixed at the derivative's RTL freeze: a 221.40 um square die around a 219.24 um core, 46% starting utilization
+# counted from the cell area at synthesis plus the 17 macros.
+[[goal]]
+figure = "die_area_um2"
+min = 49017.0
+max = 49018.0
