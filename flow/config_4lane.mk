@@ -22,3 +22,7 @@ ifeq ($(LANE_REGIONS),1)
 export POST_MACRO_PLACE_TCL = flow/lane_regions.tcl
 export PRE_DETAIL_PLACE_TCL = flow/lane_regions.tcl
 endif
+
+# POWER GRID
+# An extra M5 stripe pair at each rail end beside a macro (flow/pdn.tcl).
+export PDN_RAIL_END_STRIPES = 1

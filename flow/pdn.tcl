@@ -38,3 +38,56 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sram -layers {M7 M8}
+
+# RAIL ENDS BESIDE MACROS
+# The macro halos take the core M5 stripes out, so a row cut beside a macro ends its rails up to a stripe pitch past
+# the last stripe, and the clock buffers that stand there set the worst drop. Where PDN_RAIL_END_STRIPES is 1, each
+# row end that faces a macro gets one more stripe pair half a pitch inside the regular one, if the pair fits in the
+# row. The three-lane block leaves it unset and keeps its released grid.
+if {[info exists ::env(PDN_RAIL_END_STRIPES)] && $::env(PDN_RAIL_END_STRIPES)} {
+  set block [ord::get_db_block]
+  set core_left [[$block getCoreArea] xMin]
+  # The core grid's M5 stripes above: VDD at 0.300 um from the core's edge every 5.4 um, the pair 0.312 um wide.
+  set m5_pitch [ord::microns_to_dbu 5.4]
+  set m5_first [expr {$core_left + [ord::microns_to_dbu 0.300]}]
+  set pair [ord::microns_to_dbu 0.312]
+  set near [ord::microns_to_dbu 1.0]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set extra_offsets {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach {end side} [list [$box xMin] left [$box xMax] right] {
+      set faces 0
+      foreach macro $macro_boxes {
+        lassign $macro left bottom right top
+        if {[$box yMax] > $bottom && [$box yMin] < $top &&
+            (($side eq "left" && abs($end - $right) <= $near) || ($side eq "right" && abs($left - $end) <= $near))} {
+          set faces 1
+        }
+      }
+      if {!$faces} {
+        continue
+      }
+      # The last regular stripe inside the row before the end, and the stripe half a pitch past it.
+      set steps [expr {($end - $m5_first) / double($m5_pitch)}]
+      set regular [expr {$m5_first + ($side eq "right" ? int(floor($steps)) : int(ceil($steps))) * $m5_pitch}]
+      set extra [expr {$regular + ($side eq "right" ? 1 : -1) * $m5_pitch / 2}]
+      if {($side eq "right" && $extra + $pair <= $end) || ($side eq "left" && $extra >= $end)} {
+        dict set extra_offsets [expr {$extra - $core_left}] 1
+      }
+    }
+  }
+  set extra_offsets [lsort -integer [dict keys $extra_offsets]]
+  foreach offset $extra_offsets {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+      -offset [ord::dbu_to_microns $offset]
+  }
+  utl::info FLW 950 "[llength $extra_offsets] M5 stripe pairs at rail ends beside macros, VDD at\
+    [lmap offset $extra_offsets {format %.3f [ord::dbu_to_microns [expr {$offset + $core_left}]]}] um"
+}
