@@ -91,6 +91,7 @@ ir-estimate-cts:
 # The platform's rule deck on the grid of the placed block, over the whole die rather than sign-off's sample of
 # windows. The placed database is streamed to GDS in a work folder of its own.
 GRID_STAGE ?= 3_place
+GRID_DB ?= $(RESULTS)/$(GRID_STAGE).odb
 GRID_WORK = build/grid_drc/$(BLOCK)
 GRID_RESULTS = $(GRID_WORK)/results/asap7/$(BLOCK)/base
 
@@ -98,7 +99,9 @@ GRID_RESULTS = $(GRID_WORK)/results/asap7/$(BLOCK)/base
 grid-drc:
 	rm -rf $(GRID_WORK)
 	mkdir -p $(GRID_RESULTS) $(GRID_WORK)/logs/asap7/$(BLOCK)/base
-	echo "read_db $(RESULTS)/$(GRID_STAGE).odb; write_def $(GRID_RESULTS)/6_final.def" > $(GRID_WORK)/write_def.tcl
+	printf '%s\n' "read_db $(GRID_DB)" "foreach net [[ord::get_db_block] getNets] {" \
+		"  if {[\$$net getSigType] ni {POWER GROUND} && [\$$net getWire] ne {NULL}} { odb::dbWire_destroy [\$$net getWire] }" \
+		"}" "write_def $(GRID_RESULTS)/6_final.def" > $(GRID_WORK)/write_def.tcl
 	openroad -no_init -no_splash -exit $(GRID_WORK)/write_def.tcl > $(GRID_WORK)/write_def.log 2>&1
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BLOCK_CONFIG) WORK_HOME=$(GRID_WORK) do-gds \
 		> $(GRID_WORK)/gds.log 2>&1
@@ -207,7 +210,8 @@ groute:
 # ROUTING AND FINISHING
 # finish writes 6_final.odb, its extracted 6_final.spef, the netlist and the merged GDS.
 route:
-	$(ORFS) route
+	mkdir -p build
+	flock build/route.lock $(ORFS) route
 
 finish:
 	$(ORFS) finish
@@ -226,7 +230,7 @@ finish:
 ECO_VARIANT ?= eco
 ECO_CORES ?= 8
 ECO_ROUTE_ITERATIONS ?= 12
-ECO_RESULTS = $(FLOW_DIR)/results/asap7/pi0_rejector/$(ECO_VARIANT)
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(BLOCK)/$(ECO_VARIANT)
 ECO_INPUTS = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 
@@ -234,7 +238,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 # stage, is kept beside the results, and a later call with the same digest keeps them as they are.
 ECO_STAMP = $(ECO_RESULTS)/eco_inputs.sha256
 ECO_STAMP_FILES = $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(REPORTS)/5_route_drc.rpt flow/eco_timing.tcl \
-	flow/eco_detailed_route.tcl flow/config.mk
+	flow/eco_detailed_route.tcl flow/config.mk $(filter-out flow/config.mk,$(BLOCK_CONFIG))
 
 .PHONY: eco-timing
 eco-timing: finish
@@ -592,10 +596,11 @@ record-revision: revision-sources
 # written in an openroad session of its own with only that corner's libraries, because with both corners loaded the
 # fast model takes the slow corner's clock-to-output times and hides hold at the top. The Liberty lists are the
 # flow's own. The base's views are written after its finish step, and a revision's (VIEWS_VARIANT=eco_a) from its
-# results as they stand.
+# results as they stand. With BLOCK=pi0_rejector_4lane they are the derivative's, after its timing ECO, in
+# build/views/pi0_rejector_4lane.
 VIEWS_VARIANT ?= base
 VIEWS_RESULTS = $(if $(filter base,$(VIEWS_VARIANT)),$(SIGNED),$(FLOW_DIR)/results/asap7/pi0_rejector/$(VIEWS_VARIANT))
-VIEWS = build/views/$(VIEWS_VARIANT)
+VIEWS = build/views/$(if $(filter $(DERIVATIVE),$(BLOCK)),$(BLOCK),$(VIEWS_VARIANT))
 VIEWS_LOGS = $(VIEWS)/logs
 VIEWS_INPUTS = $(addprefix $(VIEWS_RESULTS)/6_final.,odb gds v spef)
 VIEWS_MODES = func shift
@@ -675,6 +680,7 @@ vectors-4lane-check:
 # its own report, every check runs, and the target fails at the end if any failed. Idle power is judged against the
 # derivative's whole sign-off run, whose folder is FOUR_LANE_SIGNOFF.
 FOUR_LANE_RESULTS ?= $(FLOW_DIR)/results/asap7/pi0_rejector_4lane/base
+FOUR_LANE_SYNTH = $(FLOW_DIR)/results/asap7/pi0_rejector_4lane/base/1_synth.odb
 FOUR_LANE_REPORTS = $(FLOW_DIR)/reports/asap7/pi0_rejector_4lane/base
 FOUR_LANE_SIGNOFF ?= $(SIGNOFF_OUT)/pi0_rejector_4lane
 FOUR_LANE_IDLE = $(SIGNOFF_OUT)/pi0_rejector_4lane_idle
@@ -709,7 +715,43 @@ targets-4lane:
 		| tee $(FOUR_LANE_REPORTS)/final_gated_flops.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	python3 scripts/targets/slvt_share.py $(FOUR_LANE_RESULTS)/6_final.odb \
 		| tee $(FOUR_LANE_REPORTS)/final_slvt_share.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	python3 scripts/targets/utilization.py $(FOUR_LANE_RESULTS)/6_final.odb --synth $(FOUR_LANE_RESULTS)/1_synth.odb \
+	python3 scripts/targets/utilization.py $(FOUR_LANE_RESULTS)/6_final.odb --synth $(FOUR_LANE_SYNTH) \
 		| tee $(FOUR_LANE_REPORTS)/final_utilization.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	echo "targets-4lane: ended with status $$status"; \
 	exit $$status
+
+# FOUR-LANE SIGN-OFF
+# The derivative from synthesis to GDS, its timing ECO and views, the recorded sign-off and the release run on the
+# ECO's results, the target checks, and the grid rules over the whole die on the placed and on the final database.
+# Its detailed route and sign-off runs take the route lock, so that they never run beside the three-lane block's
+# (about 34 GB and 20 GB of the machine's 47). The release run and the target checks go side by side once the
+# recorded run has ended. Every step that can run does, and the target fails at the end if any failed. Each step
+# logs to build/signoff/make-4lane.
+FOUR_LANE_SIGNED = $(FLOW_DIR)/results/asap7/$(DERIVATIVE)/eco
+FOUR_LANE_LOGS = $(SIGNOFF_OUT)/make-4lane
+FOUR_LANE = $(MAKE) --no-print-directory BLOCK=$(DERIVATIVE)
+
+.PHONY: signoff-4lane record-4lane release-4lane
+signoff-4lane:
+	mkdir -p $(FOUR_LANE_LOGS)
+	$(FOUR_LANE) synth floorplan place ir-estimate cts ir-estimate-cts groute route finish eco-timing
+	status=0; log=$(FOUR_LANE_LOGS); \
+	$(FOUR_LANE) grid-drc > $$log/grid-drc-placed.log 2>&1 || status=1; tail -1 $$log/grid-drc-placed.log; \
+	$(FOUR_LANE) views > $$log/views.log 2>&1 || status=1; tail -2 $$log/views.log; \
+	$(STEP) record-4lane > $$log/signoff.log 2>&1 || status=1; tail -3 $$log/signoff.log; \
+	$(STEP) release-4lane > $$log/release.log 2>&1 & job=$$!; \
+	$(STEP) targets-4lane FOUR_LANE_RESULTS=$(FOUR_LANE_SIGNED) > $$log/targets.log 2>&1 || status=1; \
+	tail -1 $$log/targets.log; \
+	$(FOUR_LANE) grid-drc GRID_DB=$(FOUR_LANE_SIGNED)/6_final.odb GRID_WORK=build/grid_drc/$(DERIVATIVE)_final \
+		> $$log/grid-drc-final.log 2>&1 || status=1; tail -1 $$log/grid-drc-final.log; \
+	wait $$job || status=1; tail -3 $$log/release.log; \
+	echo "signoff-4lane: ended with status $$status"; \
+	exit $$status
+
+record-4lane:
+	flock build/route.lock signoff run signoff/$(DERIVATIVE).toml -D results=$(FOUR_LANE_SIGNED) --record \
+		--out $(FOUR_LANE_SIGNOFF)
+
+release-4lane:
+	signoff run signoff/$(DERIVATIVE).toml -D results=$(FOUR_LANE_SIGNED) --release \
+		--out $(SIGNOFF_OUT)/$(DERIVATIVE)_release
