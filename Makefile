@@ -19,6 +19,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BLO
 
 .PHONY: synth cells floorplan place route finish ci-flow early
 
+# ROUTE LOCK
+# Detailed routes and sign-off runs take this lock, so that no two of them run at once. Two builds on the machine
+# share it by naming one file (ROUTE_LOCK=/var/cache/route.lock).
+ROUTE_LOCK ?= build/route.lock
+
 # FLOW
 # The derivative is synthesized inside its sources copy, so that its netlist names the same source files as the
 # block's.
@@ -210,8 +215,8 @@ groute:
 # ROUTING AND FINISHING
 # finish writes 6_final.odb, its extracted 6_final.spef, the netlist and the merged GDS.
 route:
-	mkdir -p build
-	flock build/route.lock $(ORFS) route
+	mkdir -p $(dir $(ROUTE_LOCK))
+	flock $(ROUTE_LOCK) $(ORFS) route
 
 finish:
 	$(ORFS) finish
@@ -259,7 +264,7 @@ eco-timing-run:
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(ECO_RESULTS)/
-	flock build/route.lock $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
+	flock $(ROUTE_LOCK) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
 		ECO_ROUTE_MARKERS=$$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) \
 		DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS)
 	if test -e $(ECO_RESULTS)/eco_unchanged; then \
@@ -334,7 +339,7 @@ eco-functional:
 	rm -f $(FUNCTIONAL_RELEASE)
 	mkdir -p $(FUNCTIONAL_REPORTS)
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-		if time flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route.tcl \
+		if time flock $(ROUTE_LOCK) $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_0_eco_route DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
 			ECO_RELEASE_FILE=$(abspath $(FUNCTIONAL_RELEASE)) $(FUNCTIONAL_INPUTS); then \
 			echo "eco-functional: routed at attempt $$attempt" | tee -a $(FUNCTIONAL_ATTEMPTS); break; \
@@ -353,12 +358,12 @@ eco-functional:
 		ECO_CHECK_DB=$(FUNCTIONAL_START)/6_final.odb ECO_CHECK_TILES=$(FUNCTIONAL_OBJECTS)/eco_route_tiles.txt \
 			ECO_CHECK_REPORT=$(FUNCTIONAL_REPORTS)/eco_clock_check_start.rpt \
 			ECO_CHECK_CACHE=$(FUNCTIONAL_OBJECTS)/eco_check_start_tiles \
-			flock build/route.lock openroad -no_init -no_splash -threads $(ECO_CORES) -exit \
+			flock $(ROUTE_LOCK) openroad -no_init -no_splash -threads $(ECO_CORES) -exit \
 			flow/eco_clock_check.tcl > $(FUNCTIONAL_LOGS)/6_0_eco_clock_check_start$$round.log 2>&1 || exit 1; \
 		ECO_CHECK_DB=$(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.odb \
 			ECO_CHECK_TILES=$(FUNCTIONAL_OBJECTS)/eco_route_tiles.txt \
 			ECO_CHECK_REPORT=$(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.rpt \
-			flock build/route.lock openroad -no_init -no_splash -threads $(ECO_CORES) -exit \
+			flock $(ROUTE_LOCK) openroad -no_init -no_splash -threads $(ECO_CORES) -exit \
 			flow/eco_clock_check.tcl > $(FUNCTIONAL_LOGS)/6_0_eco_clock_check_round$$round.log 2>&1 || exit 1; \
 		python3 scripts/eco_clock_check.py $(FUNCTIONAL_REPORTS)/eco_clock_check_start.rpt \
 			$(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.rpt --repair $(FUNCTIONAL_OBJECTS)/eco_repair_nets.txt \
@@ -366,7 +371,7 @@ eco-functional:
 		test $${PIPESTATUS[0]} -ne 0 || break; \
 		test $$round -lt 3 || { echo "eco-functional: new markers at clock nets after $$round check rounds"; exit 1; }; \
 		cp $(FUNCTIONAL_REPORTS)/eco_clock_check.txt $(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.txt; \
-		flock build/route.lock $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route_repair.tcl \
+		flock $(ROUTE_LOCK) $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route_repair.tcl \
 			RUN_LOG_NAME_STEM=6_0_eco_route_check$$((round + 1)) ECO_REPAIR_ROUND=check$$((round + 1)) \
 			ECO_REPAIR_NETS=$(abspath $(FUNCTIONAL_OBJECTS))/eco_repair_nets.txt \
 			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) || exit 1; \
@@ -464,7 +469,7 @@ signoff: place ir-estimate grid-drc cts ir-estimate-cts groute finish eco-timing
 signoff-base:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	flock build/route.lock signoff run signoff/pi0_rejector.toml -D results=$(SIGNED) --record \
+	flock $(ROUTE_LOCK) signoff run signoff/pi0_rejector.toml -D results=$(SIGNED) --record \
 		--out $(SIGNOFF_OUT)/pi0_rejector \
 		> $(SIGNOFF_OUT)/pi0_rejector.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_OUT)/pi0_rejector.log; \
@@ -545,7 +550,7 @@ revision-sources:
 # The sign-off's verdict is kept in a file while the final targets run, so that make -n never starts the sign-off.
 signoff-revision: revision-sources
 	status=0; \
-	flock build/route.lock signoff run signoff/pi0_rejector_$(REVISION).toml $(REVISION_RUN) --record \
+	flock $(ROUTE_LOCK) signoff run signoff/pi0_rejector_$(REVISION).toml $(REVISION_RUN) --record \
 		--out $(REVISION_OUT)/pi0_rejector > $(REVISION_OUT)/pi0_rejector.log 2>&1 || status=1; \
 	tail -3 $(REVISION_OUT)/pi0_rejector.log; \
 	echo $$status > $(REVISION_OUT)/status
@@ -749,9 +754,9 @@ signoff-4lane:
 	exit $$status
 
 record-4lane:
-	flock build/route.lock signoff run signoff/$(DERIVATIVE).toml -D results=$(FOUR_LANE_SIGNED) --record \
+	flock $(ROUTE_LOCK) signoff run signoff/$(DERIVATIVE).toml -D results=$(FOUR_LANE_SIGNED) --record \
 		--out $(FOUR_LANE_SIGNOFF)
 
 release-4lane:
-	signoff run signoff/$(DERIVATIVE).toml -D results=$(FOUR_LANE_SIGNED) --release \
+	flock $(ROUTE_LOCK) signoff run signoff/$(DERIVATIVE).toml -D results=$(FOUR_LANE_SIGNED) --release \
 		--out $(SIGNOFF_OUT)/$(DERIVATIVE)_release

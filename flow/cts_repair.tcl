@@ -1,3 +1,10 @@
+# SCAN ORDER
+# Where SCAN_HOLD_MARGIN is set (the four-lane derivative), the chains are stitched again by clock leaf.
+set scan_hold_split [expr {[info exists ::env(SCAN_HOLD_MARGIN)] && $::env(SCAN_HOLD_MARGIN) ne ""}]
+if {$scan_hold_split} {
+  source flow/scan_leaf_order.tcl
+}
+
 # MACRO CLOCKS
 # Each macro clock pin (25 fF) gets a buffer of its own beside it, on the output of the copy of its group's root
 # gate. The copy alone drove three to five of them at 340 to 600 ps of slew.
@@ -34,7 +41,18 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 set hold_before [llength [get_cells -quiet hold*]]
-repair_timing_helper
+if {$scan_hold_split} {
+  # Scan hops inside one clock gate are repaired to SCAN_HOLD_MARGIN in a pass of their own, and every other hold
+  # endpoint is brought back to HOLD_SLACK_MARGIN after it, because the hops' buffers unload QN pins that feed logic.
+  set scan_hops [gate_scan_hops $block]
+  set_false_path -hold -to $scan_hops
+  repair_timing_helper
+  unset_path_exceptions -hold -to $scan_hops
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
+  repair_hold_without_hops $scan_hops
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect

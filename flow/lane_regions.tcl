@@ -17,13 +17,32 @@
 #   middle that stays outside every lane for the window bus, the minimum tree, the decision stage and the logic that
 #   the lanes share (LANE_REGION_CORRIDOR, its height in um, default 21.6: at 10.8 the four-lane block's decision
 #   stage missed setup by 140 ps at placement, its logic split between the corridor and the macro channels).
-# - Along the row, two lanes meet at the shared edge of the pair in which one's last macro and the next's first stand
-#   back to back, or at the middle of the channel between them. At a row's end the box reaches LANE_REGION_MARGIN um
-#   (default 12.5, a pin channel) past the outer macro, or to the next macro or the core edge when less than that
-#   would be left.
+# - Along the row it is as wide as the lane's own cells need at the placement density (LANE_REGION_DENSITY, default
+#   PLACE_DENSITY): its free area is the lane's cell area over the density. The first trial ran each box over all the
+#   ground from its macros to the next macro or the core edge (lanes 0 and 2 from the FIFO's east column at 50.5 um,
+#   at 33% fill), so the normalizer, the lanes' western neighbour, had no ground of its own and was pushed into the
+#   corridor, the strip beside the FIFO and the pin channel between lane 0's macros.
+# - Two lanes of a row meet at the shared edge of the pair in which one's last macro and the next's first stand back
+#   to back, or at the middle of the channel between them. The first lane of a row grows west from that edge and the
+#   last east from it, so that the ground west of the lanes is left between the FIFO and the lanes for the
+#   normalizer, and the ground east of them for the minimum tree and the decision stage; a lane between two others
+#   is centred between its edges, and a lane alone in its row on its macros. No box passes a macro of another unit
+#   or the core edge beside its band, or the old limit of LANE_REGION_MARGIN um (default 12.5, a pin channel) past
+#   its outer macro.
 # - It stops at the macros: the global placer does not keep a group's cells off the macros inside its box (1,860 of
 #   lane 0's cells stood on its macros in the trial with boxes over them).
 # - Its edges lie on rows and on the nearest site, so that two lanes of a row share their boundary.
+#
+# LANE_REGION_REGISTERS=1 also fences the register port and file (u_reg_port, u_reg_file, u_reg_reset_sync and the
+# logic that reaches them alone, attributed as for a lane) into a box in the south-west corner of the core, from the
+# corner up to the lowest macro above it and as wide as their cells need at the same density, beside the register
+# and scan pins on the south edge. It is off by default: on the four-lane block global placement's timing repair
+# stopped in its first kept iteration (overflow 0.63) with RSZ-2008 ("wire step options empty") on the inverter after
+# u_reg_file.tpl_lane[0] whatever the box (sized, 22 x 45 um, or the whole corner up to lane 2's macro, 67 x 45 um)
+# and whether or not the group took that inverter, its buffers or the file's logic at all (with the registers alone,
+# 681 cells in a 9 x 45 um box, on another inverter). Without the box placement passes, but the register file
+# spreads from west of lane 2 to the corridor and the pin channel between lane 2's macros. The group is named regs
+# and goes with the lanes' groups.
 #
 # A lane's cells are its named cells (g_lane[N].*: its registers and clock gate) and every unnamed cell whose fan-out
 # reaches the registers or macros of lane N and of nothing else, or, for a cell that reaches no register, whose
@@ -36,16 +55,20 @@ proc lane_regions_setting {name default} {
   return $default
 }
 
+# the register port and file as a unit of their own, numbered above every lane
+set ::lane_regions_registers [lane_regions_setting LANE_REGION_REGISTERS 0]
+set ::lane_regions_register_unit 16
+
 proc lane_regions_remove {block} {
   set removed 0
   foreach group [$block getGroups] {
-    if {[regexp {^lane_\d+$} [$group getName]]} {
+    if {[regexp {^(lane_\d+|regs)$} [$group getName]]} {
       odb::dbGroup_destroy $group
       incr removed
     }
   }
   foreach region [$block getRegions] {
-    if {[regexp {^lane_\d+$} [$region getName]]} {
+    if {[regexp {^(lane_\d+|regs)$} [$region getName]]} {
       odb::dbRegion_destroy $region
     }
   }
@@ -78,6 +101,8 @@ proc lane_regions_units {block unit_var} {
       set unit($id) skip
     } elseif {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} {
       set unit($id) $lane
+    } elseif {$::lane_regions_registers && [regexp {^(u_reg_port|u_reg_file|u_reg_reset_sync)\.} $name]} {
+      set unit($id) $::lane_regions_register_unit
     } elseif {$clocked || [$master isBlock] || [regexp {^u_\w+\.} $name]} {
       set unit($id) -1
     } else {
@@ -207,6 +232,54 @@ proc lane_regions_members {block} {
   return $members
 }
 
+# Free area of a box: the box less the obstacles (macros and placement blockages) in it.
+proc lane_regions_free {x1 y1 x2 y2 obstacles} {
+  set free [expr {double($x2 - $x1) * ($y2 - $y1)}]
+  foreach corners $obstacles {
+    lassign $corners bx1 by1 bx2 by2
+    set dx [expr {min($x2, $bx2) - max($x1, $bx1)}]
+    set dy [expr {min($y2, $by2) - max($y1, $by1)}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - double($dx) * $dy}]
+    }
+  }
+  return $free
+}
+
+# Width in sites that gives a box of the band's height (y1 to y2) the free area wanted, the box growing from anchor
+# x in direction dir (1 east, -1 west, 0 both ways about x), within limits lo and hi.
+proc lane_regions_width {x y1 y2 dir lo hi wanted site_width obstacles} {
+  set sites 1
+  set last {}
+  while 1 {
+    set width [expr {$sites * $site_width}]
+    switch -- $dir {
+      1 { set x1 $x; set x2 [expr {$x + $width}] }
+      -1 { set x1 [expr {$x - $width}]; set x2 $x }
+      default { set x1 [expr {$x - $width / 2}]; set x2 [expr {$x1 + $width}] }
+    }
+    if {$x1 < $lo || $x2 > $hi} {
+      return $last
+    }
+    set last [list $x1 $x2]
+    if {[lane_regions_free $x1 $y1 $x2 $y2 $obstacles] >= $wanted} {
+      return $last
+    }
+    incr sites
+  }
+}
+
+proc lane_regions_area {members key} {
+  set area 0.0
+  if {[dict exists $members $key]} {
+    foreach inst [dict get $members $key] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
 proc lane_regions_create {block} {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -228,6 +301,7 @@ proc lane_regions_create {block} {
   }
   set corridor [lane_regions_setting LANE_REGION_CORRIDOR 21.6]
   set margin [lane_regions_setting LANE_REGION_MARGIN 12.5]
+  set density [lane_regions_setting LANE_REGION_DENSITY [lane_regions_setting PLACE_DENSITY 1.0]]
   set corridor [expr {round($corridor * $micron)}]
   set margin [expr {round($margin * $micron)}]
   set middle [expr {($core_bottom + $core_top) / 2}]
@@ -254,6 +328,15 @@ proc lane_regions_create {block} {
   if {[dict size $lanes] == 0} {
     utl::error FLW 916 "lane regions: no lane macros found"
   }
+  set obstacles $boxes
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # MEMBERS
+  lane_regions_remove $block
+  set members [lane_regions_members $block]
 
   # ROWS OF LANES
   set rows [dict create north {} south {}]
@@ -317,67 +400,101 @@ proc lane_regions_create {block} {
           set east_limit [expr {min($east_limit, $bx1)}]
         }
       }
+      # the most that the box may span: the first trial's box
       if {$i > 0} {
-        set x1 [expr {([lindex $lane_list $i-1 2] + $west) / 2}]
+        set lo [expr {([lindex $lane_list $i-1 2] + $west) / 2}]
         if {[lindex $lane_list $i-1 2] > $west} {
           utl::error FLW 926 "lane regions: the macros of lanes [lindex $lane_list $i-1 0] and $lane overlap across the row"
         }
       } else {
-        set x1 [expr {$west - $margin - $west_limit < $margin ? $west_limit : $west - $margin}]
+        set lo [expr {$west - $margin - $west_limit < $margin ? $west_limit : $west - $margin}]
       }
       if {$i < $count - 1} {
-        set x2 [expr {($east + [lindex $lane_list $i+1 1]) / 2}]
+        set hi [expr {($east + [lindex $lane_list $i+1 1]) / 2}]
       } else {
-        set x2 [expr {$east_limit - ($east + $margin) < $margin ? $east_limit : $east + $margin}]
+        set hi [expr {$east_limit - ($east + $margin) < $margin ? $east_limit : $east + $margin}]
       }
-      set x1 [expr {$core_left + $site_width * round(double($x1 - $core_left) / $site_width)}]
-      set x2 [expr {$core_left + $site_width * round(double($x2 - $core_left) / $site_width)}]
+      # an edge shared with the next lane on the nearest site, so that both lanes take the same; an outer one inward
+      set lo [expr {$core_left + $site_width * ($i > 0 ? round(double($lo - $core_left) / $site_width)
+        : int(ceil(double($lo - $core_left) / $site_width)))}]
+      set hi [expr {$core_left + $site_width * ($i < $count - 1 ? round(double($hi - $core_left) / $site_width)
+        : int(floor(double($hi - $core_left) / $site_width)))}]
+      # the anchor and the direction of growth
+      if {$count > 1 && $i == 0} {
+        set anchor $hi
+        set dir -1
+      } elseif {$count > 1 && $i == $count - 1} {
+        set anchor $lo
+        set dir 1
+      } elseif {$count > 1} {
+        set anchor [expr {($lo + $hi) / 2}]
+        set dir 0
+      } else {
+        set anchor [expr {($west + $east) / 2}]
+        set dir 0
+      }
+      set anchor [expr {$core_left + $site_width * round(double($anchor - $core_left) / $site_width)}]
+      set wanted [expr {[lane_regions_area $members $lane] / $density}]
+      set span [lane_regions_width $anchor $y1 $y2 $dir $lo $hi $wanted $site_width $obstacles]
+      if {![llength $span]} {
+        utl::error FLW 955 "lane regions: no room for lane $lane between its limits"
+      }
+      lassign $span x1 x2
       lappend bands [list $lane $x1 $y1 $x2 $y2]
     }
   }
 
+  # REGISTER PORT AND FILE
+  # A box from the core's south-west corner up to the lowest macro above the corner, as wide as the cells need.
+  if {$::lane_regions_registers} {
+    set y2 $core_top
+    set east_limit $core_right
+    foreach corners $obstacles {
+      lassign $corners bx1 by1 bx2 by2
+      if {$by1 <= $core_bottom + $row_height} {
+        set east_limit [expr {min($east_limit, $bx1)}]
+      }
+    }
+    foreach corners $obstacles {
+      lassign $corners bx1 by1 bx2 by2
+      if {$bx1 < $east_limit && $by1 > $core_bottom + $row_height} {
+        set y2 [expr {min($y2, $by1)}]
+      }
+    }
+    set y2 [expr {$core_bottom + $row_height * int(floor(double($y2 - $core_bottom) / $row_height))}]
+    set wanted [expr {[lane_regions_area $members $::lane_regions_register_unit] / $density}]
+    set span [lane_regions_width $core_left $core_bottom $y2 1 $core_left $east_limit $wanted $site_width $obstacles]
+    if {![llength $span]} {
+      utl::error FLW 956 "lane regions: no room for the register port and file in the south-west corner"
+    }
+    lassign $span x1 x2
+    lappend bands [list $::lane_regions_register_unit $x1 $core_bottom $x2 $y2]
+  }
+
   # GROUPS
-  lane_regions_remove $block
-  set members [lane_regions_members $block]
-  set density [lane_regions_setting PLACE_DENSITY 1.0]
   foreach band [lsort -integer -index 0 $bands] {
     lassign $band lane x1 y1 x2 y2
-    set region [odb::dbRegion_create $block lane_$lane]
+    set name [expr {$lane == $::lane_regions_register_unit ? "regs" : "lane_$lane"}]
+    set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region $x1 $y1 $x2 $y2
-    set group [odb::dbGroup_create $region lane_$lane]
-    set area 0.0
+    set group [odb::dbGroup_create $region $name]
     set cells 0
     if {[dict exists $members $lane]} {
       foreach inst [dict get $members $lane] {
         $group addInst $inst
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         incr cells
       }
     }
-    # free area: the box less the macros and placement blockages in it
-    set free [expr {double($x2 - $x1) * ($y2 - $y1)}]
-    set obstacles $boxes
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach corners $obstacles {
-      lassign $corners bx1 by1 bx2 by2
-      set dx [expr {min($x2, $bx2) - max($x1, $bx1)}]
-      set dy [expr {min($y2, $by2) - max($y1, $by1)}]
-      if {$dx > 0 && $dy > 0} {
-        set free [expr {$free - double($dx) * $dy}]
-      }
-    }
+    set area [lane_regions_area $members $lane]
+    set free [lane_regions_free $x1 $y1 $x2 $y2 $obstacles]
     set fill [expr {$free > 0 ? $area / $free : 1.0}]
-    utl::info FLW 919 [format "lane %d region (%.3f %.3f) (%.3f %.3f): %d cells, %.0f um2 in %.0f um2 free, %.1f%%" \
-      $lane [expr {double($x1) / $micron}] [expr {double($y1) / $micron}] [expr {double($x2) / $micron}] \
+    utl::info FLW 919 [format "%s region (%.3f %.3f) (%.3f %.3f): %d cells, %.0f um2 in %.0f um2 free, %.1f%%" \
+      $name [expr {double($x1) / $micron}] [expr {double($y1) / $micron}] [expr {double($x2) / $micron}] \
       [expr {double($y2) / $micron}] $cells [expr {$area / $micron / $micron}] [expr {$free / $micron / $micron}] \
       [expr {100 * $fill}]]
     if {$fill > $density} {
-      utl::error FLW 920 [format "lane regions: lane %d fills %.1f%% of its region, over the placement density %.2f" \
-        $lane [expr {100 * $fill}] $density]
+      utl::error FLW 920 [format "lane regions: %s fills %.1f%% of its region, over the density %.2f" \
+        $name [expr {100 * $fill}] $density]
     }
   }
 }
@@ -386,13 +503,14 @@ proc lane_regions_create {block} {
 # Detailed placement pushes every cell of no group out of a lane's box, and finds no place for one that the global
 # placer left on a lane's macros or in a blocked channel beside them, where only lane rows are near (DPL-0036 in the
 # trial). Each cell of no group whose middle lies in a lane's box, or which stands on a macro or placement blockage
-# in the band from that box to the core edge behind its macros, joins that lane.
+# in the band from that box to the core edge behind its macros, joins that lane. The register port and file's group
+# takes the cells of no group whose middle lies in its box.
 proc lane_regions_adopt {block} {
   set core [$block getCoreArea]
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
   set bands {}
   foreach group [$block getGroups] {
-    if {![regexp {^lane_(\d+)$} [$group getName]]} {
+    if {![regexp {^(lane_\d+|regs)$} [$group getName]]} {
       continue
     }
     foreach box [[$group getRegion] getBoundaries] {
@@ -400,7 +518,9 @@ proc lane_regions_adopt {block} {
       set y1 [$box yMin]
       set x2 [$box xMax]
       set y2 [$box yMax]
-      if {$y1 + $y2 > 2 * $middle} {
+      if {[$group getName] eq "regs"} {
+        set band [list $x1 $y1 $x2 $y2]
+      } elseif {$y1 + $y2 > 2 * $middle} {
         set band [list $x1 $y1 $x2 [$core yMax]]
       } else {
         set band [list $x1 [$core yMin] $x2 $y2]
