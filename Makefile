@@ -706,7 +706,7 @@ targets-4lane:
 			> $(FOUR_LANE_REPORTS)/final_skew_$$corner.txt 2>&1 || status=1; \
 		grep '^clock_skew' $(FOUR_LANE_REPORTS)/final_skew_$$corner.txt; \
 		PATHS_DB=$(FOUR_LANE_RESULTS)/6_final.odb PATHS_SPEF=$(FOUR_LANE_RESULTS)/6_final.spef PATHS_CORNER=$$corner \
-			PATHS_REPORT=$(FOUR_LANE_REPORTS)/final_paths_$$corner.txt openroad -no_init -no_splash -exit \
+			PATHS_CLASSES=1 PATHS_REPORT=$(FOUR_LANE_REPORTS)/final_paths_$$corner.txt openroad -no_init -no_splash -exit \
 			flow/worst_paths.tcl > $(FOUR_LANE_REPORTS)/final_paths_$$corner.log 2>&1 \
 			|| { status=1; tail -2 $(FOUR_LANE_REPORTS)/final_paths_$$corner.log; }; \
 	done; \

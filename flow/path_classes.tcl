@@ -2,12 +2,19 @@
 # The worst setup path of each class of the plan's timing hazards at SS, in a session with the design, its wires and
 # the constraints already loaded. Each class is found by the registers or ports at its ends, so a class with no
 # register or no constrained path is reported as such. Paths from scan_en are left out of the register classes.
+# The placed report takes setup at SS; a session may set both globals for hold at FF.
+if {![info exists ::path_class_delay]} {
+  set ::path_class_delay max
+  set ::path_class_scene slow
+}
+
 proc class_cells {pattern} {
   return [get_cells -quiet -regexp $pattern]
 }
 
 proc class_path {report label from to} {
-  set arguments [list -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  set arguments [list -path_delay $::path_class_delay -scenes $::path_class_scene -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack]
   if {$from ne "" && [llength $from] == 0} {
     puts $report [format "%-34s no start point found" $label]
     return
@@ -38,7 +45,9 @@ proc class_path {report label from to} {
 }
 
 proc report_path_classes {report} {
-  puts $report [format "\n%-34s %9s %6s  %s" "class (worst setup path at SS)" slack depth "startpoint -> endpoint"]
+  set heading [expr {$::path_class_delay eq "max" ? "setup" : "hold"}]
+  set corner [dict get {slow SS fast FF} $::path_class_scene]
+  puts $report [format "\n%-34s %9s %6s  %s" "class (worst $heading path at $corner)" slack depth "startpoint -> endpoint"]
   set lanes [lsort -integer -unique [lmap cell [class_cells {g_lane\[[0-9]+\]\.u_lane\..*}] {
     regsub {^g_lane\[([0-9]+)\].*$} [get_full_name $cell] {\1}
   }]]

@@ -293,3 +293,17 @@ if {$output ne ""} {
   close $file
 }
 puts $text
+
+# CLASSES
+# With PATHS_CLASSES=1 the worst path of each class of the plan's hazards follows: setup at SS, hold at FF.
+if {[setting PATHS_CLASSES 0]} {
+  set ::path_class_delay [expr {$corner eq "slow" ? "max" : "min"}]
+  set ::path_class_scene $corner
+  source [file join $root flow/path_classes.tcl]
+  report_path_classes stdout
+  if {$output ne ""} {
+    set file [open $output a]
+    report_path_classes $file
+    close $file
+  }
+}
