@@ -160,7 +160,7 @@ Four-lane derivative
 
 The plan's section on the four-lane derivative was reviewed in the same way, against the requirements, both limits
 files and the released block's records, and four findings were kept (DR-18 to DR-21). DR-22 to DR-26 were found while
-building the derivative's first full pass (run 18).
+building the derivative's first full pass (run 18), and DR-27 and DR-28 while closing it (run 19).
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +186,8 @@ building the derivative's first full pass (run 18).
      - The outline comes from the synthesized area at the derivative's RTL freeze, and the die area then becomes a
        goal in its limits.
      - ``scripts/targets/utilization.py`` on the derivative's placement; the die-area goal at freeze
-     - closed for the outline: 219.24 um core, 46.10% on the final database (run 18); the die-area goal is not yet in
-       the limits
+     - closed: 219.24 um core, 46.10% on the final database (run 18); the die area is a goal in the limits, 49,017 to
+       49,018 um2, judged by sign-off from run 19
    * - DR-20
      - serious
      - The block's worst drop (1.76% against 2%) is at a FIFO clock leaf buffer between the FIFO columns. At four
@@ -232,20 +232,47 @@ building the derivative's first full pass (run 18).
        the released placement 2,316 of lane 0's 11,887 cells stand east of lane 1's first macro.
      - Each lane fenced inward of its own macros for placement (``flow/lane_regions.tcl``, ``LANE_REGIONS=1``).
      - placed picture with every cell attributed to its unit; clock skew after the tree
-     - open: with the fences the lanes are whole and the placed slack is -0.8 ps, but the core clock's skew after the
-       tree is 83.8 ps against 80; run 18 is placed without them
+     - open: in run 18's trial the fences kept the lanes whole but left ground empty and pushed the normalizer into
+       the corridor (skew 83.8 ps after the tree). Sized from each lane's cells (run 19's trial) they keep the lanes
+       whole at the unfenced setup and hold slack after the tree and global route, with 59.0 ps of skew at SS against
+       44.8 and 2.8% more wire, and the register file stays split because its own fence stops global placement
+       (RSZ-2008). The derivative stays placed without fences.
    * - DR-25
      - minor
      - A row cut beside a macro ends its M1 and M2 rails up to 5 um past the last core M5 stripe, and clock buffers at
        those ends set the worst drop: both of the block's worst points stand on such stubs beside FIFO column 2.
      - An M5 stripe pair half a pitch before the regular one at each row end that faces a macro, for the derivative.
-     - calibrated estimate after the clock tree (derivative: 1.77% without, 1.17% with the stripes)
-     - open: tested on the grid rules, not yet in the derivative's grid
+     - calibrated estimate after the clock tree; whole-die grid check
+     - closed: in the derivative's grid (six pairs); the estimate after the tree reads VDD 1.18% and VSS 1.65% (run 19,
+       1.77% and 1.66% in run 18), and the whole-die grid check passes
    * - DR-26
      - serious
-     - On the derivative's grid an M7 strap of the SRAM grid above FIFO slice 0 ends inside a core VDD M8 strap, and the
-       via between them is 14 nm tall: 14 V7.AUX.1 markers at x 7.99 to 8.33 um, y 89.06 to 89.08 um. Sign-off's DRC
-       samples 106 of 529 windows and passed.
-     - none yet; the grid's strap ends over the FIFO macros are to be kept clear of the mesh's straps
-     - ``make BLOCK=pi0_rejector_4lane grid-drc``
-     - open: fails with 14 markers (run 18)
+     - On the derivative's grid an M7 piece above FIFO slice 0 overlaps a core VDD M8 strap by 4 nm, and the via
+       between them has its cuts outside the metal: 14 V7.AUX.1 markers at x 7.99 to 8.33 um, y 89.06 to 89.08 um.
+       Sign-off's DRC samples 106 of 529 windows and passed.
+     - The piece is what pdngen leaves of a core M7 strap in the 0.96 um gap between FIFO slices 0 and 1.
+       ``flow/grid_trim.tcl`` runs after pdngen and removes every grid via whose cuts stand outside its own metal,
+       with any strap piece that it alone held, for any outline. The whole-die check is part of ``make
+       signoff-4lane`` on the placed and the final database.
+     - ``make BLOCK=pi0_rejector_4lane grid-drc``, which fails on run 18's final database with the 14 markers
+     - closed: 0 markers on run 19's placed database; the three-lane block's floorplan unchanged byte for byte
+   * - DR-27
+     - minor
+     - The tree and global route put 7,520 hold buffers on the derivative's 7,892 flops, 5,411 of them on scan inputs.
+       A scan hop on one clock leaf has 14 to 22 ps of hold slack of its own, so the 20 ps margin buffers 1,358 hops
+       that need nothing, and the hops that cross between clock gates (14%) carry every real scan violation.
+     - With ``SCAN_HOLD_MARGIN`` (derivative only) the chains are stitched again by clock gate and leaf after the tree
+       (``flow/scan_leaf_order.tcl``), and scan hops inside one gate are repaired to 14 ps, above their worst loss of
+       12.4 ps from global route to extraction in run 18. Every other endpoint keeps 20 ps.
+     - hold buffer count by endpoint class; ``scripts/targets/scan_shift.py``; sign-off ``slack`` at FF in both modes
+     - open: from run 19's placement the tree and global route add 2,373 buffers instead of 7,379 at the same setup
+       slack and the chains shift; not yet routed and signed off
+   * - DR-28
+     - minor
+     - The derivative's stages after synthesis run from the checkout's root, where the flow's synthesis rule depends
+       on the unpatched ``rtl/*.sv``. A checkout newer than the results synthesizes again from those sources, which
+       are not the derivative's, and the sources copy was rewritten on every call, which also forced a synthesis.
+     - From the root the rule depends on the sources copy's RTL (``flow/config_4lane.mk``), and ``eco/apply.sh``
+       writes only files whose content changed.
+     - ``make -n`` of the clock tree stage in a fresh worktree with copied results
+     - closed: no stage before the tree is run again (run 19)

@@ -417,6 +417,53 @@ revision) in 16 rules that stock blocks also break are not judged. ASAP7 has no 
 vias were traced to the cell pins and no device was extracted. The SRAM timing and power rest on a typical-only view
 (section Estimates resting on the SRAM model).
 
+Four-lane derivative
+--------------------
+
+``pi0_rejector_4lane`` is a separate hard block of 221.40 x 221.40 um with the ECO revision's function at four lanes
+and 17 SRAM macros. Its ports, registers, clocks, modes, resets and scan ports are the block's (sections Pins to
+Scan), and so are its supply pins, grid pitch and bump plan. It is not yet released. The figures below come from run
+19 (``runs/flow_19_4lane.rst``), which signed it off beside its own limits.
+
+``make BLOCK=pi0_rejector_4lane views`` writes its views into ``build/views/pi0_rejector_4lane`` under the same file
+names as the block's (section Views), from the derivative's timing-ECO results. Each Liberty model is written in an
+OpenROAD session with only its own corner loaded, and each mode's SDC is read back on its own against the netlist.
+Run 19 wrote all nine files.
+
+Pins by edge. The cluster pins stay on M6 along the west edge, the decision pins on M4 along the east edge, and
+the register, scan, clock and reset pins on M5 along the south edge. Positions are taken from the routed database:
+
+.. include:: integration_pins_4lane.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
+
+Supply. The supply pins are the M9 straps at the block's pitch, 44 in all. The drop analysis feeds the block from
+a 5 x 5 bump grid at 40 um from (20, 20) um, 13 ``VDD`` and 12 ``VSS`` bumps, three points on each strap of the
+bump's rail under its 16 um pad (78 ``VDD`` and 72 ``VSS`` points, ``signoff/pi0_rejector_4lane.sources.toml``).
+Run 19 drops 1.14% on ``VDD`` at a normalizer clock buffer (51.9, 120.2) um and 1.67% on ``VSS`` at lane 1's part 2
+macro (194.6, 199.5) um, at 104.8 mW on the workload. The derivative's grid adds an M5 stripe pair at each rail end
+beside a macro.
+
+.. include:: integration_pins_4lane.rst
+   :start-after: .. begin supply-pins
+   :end-before: .. end supply-pins
+
+Clocks. The clock roots and groups are the block's with a gate for each of the four lanes, 11 root gates in
+all. Arrivals on the extracted wires:
+
+.. include:: integration_pins_4lane.rst
+   :start-after: .. begin clock-ports
+   :end-before: .. end clock-ports
+
+Scan. The 16 chains hold 493 flops each (7,888), chain 0 starting on the ``clk_reg`` flops and crossing into
+``clk_core`` through ``scan_lockup``. As in the block, the order and polarity change with every build and must be
+read from the final netlist. From commit f5ef281 the derivative's chains are stitched again by clock leaf after the
+clock tree, which run 19 does not have.
+
+Estimates on the SRAM's typical view. At four lanes the same estimates rest on the typical-only view as in the
+block (section Estimates resting on the SRAM model): setup and hold on the macro pins, the macro clock lead window,
+and the power and drop, of which 71.3 of 104.8 mW are the 17 macros.
+
 Pin list
 --------
 

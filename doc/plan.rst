@@ -728,10 +728,12 @@ Without the fences, the placer pulls the back end of every lane (cycles 11 to 14
 minimum tree and the normalizer's shared nets (``sum_squares``, ``residual_shift``, the slot bits). In the released
 three-lane placement 2,316 of lane 0's 11,887 cells stood east of the first macro of lane 1 for that reason. With the
 fences each lane lies in its own region and the normalizer takes the corridor and the strip beside the FIFO.
-``flow/lane_regions.tcl`` makes the fences (one region per lane to a 21.6 um corridor, with the lane's registers and
-the logic that reaches only that lane) and removes them before the clock tree; ``LANE_REGIONS=1`` turns it on. In its
-first trial the placed worst setup slack was -0.8 ps at SS, but the core clock's skew after the tree was 83.8 ps
-against 80 ps, so the first full pass was placed without fences and the lanes there are not yet whole.
+``flow/lane_regions.tcl`` makes the fences and removes them before the clock tree; ``LANE_REGIONS=1`` turns it on.
+Each lane's fence runs from its macros to a 21.6 um corridor and is as wide as the lane's own cells need at the
+placement density, so the normalizer keeps the ground between the FIFO and the lanes. With it the lanes are whole at
+the unfenced slack after the tree and global route, but with 2.8% more wire and 59.0 ps of register skew at SS
+against 44.8, and the register file has no fence of its own, since one stops global placement (RSZ-2008). The
+derivative is therefore placed without fences, and its lanes are not yet whole.
 
 Power grid
 ~~~~~~~~~~
@@ -742,12 +744,23 @@ widens from 22 to 41 um. ``signoff/pi0_rejector_4lane.sources.toml`` holds its f
 its own current: the block's cell power scaled by its registers (1.198) and other cells' area (1.221), 32.4 mW, and
 17 macros at 4.2 mW, about 104 mW in all.
 
-The calibrated estimate after the clock tree gave 1.77% on VDD at a normalizer clock buffer on a rail end beside FIFO
-column 2 (51.95, 123.93 um) and 1.66% on VSS at lane 1's part 2 macro in the north-east corner, beyond the last bump
-row and column. Sign-off on the first routed derivative read 1.73% and 1.68% at the same two places at 104.7 mW. Both
-rails keep more than 10% of the limit, so no strap was added and the grid stays the block's. An M5 stripe pair at each
-rail end that faces a macro took the VDD estimate to 1.17% and passed the grid rules on the block in a trial outside
-the flow; it is not in the flow.
+With the block's grid, the worst VDD point is a normalizer clock buffer on a rail end beside FIFO column 2, where a
+row cut at the macro's halo leaves the rails up to a stripe pitch past the last M5 stripe, and the worst VSS point is
+lane 1's part 2 macro in the north-east corner, beyond the last bump row and column (1.73% and 1.68% at sign-off at
+104.7 mW). The derivative's grid therefore adds an M5 stripe pair half a pitch inside the regular one at each rail end
+that faces a macro (six pairs), which takes VDD to 1.14% at the same buffer and leaves VSS at 1.67%.
+
+Where two stacked macros leave a gap narrower than the mesh pitch, pdngen keeps a piece of core strap in the gap and
+can put a via on an overlap thinner than one cut. ``flow/grid_trim.tcl`` removes such vias and the pieces that they
+alone hold, and the derivative's build checks the grid rules over the whole die.
+
+Hold margins
+~~~~~~~~~~~~
+
+Scan hops make up most hold endpoints, and a hop on one clock leaf has 14 to 22 ps of hold slack of its own. From
+global route to extraction, hops inside one clock gate lost at most 12.4 ps of hold at FF, hops between gates 17.4 ps
+and the input port paths 17.5 ps. The derivative therefore stitches its chains again by clock gate and leaf after the
+tree and repairs scan hops inside one gate to 14 ps, while every other endpoint keeps the block's 20 ps.
 
 Verification
 ------------

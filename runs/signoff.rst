@@ -1,8 +1,15 @@
 Sign-off runs of releases 1.0 and 1.1
 =====================================
 
-The four-lane derivative's first full pass (run 18, ``runs/flow_18_4lane.rst``, not a release) was signed off with
-``--record`` beside its locked limits, and its figures are the ``pi0_rejector_4lane`` rows of ``runs/signoff.csv``::
+The four-lane derivative at its frozen outline (run 19, ``runs/flow_19_4lane.rst``, from commit 3c39be3, not yet a
+release) was signed off with ``--record`` beside its locked limits, die area included, on its timing ECO's results,
+and its figures are the ``pi0_rejector_4lane`` rows of ``runs/signoff.csv``. Its release run on the same results
+compared them (``record`` 21 of 21)::
+
+    SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+Its first full pass (run 18, ``runs/flow_18_4lane.rst``) had signed off the same way before the die area was a goal::
 
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

@@ -43,3 +43,6 @@ flow_18_4lane_place,4ed4f13,place,27.6,0.0,-8.4,n/a,n/a,10998,85606,"four-lane d
 flow_18_4lane_fenced,2c94885,cts,24.5,0.0,19.5,n/a,n/a,n/a,n/a,"trial with LANE_REGIONS=1 in a clone: placed WNS -0.8 ps, lanes whole; core clock skew 83.8 ps at SS against 80, stopped at the clock tree"
 flow_18_4lane_grt,4ed4f13,groute,25.4,0.0,19.5,0,n/a,n/a,n/a,"four-lane derivative; 7,520 hold buffers at the tree and global route; skew 52.5 ps at SS after the tree"
 flow_18_4lane,4ed4f13,final,35.0,0.0,8.2,n/a,0,11697,88026,"four-lane derivative first full pass: route 54 min, 0 markers; SIGNOFF PASS pi0_rejector_4lane (28 passed, lock passed); IR 1.73% and 1.68%; make targets-4lane status 0; grid-drc 14 V7.AUX.1 markers"
+flow_19_4lane_hold,f5ef281,groute,25.0,0.0,14.1,0,n/a,11516,89111,"from run 19's placement: chains stitched again by clock leaf, scan hops inside a gate repaired to 14 ps; 2,373 hold buffers against 7,379; 16 chains shift"
+flow_19_4lane_fenced,f5ef281,groute,26.2,0.0,18.3,0,n/a,n/a,n/a,"LANE_REGIONS=1 with fences sized from each lane's cells: lanes whole, register file split; skew 59.0 ps at SS after the tree; wire +2.8%"
+flow_19_4lane,3c39be3,final,38.0,0.0,12.0,n/a,0,11689,87877,"derivative at its frozen outline: grid trimmed, rail-end stripes; route 47.6 min, 0 markers; timing ECO found nothing; SIGNOFF PASS (28 passed, die area 49018 um2), --release 29 passed; targets-4lane status 0; grid-drc 0 markers on placed and final; views written"

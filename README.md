@@ -153,51 +153,65 @@ Open:
 `pi0_rejector_4lane` is a block of its own beside the released one: the delivered revision's function (ECO B and
 ECO A) at the planned four lanes, six slots, one cluster every 6 cycles and 17 macros. Its RTL and testbench are this
 checkout's with both ECO patches applied (`make sources-4lane`), `design_4lane.json` sets `PI0_LANES` = 4, and
-`make BLOCK=pi0_rejector_4lane` runs each flow stage with `flow/config_4lane.mk`. Its state is a first full pass:
-run 18 (`runs/flow_18_4lane.rst`) built it from its first synthesis to GDS with the flow of commit 4ed4f13 and
-signed it off beside its locked limits, with nothing pending:
+`make BLOCK=pi0_rejector_4lane` runs each flow stage with `flow/config_4lane.mk`. Its RTL is frozen at the sources of
+380594c and its outline is fixed, so its die area is a goal in its locked limits. `make signoff-4lane` builds it from
+synthesis to GDS, applies the timing ECO, writes its views, signs it off with `--record` and `--release`, and runs
+`make targets-4lane` and the whole-die grid check on the placed and the final database.
+
+Its state: run 19 (`runs/flow_19_4lane.rst`) built it with the flow of commit 3c39be3 and signed it off beside its
+locked limits, with nothing pending. The timing ECO found nothing to repair. Release 1.2 is not made yet: the build
+target has not yet ended with status 0 in a clean clone, and the hold fix below is not yet routed.
 
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
 
-It is not released: it has no timing ECO, hand-off views or release run, and its die area is not yet a goal in its
-limits. Figures are run 18's.
+![derivative, routed, cells by unit](runs/flow_19_4lane_routed_units.png)
+
+Figures are run 19's.
 
 | target | limit | derivative | run | state |
 |---|---|---|---|---|
 | cells at synthesis | 100,000 planned, 150,000 at most | 79,641 (74,731 logic, 7,892 registers) | signoff `size` | met |
+| die area | 49,017 to 49,018 um2 | 49,018 um2 (221.40 um square, 219.24 um core) | signoff `goals` | met |
 | cycles per cluster | 6 | 6 | bench `workload` at four lanes | met |
 | latency | 25 | 24 | bench `workload` | met |
-| bench runs, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 12 of 12; 100% of 543 lines and 231 branches; 29 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` | met |
-| starting utilization | 46% | 46.10% (219.24 um core, 221.40 um die) | scripts/targets/utilization.py | met |
-| placed setup, SS, before the clock tree | -47 ps | +27.6 ps | `3_placed_summary.rpt` | met |
-| setup, SS, `func`, extracted | 0 ps | +35.0 ps | signoff `slack` | met |
-| hold, FF, both modes | 0 ps | +8.2 ps | signoff `slack` | met |
-| static IR drop per rail | 2% | VDD 1.73%, VSS 1.68% at 104.7 mW | signoff `ir` | met |
-| clock skew over registers | 80 ps | 47.0 ps at SS, 42.4 ps at FF (extracted); macros lead by 44.5 to 78.8 ps at SS | scripts/targets/clock_skew.tcl | met |
-| idle power against full load | 15% | 2.7% (0.891 mW idle, 33.44 mW at full load) | scripts/targets/idle_power.py | met |
+| bench runs, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 12 of 12; 100% of lines and branches; 29 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` | met |
+| starting utilization | 46% | 46.10% | scripts/targets/utilization.py | met |
+| setup, SS, `func`, extracted | 0 ps | +38.0 ps | signoff `slack` | met |
+| hold, FF, both modes | 0 ps | +12.0 ps (`shift`), +12.1 ps (`func`) | signoff `slack` | met |
+| static IR drop per rail | 2% | VDD 1.14%, VSS 1.67% at 104.8 mW | signoff `ir` | met |
+| clock skew over registers | 80 ps | 39.8 ps at SS, 35.5 ps at FF (extracted); macros lead by 43.3 to 76.6 ps at SS | scripts/targets/clock_skew.tcl | met |
+| idle power against full load | 15% | 2.7% (0.894 mW idle, 33.51 mW at full load) | scripts/targets/idle_power.py | met |
 | flops behind a functional gate | 85% | 97.4% (7,690 of 7,892) | scripts/targets/gated_flops.py | met |
 | clock gates shut and macros off when idle | every gate and macro | 12 of 12 runs at four lanes | scripts/targets/clock_gating.py | met |
-| SLVT share | 28% | 4.7% of 88,026 cells | scripts/targets/slvt_share.py | met |
+| SLVT share | 28% | 4.8% of 87,877 cells | scripts/targets/slvt_share.py | met |
 | scan chains through the final netlist | 16 | 16 of 16, 493 flops each | scripts/targets/scan_shift.py | met |
 | four-state reset | no unknown | 0 of 840 samples | scripts/targets/four_state.py | met |
 | routing, DRC, LVS | clean | 0 markers; DRC clean on 106 of 529 windows; LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
+| grid rules over the whole die | clean | 0 markers on the placed and the final database | `make BLOCK=pi0_rejector_4lane grid-drc` | met |
+| hand-off views | written, SDC read back | GDS, LEF, netlist, SPEF, `func` and `shift` SDC, Liberty at SS, TT and FF | `make BLOCK=pi0_rejector_4lane views` | met |
 
-The three-lane block did not move: a clean clone of 4ed4f13 rebuilt its base from synthesis to GDS with the same
-bytes as run 16 (netlists, database, SPEF but for its date, GDS but for time stamps), ECO B's and ECO A's
-synthesized netlists are unchanged, and this checkout's configurations sign off the base (29 passed, `record`
-comparing against run 16's figures) and both revisions on the release 1.1 results (30 passed each).
+Closed in run 19:
+- Grid rules over the whole die (DR-26): a via on a 4 nm overlap between FIFO slices 0 and 1 had its cuts outside
+  its metal. `flow/grid_trim.tcl` removes any such via and the strap piece that it alone held, for any outline; the
+  three-lane block's grid is unchanged byte for byte.
+- Rail-end M5 stripes beside macros (DR-25) are in the derivative's grid: VDD drop 1.73% to 1.14% at the same
+  clock buffer, VSS 1.68% to 1.67%.
+- Timing ECO, views, the recorded sign-off with the die area, and the release run, on the derivative's own results.
 
 Open on the derivative:
-- Its lanes are not yet whole. Unfenced, every lane's back end is pulled toward the minimum tree (the same cause put
-  part of lane 0 east of lane 1 in the released placement). `LANE_REGIONS=1` fences each lane inward of its macros and
-  keeps the placed slack (-0.8 ps), but the core clock's skew after the tree was 83.8 ps against 80, so run 18 is
-  placed without fences.
-- The grid is the block's. Sign-off's drop leaves more than 10% of the limit on both rails, so no strap was added;
-  the rail-end stripes beside macros (1.77% to 1.17% on VDD in the estimate) were tested on the grid rules only.
-- Grid rules: `make BLOCK=pi0_rejector_4lane grid-drc` fails with 14 V7.AUX.1 markers (V7 not inside M7 and M8) at
-  x 7.99 to 8.33 um, y 89.06 to 89.08 um, where an SRAM-grid M7 strap above FIFO slice 0 meets a core VDD M8 strap
-  over 14 nm. Sign-off's DRC, on 106 of 529 windows, did not sample that place; the block's grid is clean there.
-- The die area is to become a goal in its limits at its freeze.
+- `make signoff-4lane` has not yet ended with status 0 in one call: in run 19 its views step was stopped because a
+  commit during the run added hook files, which made the date-based flow start global routing again; the views were
+  written by hand from the same results. A clean-clone run and a second build to compare are still to come.
+- Hold buffers (DR-27): 7,379 in run 19, 5,411 of run 18's on scan inputs. Stitching the chains by clock leaf after
+  the tree and repairing scan hops inside one gate to 14 ps (`SCAN_HOLD_MARGIN`, in the flow from f5ef281) gave 2,373
+  at global route from run 19's placement, at the same setup slack; not yet routed or signed off.
+- Lanes whole (DR-24): the second attempt sizes each lane's fence from its cells and leaves the normalizer its
+  ground; lanes stay whole at the same slack after the tree and global route, for 2.8% more wire and 59.0 ps of skew
+  against 44.8, and the register file's own fence stops global placement (RSZ-2008). The derivative stays unfenced.
+- The three-lane block was not rebuilt after these changes; its floorplan and clock tree databases were compared
+  byte for byte with the changed scripts, and ECO A's byte stability (two builds with the sorted edit list) is still
+  to be rebuilt.
 
 ## Documents
 
