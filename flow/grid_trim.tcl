@@ -26,6 +26,16 @@ proc grid_trim_overlaps {a b} {
   return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
 }
 
+# 1 when one of the metals, each {layer box}, lies on the layer and overlaps the box.
+proc grid_trim_meets {metals layer box} {
+  foreach metal $metals {
+    if {[lindex $metal 0] eq $layer && [grid_trim_overlaps [lindex $metal 1] $box]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A via's metal boxes by layer name and its cut boxes, relative to its origin. Cached by via name.
 proc grid_trim_via_shapes {via} {
   global grid_trim_shapes
@@ -118,24 +128,10 @@ proc grid_trim {block} {
       foreach piece $pieces {
         set layer [[$piece getTechLayer] getName]
         set box [grid_trim_box $piece]
-        set touched 0
-        foreach metal $absolute {
-          if {[lindex $metal 0] eq $layer && [grid_trim_overlaps [lindex $metal 1] $box]} {
-            set touched 1
-            break
-          }
-        }
-        if {!$touched} {
+        if {![grid_trim_meets $absolute $layer $box]} {
           continue
         }
-        set held 0
-        foreach metal $via_metals {
-          if {[lindex $metal 0] eq $layer && [grid_trim_overlaps [lindex $metal 1] $box]} {
-            set held 1
-            break
-          }
-        }
-        if {!$held} {
+        if {![grid_trim_meets $via_metals $layer $box]} {
           utl::info FLW 941 [format "grid trim: %s %s piece (%.3f %.3f) (%.3f %.3f) held by no other via, removed" \
             [$net getName] $layer {*}[lmap value $box {expr {$value / $micron}}]]
           set pieces [lsearch -all -inline -not -exact $pieces $piece]

@@ -24,8 +24,8 @@ derivative it removes two copies of that via and the M7 piece. The three-lane bl
 byte for byte as before (the trim finds nothing there).
 
 The rail-end M5 stripe pairs of DR-25 went into the derivative's grid with them (``PDN_RAIL_END_STRIPES``, six pairs
-at x 20.28, 31.08, 52.68, 117.48, 155.28 and 203.88 um). The whole-die grid check then passed on the floorplan, on the
-placed database and on the final one:
+at x 20.28, 31.08, 52.68, 117.48, 155.28 and 203.88 um). The whole-die grid check then passed on the placed and on the
+final database:
 
 .. code-block:: text
 
