@@ -256,8 +256,14 @@ needs and calls it.
     make targets                              # the project's own target checks on the latest stage
     python3 -m model.generate --out tests/cases --lanes 3    # regenerate the vectors
     make BLOCK=pi0_rejector_4lane synth floorplan place cts groute route finish    # the four-lane derivative
+    make signoff-4lane                        # the derivative from synthesis to its release run, views and checks
     make vectors-4lane targets-4lane          # its vectors, and the project's targets on its final database
-    signoff run signoff/pi0_rejector_4lane.toml --out build/signoff/pi0_rejector_4lane    # its sign-off run
+    make record-4lane release-4lane           # its recorded sign-off run and its release run on the ECO results
+    make BLOCK=pi0_rejector_4lane grid-drc GRID_DB=FILE.odb    # the grid rules over the whole die of any stage
+
+`make signoff-4lane` runs outside CI. Its detailed route takes about 48 min and 34 GB (run 19), so it must not run
+beside the block's `make signoff`; two builds on the machine can share one lock file with
+`ROUTE_LOCK=/var/cache/route.lock`, which every detailed route and sign-off run takes.
 
 `make signoff` runs outside CI. In run 14 a whole call took 192.6 min on eight threads: the base to GDS 63 min
 (detailed routing 38 min, 28 GB), each ECO about 40 to 60 min (each route attempt about 22 min, 27.6 GB), and each
