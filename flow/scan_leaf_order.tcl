@@ -125,5 +125,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $output connect $previous
   incr start $length
 }
-utl::info FLW 904 [format "Scan chains stitched again by clock leaf, %d flops, %.0f um of hops against %.0f um" \
-  $total [hop_length $block] $stitched_length]
+
+# DANGLING BUFFERS
+# Placement's repair buffered the long first hops of the old chains, and those buffers now drive nothing.
+set dangling 0
+set removed_one 1
+while {$removed_one} {
+  set removed_one 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB[0-9]|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [expr {$output eq "" ? "NULL" : [$output getNet]}]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr dangling
+    set removed_one 1
+  }
+}
+
+utl::info FLW 904 [format "Scan chains stitched again by clock leaf, %d flops, %.0f um of hops against %.0f um,\
+  %d buffers left without load removed" $total [hop_length $block] $stitched_length $dangling]
