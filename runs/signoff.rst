@@ -9,6 +9,9 @@ compared them (``record`` 21 of 21)::
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
 
+Run 20 (``runs/flow_20_4lane_clone.rst``), a clean clone of f5ef281 with the scan hold split, signed off the same way
+on its own results (28 passed, and 29 with ``--release``); its rows stay in that clone.
+
 Its first full pass (run 18, ``runs/flow_18_4lane.rst``) had signed off the same way before the die area was a goal::
 
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -159,8 +159,11 @@ synthesis to GDS, applies the timing ECO, writes its views, signs it off with `-
 `make targets-4lane` and the whole-die grid check on the placed and the final database.
 
 Its state: run 19 (`runs/flow_19_4lane.rst`) built it with the flow of commit 3c39be3 and signed it off beside its
-locked limits, with nothing pending. The timing ECO found nothing to repair. Release 1.2 is not made yet: the build
-target has not yet ended with status 0 in a clean clone, and the hold fix below is not yet routed.
+locked limits, with nothing pending. The timing ECO found nothing to repair. Run 20 (`runs/flow_20_4lane_clone.rst`)
+called `make signoff-4lane` in a clean clone of f5ef281, with the scan hold split: it stopped at the routed unit
+picture on 23 buffers left without load by the new stitch (removed from fd20458 on), and its remaining steps, run by
+hand on the same results, all passed with 2,373 hold buffers instead of 7,379 (setup +34.0 ps, hold +11.0 ps).
+Release 1.2 is not made yet: the build target has not yet ended with status 0 in one call in a clean clone.
 
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
@@ -201,11 +204,13 @@ Closed in run 19:
 
 Open on the derivative:
 - `make signoff-4lane` has not yet ended with status 0 in one call: in run 19 its views step was stopped because a
-  commit during the run added hook files, which made the date-based flow start global routing again; the views were
-  written by hand from the same results. A clean-clone run and a second build to compare are still to come.
+  commit during the run added hook files, which made the date-based flow start global routing again, and in run 20
+  the routed unit picture failed on the stitch's unloaded buffers. Both runs' remaining steps passed by hand. A clean
+  build of the current flow and a second build to compare with it are still to come.
 - Hold buffers (DR-27): 7,379 in run 19, 5,411 of run 18's on scan inputs. Stitching the chains by clock leaf after
-  the tree and repairing scan hops inside one gate to 14 ps (`SCAN_HOLD_MARGIN`, in the flow from f5ef281) gave 2,373
-  at global route from run 19's placement, at the same setup slack; not yet routed or signed off.
+  the tree and repairing scan hops inside one gate to 14 ps (`SCAN_HOLD_MARGIN`, from f5ef281) left 2,373 in run 20,
+  signed off with hold +11.0 ps at FF; the figures in the table above are still run 19's, and the flow at fd20458
+  (which also removes the stitch's unloaded buffers) has not yet been built through.
 - Lanes whole (DR-24): the second attempt sizes each lane's fence from its cells and leaves the normalizer its
   ground; lanes stay whole at the same slack after the tree and global route, for 2.8% more wire and 59.0 ps of skew
   against 44.8, and the register file's own fence stops global placement (RSZ-2008). The derivative stays unfenced.
