@@ -144,8 +144,8 @@ Open:
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- CI passed on 1f4c031 in 14.2 min (clean clone, empty HOME), against the aim of 20, with the four-lane
-  derivative's function checks beside the base's; earlier it passed on fe13216 in 13.6 min and on 3352870 in
+- CI passed on 37198db in 15.1 min (clean clone, empty HOME), against the aim of 20, with the four-lane
+  derivative's function checks beside the base's; earlier it passed on 1f4c031 in 14.2 min and on 3352870 in
   12.3 min.
 
 ## Four-lane derivative
