@@ -265,9 +265,8 @@ building the derivative's first full pass (run 18), and DR-27 and DR-28 while cl
        (``flow/scan_leaf_order.tcl``), and scan hops inside one gate are repaired to 14 ps, above their worst loss of
        12.4 ps from global route to extraction in run 18. Every other endpoint keeps 20 ps.
      - hold buffer count by endpoint class; ``scripts/targets/scan_shift.py``; sign-off ``slack`` at FF in both modes
-     - open: run 20 (clean clone of f5ef281) signed off with 2,373 hold buffers instead of 7,379, hold +11.0 ps at FF
-       in both modes, setup +34.0 ps; the stitch left 424 buffers without load, removed from fd20458 on, which is
-       not yet built through
+     - closed: run 21 (clean clone of fd20458, ``make signoff-4lane`` status 0) signed off with 2,285 hold buffers
+       instead of 7,379, hold at FF +10.5 ps (``func``) and +10.8 ps (``shift``), setup +39.0 ps
    * - DR-28
      - minor
      - The derivative's stages after synthesis run from the checkout's root, where the flow's synthesis rule depends

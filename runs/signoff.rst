@@ -9,6 +9,9 @@ compared them (``record`` 21 of 21)::
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
 
+Run 21 (``runs/flow_21_4lane_clone.rst``), ``make signoff-4lane`` in a clean clone of fd20458, ended with status 0
+and now holds the ``pi0_rejector_4lane`` rows, 28 passed recorded and 29 with ``--release``.
+
 Run 20 (``runs/flow_20_4lane_clone.rst``), a clean clone of f5ef281 with the scan hold split, signed off the same way
 on its own results (28 passed, and 29 with ``--release``); its rows stay in that clone.
 

@@ -158,19 +158,19 @@ checkout's with both ECO patches applied (`make sources-4lane`), `design_4lane.j
 synthesis to GDS, applies the timing ECO, writes its views, signs it off with `--record` and `--release`, and runs
 `make targets-4lane` and the whole-die grid check on the placed and the final database.
 
-Its state: run 19 (`runs/flow_19_4lane.rst`) built it with the flow of commit 3c39be3 and signed it off beside its
-locked limits, with nothing pending. The timing ECO found nothing to repair. Run 20 (`runs/flow_20_4lane_clone.rst`)
-called `make signoff-4lane` in a clean clone of f5ef281, with the scan hold split: it stopped at the routed unit
-picture on 23 buffers left without load by the new stitch (removed from fd20458 on), and its remaining steps, run by
-hand on the same results, all passed with 2,373 hold buffers instead of 7,379 (setup +34.0 ps, hold +11.0 ps).
-Release 1.2 is not made yet: the build target has not yet ended with status 0 in one call in a clean clone.
+Its state: run 21 (`runs/flow_21_4lane_clone.rst`) called `make signoff-4lane` in a clean clone of fd20458 beside
+the locked limits, and it ended with status 0 in 171.4 min: synthesis to GDS, a timing ECO that added four hold
+buffers, views, the recorded sign-off with nothing pending, the release run, every project target and the grid
+rules over the whole die. Its figures are the `pi0_rejector_4lane` rows of `runs/signoff.csv`. Run 19
+(`runs/flow_19_4lane.rst`, 3c39be3) closed the grid and made the first closure pass, and run 20 (f5ef281) first
+built the scan hold split. Release 1.2 is not declared yet: no second build has been compared with run 21.
 
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
 
 ![derivative, routed, cells by unit](runs/flow_19_4lane_routed_units.png)
 
-Figures are run 19's.
+Figures are run 21's, but where a row names run 19.
 
 | target | limit | derivative | run | state |
 |---|---|---|---|---|
@@ -180,14 +180,14 @@ Figures are run 19's.
 | latency | 25 | 24 | bench `workload` | met |
 | bench runs, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 12 of 12; 100% of lines and branches; 29 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` | met |
 | starting utilization | 46% | 46.10% | scripts/targets/utilization.py | met |
-| setup, SS, `func`, extracted | 0 ps | +38.0 ps | signoff `slack` | met |
-| hold, FF, both modes | 0 ps | +12.0 ps (`shift`), +12.1 ps (`func`) | signoff `slack` | met |
-| static IR drop per rail | 2% | VDD 1.14%, VSS 1.67% at 104.8 mW | signoff `ir` | met |
-| clock skew over registers | 80 ps | 39.8 ps at SS, 35.5 ps at FF (extracted); macros lead by 43.3 to 76.6 ps at SS | scripts/targets/clock_skew.tcl | met |
-| idle power against full load | 15% | 2.7% (0.894 mW idle, 33.51 mW at full load) | scripts/targets/idle_power.py | met |
+| setup, SS, `func`, extracted | 0 ps | +39.0 ps | signoff `slack` | met |
+| hold, FF, both modes | 0 ps | +10.5 ps (`func`), +10.8 ps (`shift`) | signoff `slack` | met |
+| static IR drop per rail | 2% | VDD 1.09%, VSS 1.67% at 103.5 mW | signoff `ir` | met |
+| clock skew over registers | 80 ps | 41.5 ps at SS, 35.3 ps at FF (extracted); macros lead by 31.9 to 77.5 ps at SS | scripts/targets/clock_skew.tcl | met |
+| idle power against full load | 15% | 2.7% (0.875 mW idle, 32.19 mW at full load) | scripts/targets/idle_power.py | met |
 | flops behind a functional gate | 85% | 97.4% (7,690 of 7,892) | scripts/targets/gated_flops.py | met |
 | clock gates shut and macros off when idle | every gate and macro | 12 of 12 runs at four lanes | scripts/targets/clock_gating.py | met |
-| SLVT share | 28% | 4.8% of 87,877 cells | scripts/targets/slvt_share.py | met |
+| SLVT share | 28% | 4.9% of 82,429 cells | scripts/targets/slvt_share.py | met |
 | scan chains through the final netlist | 16 | 16 of 16, 493 flops each | scripts/targets/scan_shift.py | met |
 | four-state reset | no unknown | 0 of 840 samples | scripts/targets/four_state.py | met |
 | routing, DRC, LVS | clean | 0 markers; DRC clean on 106 of 529 windows; LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
@@ -203,14 +203,11 @@ Closed in run 19:
 - Timing ECO, views, the recorded sign-off with the die area, and the release run, on the derivative's own results.
 
 Open on the derivative:
-- `make signoff-4lane` has not yet ended with status 0 in one call: in run 19 its views step was stopped because a
-  commit during the run added hook files, which made the date-based flow start global routing again, and in run 20
-  the routed unit picture failed on the stitch's unloaded buffers. Both runs' remaining steps passed by hand. A clean
-  build of the current flow and a second build to compare with it are still to come.
-- Hold buffers (DR-27): 7,379 in run 19, 5,411 of run 18's on scan inputs. Stitching the chains by clock leaf after
-  the tree and repairing scan hops inside one gate to 14 ps (`SCAN_HOLD_MARGIN`, from f5ef281) left 2,373 in run 20,
-  signed off with hold +11.0 ps at FF; the figures in the table above are still run 19's, and the flow at fd20458
-  (which also removes the stitch's unloaded buffers) has not yet been built through.
+- No second build of fd20458's sources has been compared with run 21 byte for byte, so release 1.2 is not declared.
+- The earliest macro now leads its input registers by 31.9 ps at SS, 1.9 ps inside the 30 to 130 ps window.
+- Hold buffers (DR-27) closed: stitching the chains by clock leaf after the tree and repairing scan hops inside one
+  gate to 14 ps (`SCAN_HOLD_MARGIN`) cut them from 7,379 (run 19) to 2,285 (run 21), with hold at FF +10.5 ps after
+  the timing ECO's four buffers.
 - Lanes whole (DR-24): the second attempt sizes each lane's fence from its cells and leaves the normalizer its
   ground; lanes stay whole at the same slack after the tree and global route, for 2.8% more wire and 59.0 ps of skew
   against 44.8, and the register file's own fence stops global placement (RSZ-2008). The derivative stays unfenced.
