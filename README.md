@@ -146,7 +146,7 @@ Open:
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
 - CI passed on 37198db in 15.1 min (clean clone, empty HOME), against the aim of 20, with the four-lane
   derivative's function checks beside the base's; earlier it passed on 1f4c031 in 14.2 min and on 3352870 in
-  12.3 min.
+  12.3 min. Later commits change only records and documents.
 
 ## Four-lane derivative
 
