@@ -442,7 +442,7 @@ SIGNED = $(ECO_RESULTS)
 STEP = $(MAKE) --no-print-directory
 
 .PHONY: signoff signoff-base record final-targets
-signoff: place ir-estimate grid-drc cts ir-estimate-cts groute finish eco-timing
+signoff: place ir-estimate grid-drc cts ir-estimate-cts groute route finish eco-timing
 	mkdir -p $(SIGNOFF_OUT)/make
 	status=0; log=$(SIGNOFF_OUT)/make; \
 	$(STEP) signoff-base > $$log/signoff-base.log 2>&1 & job=$$!; \
