@@ -401,7 +401,7 @@ eco-functional:
 # sweep's queue was sorted, ECO A's removals came in another order in each build, and its database then held 34
 # fillers in another order (runs/flow_17_nolock.rst). This writes the variant's edit list from its built netlist and
 # start under two hash seeds, in a folder of its own, and fails if the two lists differ. It needs a built ECO
-# (make eco-b, or eco-a), and is run by hand: make signoff does not run it.
+# (make eco-b, or eco-a); make signoff runs it on each ECO once that ECO is built.
 ORDER_WORK = build/eco_order/$(FUNCTIONAL_VARIANT)
 ORDER_START = $(if $(filter eco_a,$(FUNCTIONAL_VARIANT)),$(FUNCTIONAL_RESULTS)/eco_b,$(SIGNED))
 .PHONY: eco-patch-order-test
@@ -450,7 +450,13 @@ signoff: place ir-estimate grid-drc cts ir-estimate-cts groute route finish eco-
 	wait $$job || status=1; tail -4 $$log/signoff-base.log; \
 	if test $$eco_b -eq 0; then \
 		$(STEP) signoff-eco-b > $$log/signoff-eco-b.log 2>&1 & job=$$!; \
+		$(STEP) eco-patch-order-test FUNCTIONAL_VARIANT=eco_b > $$log/eco-patch-order-b.log 2>&1 || status=1; \
+		tail -1 $$log/eco-patch-order-b.log; \
 		$(STEP) eco-a > $$log/eco-a.log 2>&1; eco_a=$$?; \
+		if test $$eco_a -eq 0; then \
+			$(STEP) eco-patch-order-test FUNCTIONAL_VARIANT=eco_a > $$log/eco-patch-order-a.log 2>&1 || status=1; \
+			tail -1 $$log/eco-patch-order-a.log; \
+		fi; \
 		wait $$job || status=1; tail -4 $$log/signoff-eco-b.log; \
 	else \
 		status=1; eco_a=1; tail -4 $$log/eco-b.log; echo "signoff: ECO B was not built, nor ECO A on it"; \
