@@ -160,7 +160,8 @@ Four-lane derivative
 
 The plan's section on the four-lane derivative was reviewed in the same way, against the requirements, both limits
 files and the released block's records, and four findings were kept (DR-18 to DR-21). DR-22 to DR-26 were found while
-building the derivative's first full pass (run 18), and DR-27 and DR-28 while closing it (run 19).
+building the derivative's first full pass (run 18), DR-27 and DR-28 while closing it (run 19), and DR-29 while
+building release 1.2 (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +277,12 @@ building the derivative's first full pass (run 18), and DR-27 and DR-28 while cl
        writes only files whose content changed.
      - ``make -n`` of the clock tree stage in a fresh worktree with copied results
      - closed: no stage before the tree is run again (run 19)
+   * - DR-29
+     - minor
+     - ``make signoff`` named ``finish`` without ``route``, so the three-lane base's detailed route ran inside the flow's
+       ``finish`` rule without the route lock. With a second build sharing the lock file, it started beside that
+       build's ECO route (about 27 GB each on a 47 GB machine).
+     - The target names ``route`` before ``finish``, and the ``route`` rule takes the lock (commit 4fc8f75).
+     - run 22's three-lane build, which called ``route`` before ``finish`` and whose route waited for the lock;
+       ``make signoff`` itself has not been run with the change
+     - closed (run 22)

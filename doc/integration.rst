@@ -341,7 +341,16 @@ beside it, signed off all three with lock not applicable (27, 28 and 28 passed) 
 changes no clock net's wire and ECO B only adds the new flop's branch to ``clknet_4_12__leaf_clk_always``; the clock
 insertion delays of the tables above hold for the revision to 1.5 ps (register skew 59.7 ps at SS and 54.3 ps at
 FF). Two builds of 1.1 give ECO A the same netlist, wires and GDS, but its database and SPEF hold 34 filler cells in
-another order (run 17); commit 39ba242, after the release, sorts the order that causes it.
+another order (run 17); commit 39ba242, after the release, sorts the order that causes it, and two builds of ECO A
+with it from release 1.1's ECO B are the same bytes (run 22), with release 1.1's netlist, wires and GDS.
+
+Release 1.2 adds the four-lane derivative ``pi0_rejector_4lane`` (section Four-lane derivative), built from commit
+fd20458, and carries the three-lane block as release 1.1 left it. ``make signoff-4lane`` in a clean checkout beside the
+locked limits signed the derivative off in run 21 (``SIGNOFF PASS pi0_rejector_4lane``, 28 passed, die area
+included; ``--release`` 29 passed), and run 22 (``runs/flow_22_release.rst``) built the same sources again in another
+clean checkout to the same bytes: netlists, databases, GDS but for its time stamps, SPEF but for its date, and all
+nine views. In run 22 the three-lane base, rebuilt from the same checkout, equalled release 1.1's byte for byte after
+detailed routing and signed off again (28 passed).
 
 .. list-table::
    :header-rows: 1
@@ -422,13 +431,14 @@ Four-lane derivative
 
 ``pi0_rejector_4lane`` is a separate hard block of 221.40 x 221.40 um with the ECO revision's function at four lanes
 and 17 SRAM macros. Its ports, registers, clocks, modes, resets and scan ports are the block's (sections Pins to
-Scan), and so are its supply pins, grid pitch and bump plan. It is not yet released. The figures below come from run
-19 (``runs/flow_19_4lane.rst``), which signed it off beside its own limits.
+Scan), and so are its supply pins, grid pitch and bump plan. The figures below come from run 21
+(``runs/flow_21_4lane_clone.rst``, ``make signoff-4lane`` in a clean clone of fd20458), which signed it off beside its
+own limits; its release state is in the README.
 
 ``make BLOCK=pi0_rejector_4lane views`` writes its views into ``build/views/pi0_rejector_4lane`` under the same file
 names as the block's (section Views), from the derivative's timing-ECO results. Each Liberty model is written in an
 OpenROAD session with only its own corner loaded, and each mode's SDC is read back on its own against the netlist.
-Run 19 wrote all nine files.
+Run 21 wrote all nine files.
 
 Pins by edge. The cluster pins stay on M6 along the west edge, the decision pins on M4 along the east edge, and
 the register, scan, clock and reset pins on M5 along the south edge. Positions are taken from the routed database:
@@ -440,8 +450,8 @@ the register, scan, clock and reset pins on M5 along the south edge. Positions a
 Supply. The supply pins are the M9 straps at the block's pitch, 44 in all. The drop analysis feeds the block from
 a 5 x 5 bump grid at 40 um from (20, 20) um, 13 ``VDD`` and 12 ``VSS`` bumps, three points on each strap of the
 bump's rail under its 16 um pad (78 ``VDD`` and 72 ``VSS`` points, ``signoff/pi0_rejector_4lane.sources.toml``).
-Run 19 drops 1.14% on ``VDD`` at a normalizer clock buffer (51.9, 120.2) um and 1.67% on ``VSS`` at lane 1's part 2
-macro (194.6, 199.5) um, at 104.8 mW on the workload. The derivative's grid adds an M5 stripe pair at each rail end
+Run 21 drops 1.09% on ``VDD`` at a normalizer clock buffer (51.9, 120.2) um and 1.67% on ``VSS`` at lane 1's part 2
+macro (194.6, 199.5) um, at 103.5 mW on the workload. The derivative's grid adds an M5 stripe pair at each rail end
 beside a macro.
 
 .. include:: integration_pins_4lane.rst
@@ -458,11 +468,11 @@ all. Arrivals on the extracted wires:
 Scan. The 16 chains hold 493 flops each (7,888), chain 0 starting on the ``clk_reg`` flops and crossing into
 ``clk_core`` through ``scan_lockup``. As in the block, the order and polarity change with every build and must be
 read from the final netlist. From commit f5ef281 the derivative's chains are stitched again by clock leaf after the
-clock tree, which run 19 does not have.
+clock tree, as in run 21.
 
 Estimates on the SRAM's typical view. At four lanes the same estimates rest on the typical-only view as in the
 block (section Estimates resting on the SRAM model): setup and hold on the macro pins, the macro clock lead window,
-and the power and drop, of which 71.3 of 104.8 mW are the 17 macros.
+and the power and drop, of which 71.3 of 103.5 mW are the 17 macros (run 21).
 
 Pin list
 --------

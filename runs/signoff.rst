@@ -1,5 +1,18 @@
-Sign-off runs of releases 1.0 and 1.1
-=====================================
+Sign-off runs of releases 1.0, 1.1 and 1.2
+==========================================
+
+Release 1.2's derivative is signed off by runs 21 and 22. Run 22 (``runs/flow_22_release.rst``), ``make
+signoff-4lane`` in a second clean clone, at dd19a0b, whose build inputs are fd20458's, ended with status 0 with the same
+verdicts, the same 103 figures but the RTL simulation's run time, and ``runs/signoff.csv`` unchanged by its
+``--record``::
+
+    SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+In the same run the three-lane base, rebuilt at dd19a0b to release 1.1's bytes, was signed off again with
+``--record`` beside the locked limits (``make signoff-base``; lock passed, ``runs/signoff.csv`` unchanged)::
+
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The four-lane derivative at its frozen outline (run 19, ``runs/flow_19_4lane.rst``, from commit 3c39be3, not yet a
 release) was signed off with ``--record`` beside its locked limits, die area included, on its timing ECO's results,

@@ -48,3 +48,5 @@ flow_19_4lane_fenced,f5ef281,groute,26.2,0.0,18.3,0,n/a,n/a,n/a,"LANE_REGIONS=1 
 flow_19_4lane,3c39be3,final,38.0,0.0,12.0,n/a,0,11689,87877,"derivative at its frozen outline: grid trimmed, rail-end stripes; route 47.6 min, 0 markers; timing ECO found nothing; SIGNOFF PASS (28 passed, die area 49018 um2), --release 29 passed; targets-4lane status 0; grid-drc 0 markers on placed and final; views written"
 flow_20_4lane_clone,f5ef281,final,34.0,0.0,11.0,n/a,0,11336,82945,"make signoff-4lane in a clean clone: stopped at the routed unit picture (23 unloaded stitch buffers); remaining steps by hand: SIGNOFF PASS 28, --release 29, targets-4lane status 0, grid-drc clean; 2,373 hold buffers"
 flow_21_4lane_clone,fd20458,final,39.0,0.0,10.5,n/a,0,11280,82429,"make signoff-4lane in a clean clone beside the locked limits: status 0 in 171.4 min; timing ECO added 4 hold buffers; SIGNOFF PASS 28, --release 29; targets-4lane and grid rules pass; 2,285 hold buffers"
+flow_22_4lane_release,dd19a0b,final,39.0,0.0,10.5,n/a,0,11280,82429,"make signoff-4lane in a second clean clone beside the locked limits, route lock shared with two builds: status 0 in 202 min; every database, netlist, SDC, SPEF but its date, GDS but its time stamps and all nine views equal run 21's; SIGNOFF PASS 28, --release 29; release 1.2"
+flow_22_base_rebuild,dd19a0b,final,41.5,0.0,9.9,n/a,0,9640,72007,"three-lane base rebuilt in a clean clone through the timing ECO: equal to release 1.1 (run 16) after detailed route, 5_1_grt.odb aside; SIGNOFF PASS 28; make signoff-base status 0"

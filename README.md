@@ -11,9 +11,11 @@ is hardened flat in ASAP7 at 1.06 GHz (943 ps) with three hypothesis lanes and 1
 |---|---|---|---|---|
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
 | 1.1 | 3352870 | the commit that adds `runs/flow_17_nolock.rst` | runs 16 and 17 (`runs/flow_16_release.rst`, `runs/flow_17_nolock.rst`) | base, ECO B and ECO A signed off from one `make signoff` beside the locked limits (run 16) and one without them (run 17), with the same figures; release runs passed in both |
+| 1.2 | fd20458 | the commit that adds `runs/flow_22_release.rst` | runs 21 and 22 (`runs/flow_21_4lane_clone.rst`, `runs/flow_22_release.rst`) | four-lane derivative `pi0_rejector_4lane` signed off from `make signoff-4lane` in two clean clones beside the locked limits, the same bytes in both; the three-lane block as in 1.1, rebuilt at dd19a0b to the same bytes and signed off again |
 
-Release 1.1 is the current release, and its ECO revision `pi0_rejector-eco_a` is the one to integrate. Release 1.0
-stays as it was released. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv` as of that commit,
+Release 1.2 adds the four-lane derivative `pi0_rejector_4lane` (section Four-lane derivative) beside release 1.1's
+three-lane block, which it carries unchanged: release 1.1's ECO revision `pi0_rejector-eco_a` stays the three-lane
+block to integrate. Release 1.0 stays as it was released. Its records are in commit cc991be: ECO A's figures in `runs/signoff.csv` as of that commit,
 written by the run's `--record`, and the notes. One `make signoff` in a clean checkout of 0ffcfe2, with an empty build folder, rebuilt
 the base from synthesis to GDS, applied the timing ECO and both functional ECOs on the routed database, ran the
 recorded sign-off run of each revision and every project script on it, and wrote the hand-off views of both
@@ -57,8 +59,10 @@ byte (the GDS but for time stamps, the SPEF but for its date), and so does the b
 (0ffcfe2) built again in the same session; release 1.0's own files are gone with the machine that built them. Its
 ECO A has run 16's netlist, wires and GDS, but its database and SPEF hold 34 filler cells in another order: the
 ECO's edit list took its removals in an order that followed Python's string hashing. From commit 39ba242 that order
-is sorted, and `make eco-patch-order-test` checks it (`runs/flow_17_nolock.rst`); the ECOs have not been built with
-it yet.
+is sorted, and `make eco-patch-order-test` checks it (`runs/flow_17_nolock.rst`). Run 22 (`runs/flow_22_release.rst`)
+built ECO A twice from release 1.1's ECO B with the sorted order: the two builds are the same bytes, and each has run
+16's netlist, wires and GDS, with its fillers in the sorted order; `signoff run --release` on it passed (30 passed,
+its figures equal to release 1.1's ECO A rows). `make signoff` runs the order test on both ECOs from commit 1b26276.
 
 The pending list (`signoff/pending`) is empty. The RTL is frozen (sources of commit 025ab6f), the outline is fixed
 at a 199.80 um square core in a 201.96 um die, and the netlist is frozen at the routed base (run 09, repeated
@@ -124,14 +128,20 @@ Closed:
   passed beside the limits, 28 and 29 without).
   Its base equals byte for byte what release 1.0's sources build (run 17: netlist, database, SPEF but for its date,
   GDS but for its time stamps).
+- Release 1.2 carries the three-lane block unchanged: run 22 rebuilt its base in a clean clone of dd19a0b, with the
+  derivative's grid and scan changes in the scripts, to release 1.1's bytes after detailed routing (netlists,
+  databases, SPEF but for its date, GDS but for its time stamps) and signed it off again beside the locked limits
+  (28 passed, `make signoff-base` status 0, `runs/signoff.csv` unchanged).
 - The ECOs keep the frozen clock tree's wires and route in one attempt each (run 16): the route holds every clock wire,
   the placed cells keep clear of the clock wires' M1 and M2 shapes, and `scripts/eco_check.py` compares every clock
   net shape by shape; the retry on FLW-0938 stays as a logged guard and was not used.
 
 Open:
-- ECO A's database is not the same byte for byte from build to build (run 17): its netlist, wires and GDS are, but
-  34 filler cells come in another order. The edit list's order is sorted from commit 39ba242 and `make
-  eco-patch-order-test` passes on it, but no ECO has been built with it, and `make signoff` does not run the test.
+- Release 1.1's own ECO A database and SPEF are not what the current scripts build: with the edit list sorted
+  (39ba242), ECO A is the same bytes from build to build (run 22, two builds from release 1.1's ECO B), with run
+  16's netlist, wires and GDS but its fillers in another order than run 16's. ECO B's sorted edit list holds run
+  16's lines in another order, and ECO B has not been rebuilt with it; `make signoff` as a whole has not been run
+  since the order test and the route lock were added to it (1b26276, 4fc8f75).
 - The route stage's check leaves out markers within 50 nm of a tile's edge, where the checker cuts wires; sign-off's
   routing check covers the whole die.
 - With the clock wires held, the router's first pass reports end-of-line markers between signal wires and held clock
@@ -144,9 +154,9 @@ Open:
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- CI passed on 37198db in 15.1 min (clean clone, empty HOME), against the aim of 20, with the four-lane
-  derivative's function checks beside the base's; earlier it passed on 1f4c031 in 14.2 min and on 3352870 in
-  12.3 min. Later commits change only records and documents.
+- `.ci/run` passed on 4fc8f75 in 14 min (clean clone, empty HOME), against the aim of 20, with the four-lane
+  derivative's function checks beside the base's; earlier it passed on 37198db in 15.1 min and on 3352870 in
+  12.3 min. Later commits change only the `signoff` target, records and documents.
 
 ## Four-lane derivative
 
@@ -158,19 +168,23 @@ checkout's with both ECO patches applied (`make sources-4lane`), `design_4lane.j
 synthesis to GDS, applies the timing ECO, writes its views, signs it off with `--record` and `--release`, and runs
 `make targets-4lane` and the whole-die grid check on the placed and the final database.
 
-Its state: run 21 (`runs/flow_21_4lane_clone.rst`) called `make signoff-4lane` in a clean clone of fd20458 beside
-the locked limits, and it ended with status 0 in 171.4 min: synthesis to GDS, a timing ECO that added four hold
-buffers, views, the recorded sign-off with nothing pending, the release run, every project target and the grid
-rules over the whole die. Its figures are the `pi0_rejector_4lane` rows of `runs/signoff.csv`. Run 19
+Release 1.2 is its release. Run 21 (`runs/flow_21_4lane_clone.rst`) called `make signoff-4lane` in a clean clone of
+fd20458 beside the locked limits, and it ended with status 0 in 171.4 min: synthesis to GDS, a timing ECO that added
+four hold buffers, views, the recorded sign-off with nothing pending, the release run, every project target and the
+grid rules over the whole die. Run 22 (`runs/flow_22_release.rst`) made the same call in a clean clone of dd19a0b,
+whose build inputs are fd20458's (later commits change only records and documents), with the route lock shared with
+two other builds: it ended with status 0, and its synthesized and final netlists, every stage's database, the GDS
+(but for time stamps), the SPEF (but for its date), the SDC and all nine views equal run 21's, and its `--record` left
+`runs/signoff.csv` unchanged. Its figures are the `pi0_rejector_4lane` rows of `runs/signoff.csv`. Run 19
 (`runs/flow_19_4lane.rst`, 3c39be3) closed the grid and made the first closure pass, and run 20 (f5ef281) first
-built the scan hold split. Release 1.2 is not declared yet: no second build has been compared with run 21.
+built the scan hold split.
 
     SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
 
-![derivative, routed, cells by unit](runs/flow_19_4lane_routed_units.png)
+![derivative, routed, cells by unit](runs/flow_22_4lane_routed_units.png)
 
-Figures are run 21's, but where a row names run 19.
+Figures are runs 21 and 22's, which are the same.
 
 | target | limit | derivative | run | state |
 |---|---|---|---|---|
@@ -194,26 +208,26 @@ Figures are run 21's, but where a row names run 19.
 | grid rules over the whole die | clean | 0 markers on the placed and the final database | `make BLOCK=pi0_rejector_4lane grid-drc` | met |
 | hand-off views | written, SDC read back | GDS, LEF, netlist, SPEF, `func` and `shift` SDC, Liberty at SS, TT and FF | `make BLOCK=pi0_rejector_4lane views` | met |
 
-Closed in run 19:
+Closed in runs 19 to 22:
 - Grid rules over the whole die (DR-26): a via on a 4 nm overlap between FIFO slices 0 and 1 had its cuts outside
   its metal. `flow/grid_trim.tcl` removes any such via and the strap piece that it alone held, for any outline; the
   three-lane block's grid is unchanged byte for byte.
 - Rail-end M5 stripes beside macros (DR-25) are in the derivative's grid: VDD drop 1.73% to 1.14% at the same
-  clock buffer, VSS 1.68% to 1.67%.
-- Timing ECO, views, the recorded sign-off with the die area, and the release run, on the derivative's own results.
+  clock buffer (run 19), VSS 1.68% to 1.67%.
+- Hold buffers (DR-27): stitching the chains by clock leaf after the tree and repairing scan hops inside one gate to
+  14 ps (`SCAN_HOLD_MARGIN`) cut them from 7,379 (run 19) to 2,285 (run 21), with hold at FF +10.5 ps after the
+  timing ECO's four buffers.
+- Timing ECO, views, the recorded sign-off with the die area, and the release run, on the derivative's own results,
+  from one make target in a clean clone (run 21), twice to the same bytes (run 22): release 1.2.
 
 Open on the derivative:
-- No second build of fd20458's sources has been compared with run 21 byte for byte, so release 1.2 is not declared.
-- The earliest macro now leads its input registers by 31.9 ps at SS, 1.9 ps inside the 30 to 130 ps window.
-- Hold buffers (DR-27) closed: stitching the chains by clock leaf after the tree and repairing scan hops inside one
-  gate to 14 ps (`SCAN_HOLD_MARGIN`) cut them from 7,379 (run 19) to 2,285 (run 21), with hold at FF +10.5 ps after
-  the timing ECO's four buffers.
-- Lanes whole (DR-24): the second attempt sizes each lane's fence from its cells and leaves the normalizer its
-  ground; lanes stay whole at the same slack after the tree and global route, for 2.8% more wire and 59.0 ps of skew
-  against 44.8, and the register file's own fence stops global placement (RSZ-2008). The derivative stays unfenced.
-- The three-lane block was not rebuilt after these changes; its floorplan and clock tree databases were compared
-  byte for byte with the changed scripts, and ECO A's byte stability (two builds with the sorted edit list) is still
-  to be rebuilt.
+- The earliest macro leads its input registers by 31.9 ps at SS, 1.9 ps inside the 30 to 130 ps window.
+- Lanes whole (DR-24, kept open): the second attempt sizes each lane's fence from its cells and leaves the
+  normalizer its ground; lanes stay whole at the same slack after the tree and global route, for 2.8% more wire and
+  59.0 ps of skew against 44.8, and the register file's own fence stops global placement (RSZ-2008). The derivative
+  stays unfenced.
+- As for the block, DRC runs the deck on a sample of windows (106 of 529), and the SRAM's timing and power rest on
+  its typical-only view.
 
 ## Documents
 
