@@ -172,10 +172,11 @@ Release 1.2 is its release. Run 21 (`runs/flow_21_4lane_clone.rst`) called `make
 fd20458 beside the locked limits, and it ended with status 0 in 171.4 min: synthesis to GDS, a timing ECO that added
 four hold buffers, views, the recorded sign-off with nothing pending, the release run, every project target and the
 grid rules over the whole die. Run 22 (`runs/flow_22_release.rst`) made the same call in a clean clone of dd19a0b,
-whose build inputs are fd20458's (the commits after fd20458 change only records, documents and the three-lane
-block's `signoff` target), with the route lock shared with two other builds: it ended with status 0, and its synthesized and final netlists, every stage's database, the GDS
-(but for time stamps), the SPEF (but for its date), the SDC and all nine views equal run 21's, and its `--record` left
-`runs/signoff.csv` unchanged. Its figures are the `pi0_rejector_4lane` rows of `runs/signoff.csv`. Run 19
+whose build inputs are fd20458's (between the two only records and documents changed), with the route lock shared
+with two other builds: it ended with status 0, and its synthesized and final netlists, every stage's database, the
+GDS (but for time stamps), the SPEF (but for its date), the SDC and all nine views equal run 21's, and its
+`--record` left `runs/signoff.csv` unchanged. Later commits change only records, documents and the three-lane
+block's `signoff` target. Its figures are the `pi0_rejector_4lane` rows of `runs/signoff.csv`. Run 19
 (`runs/flow_19_4lane.rst`, 3c39be3) closed the grid and made the first closure pass, and run 20 (f5ef281) first
 built the scan hold split.
 
