@@ -126,4 +126,5 @@ and the run was made again in a new ``--out`` folder, with the result above.
 Machine
 -------
 
-CI's ``.ci/run`` ran beside these builds on a clean clone of 4fc8f75 with an empty HOME and passed in 14 min.
+CI's ``.ci/run`` ran beside these builds on a clean clone of 4fc8f75 with an empty HOME and passed in 14 min, and
+again on 2b0ad60, with the machine otherwise idle, in 10 min.

@@ -154,9 +154,9 @@ Open:
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,864 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- `.ci/run` passed on 4fc8f75 in 14 min (clean clone, empty HOME), against the aim of 20, with the four-lane
-  derivative's function checks beside the base's; earlier it passed on 37198db in 15.1 min and on 3352870 in
-  12.3 min. Later commits change only the `signoff` target, records and documents.
+- `.ci/run` passed on 2b0ad60 in 10 min (clean clone, empty HOME), against the aim of 20, with the four-lane
+  derivative's function checks beside the base's; earlier it passed on 4fc8f75 in 14 min (beside three builds),
+  on 37198db in 15.1 min and on 3352870 in 12.3 min. Later commits change only records and documents.
 
 ## Four-lane derivative
 
