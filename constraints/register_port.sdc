@@ -17,11 +17,14 @@ set request_fields [get_cells u_reg_port.hold_*]
 set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks clk_core]
 set_false_path -hold -from $request_fields -to [get_clocks clk_core]
 
-# Request level into the core synchronizer.
-set request_level [get_cells u_reg_port.request_q*]
+# Request level into the core synchronizer. The reg side's reset pin and its synchronizer's output gate it, so that
+# a request_q that has not yet been reset never reaches the core.
+set request_level [get_cells {u_reg_port.request_q* u_reg_reset_sync.u_sync.data_out*}]
 set request_sync [get_cells u_reg_port.u_req_sync.meta_q*]
 set_max_delay $core_period -ignore_clock_latency -from $request_level -to $request_sync
 set_false_path -hold -from $request_level -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n] -to $request_sync
+set_false_path -hold -from [get_ports rst_reg_n] -to $request_sync
 
 # The reg side copies the read data holding register once it sees the synchronized acknowledge.
 set read_data [get_cells u_reg_port.read_hold_q*]

@@ -167,6 +167,7 @@ module pi0_rejector #(
   reg_port u_reg_port (
     .clk_reg_port      (clk_reg_port),
     .reg_reset         (reg_reset),
+    .reg_reset_pin_n   (rst_reg_n),
     .clk_always        (clk_always),
     .core_reset        (core_reset),
     .rp_req            (rp_req),

@@ -2,6 +2,7 @@
 module reg_port (
   input  logic        clk_reg_port,
   input  logic        reg_reset,
+  input  logic        reg_reset_pin_n,
   input  logic        clk_always,
   input  logic        core_reset,
   input  logic        rp_req,
@@ -27,9 +28,12 @@ module reg_port (
   logic        acknowledge_sync;
   logic        begin_access;
   logic        end_access;
+  logic        port_ready;
+  logic        request_level;
 
   // CORE SIDE
   logic        request_sync;
+  logic        replay_q;
   logic        running_q;
   logic        dropped_q;
   logic        acknowledge_q;
@@ -39,6 +43,7 @@ module reg_port (
   logic [31:0] copy_write_data_q;
   logic [31:0] read_hold_q;
   logic        take_request;
+  logic        take_replay;
 
   // REQUEST CAPTURE
   // A new request waits until the acknowledge synchronizer reads low, so an
@@ -83,13 +88,20 @@ module reg_port (
   assign rp_rdata = rdata_q;
 
   // CORE HANDSHAKE
+  // request_q has only the synchronous reset and powers up at random. The level
+  // that the core sees is held low from the moment the reset pin falls until
+  // that reset has ended, and so past the edge at which it clears request_q.
+  assign port_ready = reg_reset_pin_n & ~reg_reset;
+  assign request_level = request_q & port_ready;
+
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk      (clk_always),
-    .data_in  (request_q),
+    .data_in  (request_level),
     .data_out (request_sync)
   );
 
   assign take_request = request_sync & ~running_q & ~acknowledge_q;
+  assign take_replay = replay_q & ~core_reset;
 
   // A request that falls while its access runs was dropped by a reset of
   // the reg side. The access completes without an acknowledge, so a new
@@ -98,22 +110,41 @@ module reg_port (
     if (core_reset) begin
       running_q <= 1'b0;
       dropped_q <= 1'b0;
-      acknowledge_q <= 1'b0;
       start_q <= 1'b0;
     end else begin
-      start_q <= take_request;
-      if (take_request) begin
+      start_q <= take_request | take_replay;
+      if (take_request | take_replay) begin
         running_q <= 1'b1;
         dropped_q <= 1'b0;
       end else if (running_q & access_done) begin
         running_q <= 1'b0;
-        acknowledge_q <= request_sync & ~dropped_q;
       end else if (running_q & ~request_sync) begin
         dropped_q <= 1'b1;
       end
-      if (acknowledge_q & ~request_sync) begin
-        acknowledge_q <= 1'b0;
-      end
+    end
+  end
+
+  // A core reset leaves a raised acknowledge in place, because the reg side may
+  // already hold it in its synchronizer and copy read_hold_q at any later edge.
+  // The acknowledge falls only with its request. A write whose request is still
+  // open when the reset ends runs once more, since the reset undid it. A read
+  // does not, and the reg side returns the word read before the reset.
+  always_ff @(posedge clk_always) begin
+    if (~request_sync) begin
+      acknowledge_q <= 1'b0;
+    end else if (~core_reset & running_q & access_done) begin
+      acknowledge_q <= ~dropped_q;
+    end
+  end
+
+  // The replay is decided in the reset's last cycle. After a power-up the
+  // acknowledge has fallen by then, because the request level is low from the
+  // first edges and no acknowledge rises during a reset.
+  always_ff @(posedge clk_always) begin
+    if (core_reset) begin
+      replay_q <= acknowledge_q & request_sync & copy_write_q;
+    end else begin
+      replay_q <= 1'b0;
     end
   end
 
@@ -124,7 +155,7 @@ module reg_port (
       copy_address_q <= hold_address_q;
       copy_write_data_q <= hold_write_data_q;
     end
-    if (access_done) begin
+    if (access_done & ~copy_write_q) begin
       read_hold_q <= access_read_data;
     end
   end
@@ -138,7 +169,15 @@ module reg_port (
   always_ff @(posedge clk_always) begin
     if (!core_reset) begin
       assert (!(access_done && !running_q));
-      assert (!(acknowledge_q && running_q));
+      assert (!(acknowledge_q && running_q && !copy_write_q));
+    end
+  end
+
+  // read_hold_q holds at the copying edge and at the edge after it, when the
+  // request has fallen.
+  always_ff @(posedge clk_reg_port) begin
+    if (!reg_reset && ($past(end_access) || end_access)) begin
+      assert (read_hold_q == $past(read_hold_q));
     end
   end
 

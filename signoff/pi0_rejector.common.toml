@@ -37,7 +37,8 @@ reason = "in shift every flop takes its scan input, so the reset synchronizers p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request_q"]
-reason = "register port request level into the core, a four-phase handshake"
+gated_by = ["u_reg_reset_sync.u_sync.data_out"]
+reason = "register port request level into the core, a four-phase handshake, held low while the reg side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
