@@ -134,6 +134,7 @@ targets:
 	status=0; \
 	python3 scripts/targets/four_state.py || status=1; \
 	python3 scripts/targets/clock_gating.py || status=1; \
+	python3 scripts/targets/power_up.py || status=1; \
 	python3 scripts/targets/gated_flops.py $(TARGET_RESULTS)/1_2_yosys.v || status=1; \
 	python3 scripts/targets/slvt_share.py $(TARGET_LAYOUT) || status=1; \
 	python3 scripts/targets/utilization.py $(TARGET_RESULTS)/2_floorplan.odb --synth $(TARGET_RESULTS)/1_synth.odb || status=1; \
@@ -161,21 +162,25 @@ ci-model:
 	python3 -m unittest discover -s scripts/targets
 	$(MAKE) --no-print-directory eco-timing-test
 
-# The base's function checks and the four-lane derivative's run side by side, each into its own folder and log. The
-# derivative's sources copy and vectors are made first (vectors-4lane-check), and the target fails if either fails.
+# The base's function checks and the four-lane derivative's run side by side, each into its own folder and log,
+# beside the base's power-up runs from random starts. The derivative's sources copy and vectors are made first
+# (vectors-4lane-check), and the target fails if any of the three fails.
 ci-function:
 	@mkdir -p build/signoff
-	@status_base=0; status_4lane=0; \
+	@status_base=0; status_4lane=0; status_power_up=0; \
 	signoff run signoff/pi0_rejector.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function \
 		> build/ci-function-base.log 2>&1 & base_pid=$$!; \
+	python3 scripts/targets/power_up.py --seeds 100 --jobs 3 > build/ci-power-up.log 2>&1 & power_up_pid=$$!; \
 	{ $(MAKE) --no-print-directory vectors-4lane-check && \
 		signoff run signoff/$(DERIVATIVE).toml --only design,bench,coverage,mutants -j 6 \
 		--out build/signoff/ci-function-4lane; } > build/ci-function-4lane.log 2>&1 || status_4lane=1; \
 	wait $$base_pid || status_base=1; \
-	cat build/ci-function-base.log build/ci-function-4lane.log; \
+	wait $$power_up_pid || status_power_up=1; \
+	cat build/ci-function-base.log build/ci-function-4lane.log build/ci-power-up.log; \
 	echo "function: pi0_rejector $$(test $$status_base -eq 0 && echo passed || echo failed)," \
-		"$(DERIVATIVE) $$(test $$status_4lane -eq 0 && echo passed || echo failed)"; \
-	test $$((status_base + status_4lane)) -eq 0
+		"$(DERIVATIVE) $$(test $$status_4lane -eq 0 && echo passed || echo failed)," \
+		"power-up runs $$(test $$status_power_up -eq 0 && echo passed || echo failed)"; \
+	test $$((status_base + status_4lane + status_power_up)) -eq 0
 
 # CLOCK TREE AND GLOBAL ROUTE
 # The stage hooks write the slack, clock group and cell summaries. Skew is measured at both corners by the project
@@ -591,6 +596,7 @@ final-targets-revision: revision-sources
 		| tee $(REVISION_REPORTS)/final_scan_shift.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	python3 $(REVISION_SOURCES)/scripts/targets/four_state.py --work $(REVISION_WORK)/four_state || status=1; \
 	python3 $(REVISION_SOURCES)/scripts/targets/clock_gating.py --work $(REVISION_WORK)/clock_gating || status=1; \
+	python3 $(REVISION_SOURCES)/scripts/targets/power_up.py --work $(REVISION_WORK)/power_up || status=1; \
 	python3 scripts/targets/gated_flops.py $(REVISION_RESULTS)/1_2_yosys.v || status=1; \
 	python3 scripts/targets/slvt_share.py $(REVISION_RESULTS)/6_final.odb || status=1; \
 	python3 scripts/targets/utilization.py $(REVISION_RESULTS)/6_final.odb --synth $(REVISION_RESULTS)/1_synth.odb \
@@ -722,6 +728,8 @@ targets-4lane:
 		| tee $(FOUR_LANE_REPORTS)/final_four_state.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	python3 scripts/targets/clock_gating.py --design design_4lane.json --work $(FOUR_LANE_WORK)/clock_gating \
 		| tee $(FOUR_LANE_REPORTS)/final_clock_gating.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	python3 scripts/targets/power_up.py --design design_4lane.json --work $(FOUR_LANE_WORK)/power_up \
+		| tee $(FOUR_LANE_REPORTS)/final_power_up.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	python3 scripts/targets/gated_flops.py $(FOUR_LANE_RESULTS)/1_2_yosys.v \
 		| tee $(FOUR_LANE_REPORTS)/final_gated_flops.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	python3 scripts/targets/slvt_share.py $(FOUR_LANE_RESULTS)/6_final.odb \

@@ -286,3 +286,29 @@ building release 1.2 (run 22).
      - run 22's three-lane build, which called ``route`` before ``finish`` and whose route waited for the lock;
        ``make signoff`` itself has not been run with the change
      - closed (run 22)
+   * - DR-30
+     - serious
+     - Power-up with every flop at random, ``rst_core_n`` released after 3 core cycles and ``rst_reg_n`` after 6
+       ``clk_reg`` cycles, no access. The register port's request flop powers up high and is cleared only by the reg
+       side's synchronous reset at the third ``clk_reg`` edge. The core leaves reset first, sees the request and runs
+       a write made of the never-loaded holding registers, so ``BIN_EDGE0`` reads 0x1CCBD instead of 0x400. Releasing
+       both pins together after 2 ``clk_reg`` cycles leaves the same window.
+     - The request level enters the core's synchronizer through a gate that holds it low while ``rst_reg_n`` is low
+       and while the reg side's synchronized reset is asserted, past the edge at which that reset clears the flop.
+     - bench runs ``reset_reg`` (core pin first) and ``reset_core`` (both together), each starting with a power-up
+       and reading every register against its reset value; ``scripts/targets/power_up.py`` runs both from all ones
+       and 300 random starts, and its unit test fails the ungated request
+     - open
+   * - DR-31
+     - serious
+     - A read is acknowledged by the core, the reg side samples the acknowledge, and a core reset then clears it. The
+       request is still open, so the core runs the read again after the reset and reloads ``read_hold_q`` 512 ps
+       before (or 432 ps after) the edge at which the reg side copies it, inside the one core period that the
+       constraints allow the crossing with no hold check. The 32 bits can be captured as a mix of two words.
+     - A core reset leaves the acknowledge in place, and it falls only with its request. A read answered before the
+       reset returns the word read before it. A write whose request is still open when the reset ends runs once more,
+       since the reset undid it, and ``read_hold_q`` loads on reads only.
+     - bench run ``reset_core``: a core reset in each of 48 cycles across a read's acknowledge, the word checked as
+       the one before or after the reset, and ``reg_port``'s assertion that ``read_hold_q`` holds at the copying
+       edge and the edge after it, which fails on the old acknowledge in every start
+     - open

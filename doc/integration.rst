@@ -243,8 +243,10 @@ The chip therefore follows this order.
 
 A later core reset alone keeps the templates and the staging register. It returns the thresholds and the ratio to
 their defaults and clears the counters, so steps 4 and 5 are repeated, and a template command that was open across
-the reset may run twice with the same result. A register-port reset alone drops an open access without
-acknowledging it, and the master repeats the access.
+the reset may run twice with the same result. A read that was open across it returns the word from before or after
+the reset. A register-port reset alone drops an open access without acknowledging it, and the master repeats the
+access. The pins may be released in any order at power-up: the core runs no register access before the reg side has
+been reset.
 
 Scan
 ----

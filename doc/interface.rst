@@ -186,7 +186,8 @@ Decision port
 
 - A word transfers in every cycle in which ``dec_valid`` and ``dec_ready`` are both high.
 - ``dec_valid`` and ``dec_data`` come from registers. While ``dec_valid`` is high and ``dec_ready`` is low they hold.
-  ``dec_data`` is 0 from a core reset until the first decision word.
+  ``dec_data`` is free in the cycle after edge 2 of a core reset and 0 from the next cycle until the first decision
+  word.
 - Up to five decision words wait in the block. While they wait, admission stops, the FIFO fills and ``clu_ready``
   falls. No decision word is lost or reordered.
 
@@ -196,11 +197,14 @@ Register port
 - The master raises ``rp_req`` with ``rp_we``, ``rp_addr`` and (for a write) ``rp_wdata``, and holds all of them until
   it sees ``rp_ack`` high. ``rp_ack`` is high for exactly one ``clk_reg`` cycle, and ``rp_rdata`` holds the read value
   in that cycle. After a write's acknowledge ``rp_rdata`` is 0.
-- ``rp_rdata`` holds its value between acknowledges, and is 0 after ``rst_reg_n``.
+- ``rp_rdata`` holds its value between acknowledges. It is free in the cycle after edge 2 of a register-port reset
+  and 0 from the next cycle until the next acknowledge.
 - The master may lower ``rp_req`` in the cycle after ``rp_ack``, or keep it high for a new access with new fields.
-- Bound: on an idle port, ``rp_ack`` is high no later than the 8th ``clk_reg`` cycle after the first edge that samples
-  ``rp_req`` high, for every register and template command, with ``clk_core`` at 943 ps. For an access that
-  immediately follows another, the bound is 12 cycles.
+- Bound: ``rp_ack`` is high no later than the 8th ``clk_reg`` cycle after the first edge that samples ``rp_req``
+  high, for every register and template command, with ``clk_core`` at 943 ps. An access follows another immediately
+  when ``rp_req`` is first sampled high in the cycle after the other's ``rp_ack``. Its bound is 12 cycles, and every
+  other access has the bound of 8, except after a register-port reset while the core still completes a dropped
+  access.
 - An access to an address not in the map is acknowledged. A read returns 0 and a write changes nothing.
 
 Registers
@@ -307,8 +311,8 @@ Core-reset flag
 ~~~~~~~~~~~~~~~
 
 ``STATUS[10]`` is set by every core reset. A write of 1 clears it only if a read of ``STATUS`` has returned it as 1
-since the latest core reset. A clearing write that was open across a core reset, and is executed again after it,
-therefore leaves the new flag set.
+since the latest core reset. A read that a register-port reset dropped counts once the core has run it. A clearing
+write that was open across a core reset, and is executed again after it, therefore leaves the new flag set.
 
 Concurrent events
 -----------------
@@ -339,8 +343,9 @@ Concurrent events
    * - core-reset flag set and cleared in one cycle
      - cannot happen: no access runs while the core is in reset
    * - core reset in mid-access
-     - the access may already have run. After the reset it runs again if the request is still open, and is then
-       acknowledged
+     - the access may already have run. A write runs again after the reset if its request is still open when the
+       reset ends, and is then acknowledged. A read that the core had answered before the reset is acknowledged
+       with the word read before it, and any other read runs again after the reset
    * - register-port reset in mid-access
      - no acknowledge for that access. The core may still run it. The master repeats it after the reset
    * - core reset in mid-traffic
@@ -354,13 +359,20 @@ Resets
 Each reset pin is sampled by two flops of its own clock. Edge 1 below is the first rising edge of that clock at which
 the pin is sampled at its new level.
 
-- Entry: the domain is in reset from edge 2 after the pin falls. Until then it runs normally. From edge 2 the cluster
-  port takes nothing, ``clu_ready`` and ``dec_valid`` are low (core reset), and ``rp_ack`` is low (register-port
-  reset). Clusters that arrive while the core is in reset are dropped and not counted.
+- Entry: the domain is in reset from edge 2 after the pin falls. Until then it runs normally, but the core stops
+  seeing the register port's request as soon as ``rst_reg_n`` is low. From edge 2 the cluster port takes nothing,
+  ``clu_ready`` and ``dec_valid`` are low (core reset), and ``rp_ack`` is low (register-port reset). Clusters that
+  arrive while the core is in reset are dropped and not counted. Edge 2 still samples the inputs: a cluster sampled
+  there is lost uncounted, and a request sampled there starts an access that the reset drops before the core sees
+  it.
 - Release: the domain leaves reset at edge 2 after the pin rises. The first cycle that follows edge 2 is the first
   cycle of operation. For the core, a cluster with ``clu_valid`` high in that cycle is taken at edge 3, ``clu_ready``
   is high from edge 3, and a register access that is waiting runs. For the register port, ``rp_req`` high in that
   cycle is sampled at edge 3 and the access starts, unless the core is still completing an access that the reset
   dropped. The request then starts once the core has seen the dropped request fall, within the 12-cycle bound.
-- During a core reset the reg side keeps an open request, so the access runs after the core leaves reset. During a
-  register-port reset the core keeps running, and ``rp_ack`` is low until an access taken after the reset completes.
+- During a core reset the reg side keeps an open request, so the access runs after the core leaves reset, unless the
+  core had already answered it (section Concurrent events). During a register-port reset the core keeps running, and
+  ``rp_ack`` is low until an access taken after the reset completes.
+- At power-up every flop of the register port holds a random value until its domain's reset acts. The core sees no
+  request until the reg side's reset has ended, so the core runs no access that the master did not make, in any
+  release order.

@@ -223,7 +223,8 @@ Slot ``s`` of a cluster follows slot 0 by ``s`` cycles through cycles 6 to 15. T
 command in cycle 5. A cluster is admitted to the normalizer at the end of cycle 1 and occupies the lanes for
 ``SLOTS`` cycles, so the lanes take one cluster every 8 cycles. The latency from port register to decision register is
 ``18 + SLOTS`` cycles: 26 against the limit of 27 for 3 lanes (24 against 25 at 4 lanes, 23 against 24 at 5). Time
-spent behind an earlier cluster in the FIFO does not count.
+that a cluster spends in the FIFO, read-ahead included, while an earlier cluster holds the lanes does not count, so a
+cluster d cycles behind another leaves max(d, ``SLOTS``) cycles after it.
 
 The running minimum is a one-cycle loop: a 17-bit compare and select plus the hypothesis number, for each track. At
 slot 0 it loads the slot's result, and after that it replaces the kept value only on a strictly less residual.
@@ -300,11 +301,24 @@ acknowledge. Holding and staging registers have no reset, so a reset of one doma
 other side is sampling. All configuration registers live in the core domain. Because the template command carries its
 own lane and word, and staging has no reset, a command executed twice writes the same word with the same data.
 
+Two rules keep the handshake whole across resets and power-up.
+
+- The request flop has only the synchronous reset of the reg side, and powers up at random. Its level enters the
+  core's synchronizer through a gate that holds it low while ``rst_reg_n`` is low and while the reg side's
+  synchronized reset is asserted. The core therefore sees no request from the moment the pin falls until after the
+  edge at which the reset clears the flop, whatever the order in which the two pins are released.
+- A core reset does not clear the acknowledge, which falls only with its request. Once the core has raised it, the
+  reg side may hold it in its synchronizer and copy the read holding register at a later edge, so the core must not
+  run the access again and reload that register. A read answered before a core reset returns the word read before
+  it. A write whose request is still open when the reset ends is run once more, because the reset has undone it, and
+  the read holding register loads on reads only.
+
 Resets
 ------
 
 Each reset pin passes through two flops of its own clock before it reaches any logic, for assertion as well as
-release. Every flop in the block has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one.
+release. The one exception is the gate on the register port's request level (section Register port), which feeds the
+core's request synchronizer and so is sampled through two flops as well. Every flop in the block has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one.
 A reset that reached synchronous-reset logic or a clock-gate enable directly could switch some bits of a register and
 not others at the edge it arrives, for example the write enable of a template macro and not its address.
 
@@ -770,6 +784,6 @@ Verification
 - The self-checking testbench (``tb/``) is written from this plan, the interface specification and the model.
   Its workload run streams clusters faster than one per ``SLOTS`` cycles, in bursts within the 10-cycle limit, and prints
   ``FIGURE cycles_per_cluster`` (mean decision spacing while the FIFO is never empty) and ``FIGURE latency_cycles``
-  (the largest port-register-to-decision-register latency of a cluster that enters the port register when no earlier
-  cluster is in the port register, write stage, macros or read-ahead, with ``dec_ready`` held high).
+  (the largest port-register-to-decision-register latency of a cluster that waits for no earlier cluster, with
+  ``dec_ready`` held high).
 - Sign-off is the installed ``signoff`` command with ``signoff/pi0_rejector.toml``.

@@ -79,13 +79,16 @@ Checks in every run
 - ``dec_valid`` and ``dec_data`` hold while ``dec_ready`` is low, and ``dec_valid`` is low with no cluster in the
   block.
 - ``clu_ready`` is high while fewer than 252 clusters are between the ports.
-- ``rp_ack`` is high for one cycle, only for an open access, within 8 cycles on an idle port and 12 after another
-  access or a release (with ``clk_reg`` at 10 ns). ``rp_rdata`` is 0 with a write's acknowledge, holds between
-  acknowledges and is 0 after ``rst_reg_n``.
+- ``rp_ack`` is high for one cycle, only for an open access, within the bound of the interface specification
+  (section Register port) with ``clk_reg`` at 10 ns. The bench allows 12 cycles to every access that starts within
+  12 cycles of the previous acknowledge or 14 of a register-port release, and 8 to the rest. ``rp_rdata`` is 0 with a
+  write's acknowledge, holds between acknowledges and is 0 after ``rst_reg_n``.
 - From edge 2 after ``rst_core_n`` falls, ``clu_ready`` and ``dec_valid`` are low and no cluster is taken. After the
   release, ``dec_valid`` is low in the first cycle of operation and ``clu_ready`` is high from edge 3. ``dec_data``
   is 0 from edge 3 until the first decision word.
 - From edge 2 after ``rst_reg_n`` falls, ``rp_ack`` stays low until an access taken after the release completes.
+- The design's own assertions, switched on once both resets of the start have acted. Among them, ``reg_port`` checks
+  that ``read_hold_q`` holds at the ``clk_reg`` edge at which the reg side copies it and at the edge after it.
 - Counters are read against the bench's own counts whenever the block is empty.
 
 Runs
@@ -163,14 +166,19 @@ Runs
      - DR-1, DR-13, DR-14, DR-15
    * - ``reset_core``
      - 10 ns
-     - Core reset in mid-traffic with a word held at the pin fall, a cluster and a waiting ratio write in the first
-       cycle of operation. Template commits and fetches open across a core reset at six delays, then every loaded
-       word read back. Clearing writes of the flag open across a core reset. Threshold writes open across a core
-       reset. Core reset while idle, then defaults read.
+     - Power-up with both pins released together after 2 ``clk_reg`` cycles, then every register with a reset value
+       read before any other access. Core reset in mid-traffic with a word held at the pin fall, a cluster and a
+       waiting ratio write in the first cycle of operation. Template commits and fetches open across a core reset at
+       six delays, then every loaded word read back. Clearing writes of the flag open across a core reset. Threshold
+       writes open across a core reset. A read of ``RATIO`` with a core reset falling in each of 48 core cycles from
+       its request, which must return the ratio written before the reset or the default read again after it, and
+       both must occur. Core reset while idle, then defaults read.
      - DR-6, DR-7, DR-16, DR-17
    * - ``reset_reg``
      - 10 ns
-     - Register-port reset inside ratio writes, template commits and reads. The first access after the release goes
+     - Power-up with ``rst_core_n`` released after 3 core cycles and ``rst_reg_n`` after 6 ``clk_reg`` cycles, then
+       every register with a reset value read before any other access. Register-port reset inside ratio writes,
+       template commits and reads. The first access after the release goes
        out in the first cycle of operation, within 12 cycles, and is either the repeat or a read of ``PARAMS``
        ahead of it. Register-port resets during a stream, which must not disturb it.
      - DR-7
@@ -246,9 +254,9 @@ The workload run prints the figures that the goals take.
   so such a stretch always has a cluster in the FIFO. ``steady_start_ns`` and ``steady_end_ns`` give its first and
   last word.
 - ``latency_cycles``: the largest number of cycles from the cycle a cluster sits in the port register (the cycle
-  after its ``clu_valid``) to the first cycle its word is in the decision port register. It is taken over clusters
-  that enter an empty block, and over clusters sent 8 or more cycles after such a cluster (the lanes take one
-  cluster every ``SLOTS`` cycles), with ``dec_ready`` high.
+  after its ``clu_valid``) to the first cycle its word is in the decision port register, over clusters that wait for
+  no earlier cluster, with ``dec_ready`` high. These are the clusters that enter an empty block and those sent
+  ``SLOTS`` or more cycles after such a cluster, since the lanes take one cluster every ``SLOTS`` cycles.
 
 The idle run prints ``idle_start_ns`` and ``idle_end_ns`` around its idle window.
 
@@ -261,6 +269,19 @@ bench fault, not a design fault: the fetches across a core reset in ``long_burst
 command had written, and the bench expected the contents that its own model held for them. In an RTL run the two
 agreed only because Verilator starts both at zero. Each of those fetches now follows a commit of a random word to the
 same address.
+
+Power-up from random flops
+--------------------------
+
+An RTL run starts from zeros, where the register port's request flop is low. ``scripts/targets/power_up.py`` builds
+the bench with Verilator as the sign-off does and runs ``reset_reg`` and ``reset_core``, whose starts release the
+pins in the other two orders, from all ones and from random flops, memories and bench variables
+(``+verilator+rand+reset+2``) with seeds 1 to 300. ``make targets`` runs it, and CI runs seeds 1 to 100. A fault
+of this kind shows only where a start leaves the request high, the holding registers on a write and the address on
+a writable register, so each seed catches it rarely. With the request level ungated, seeds 44, 280, 356 and 400 of
+the first 400 fail ``reset_reg`` (a bin edge, ``CTRL`` or ``RATIO`` away from its reset value), and the unit test
+(``scripts/targets/test_power_up.py``) checks that seeds 1 to 50 fail. With the acknowledge cleared by a core reset,
+every start fails ``reset_core`` on the assertion on ``read_hold_q``.
 
 Scan chains are checked by ``scripts/targets/scan_shift.py`` on a netlist written by the flow. It traces the 16 chains
 from ``scan_in`` to ``scan_out`` through the scan flops, buffers, inverters and the lockup latch, builds the netlist
@@ -332,6 +353,8 @@ Limits of the bench
 - A register access acknowledged one core cycle late is not detected, because the acknowledge bound has several
   ``clk_reg`` cycles of margin. A template command acknowledged before it has run is caught by the core resets
   during commits of ``long_burst``.
+- The ports do not show the core cycle in which a read is taken, only that its word lies between the request and the
+  acknowledge.
 
 Mutants that no run catches
 ---------------------------

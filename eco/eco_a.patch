@@ -14,8 +14,8 @@ diff -ruN --no-dereference a/doc/plan.rst b/doc/plan.rst
  - The flag is ``256 * R1 > k * R2``, with ``k`` an unsigned 8.8 ratio.
  - Decision word: ``[31]`` pi0 flag, ``[30:19]`` bunch-crossing ID, ``[18:11]`` seed address, ``[10:9]`` axis of the
    best two-photon hypothesis, ``[8:6]`` its separation code, ``[5:2]`` energy bin, ``[1:0]`` position class.
-@@ -226,7 +228,10 @@
- spent behind an earlier cluster in the FIFO does not count.
+@@ -227,7 +229,10 @@
+ cluster d cycles behind another leaves max(d, ``SLOTS``) cycles after it.
  
  The running minimum is a one-cycle loop: a 17-bit compare and select plus the hypothesis number, for each track. At
 -slot 0 it loads the slot's result, and after that it replaces the kept value only on a strictly less residual.
@@ -38,7 +38,7 @@ diff -ruN --no-dereference a/doc/verification.rst b/doc/verification.rst
  - Configuration writes and template commits are numbered changes. A word may match any version from the last change
    acknowledged before its cluster was sent up to the newest one, and never a version older than the one the previous
    word matched. A cluster sent after an acknowledge must therefore use the new value, and the stream switches from
-@@ -156,7 +156,7 @@
+@@ -159,7 +159,7 @@
       - 3.137 ns
       - The ties set: equal residuals within and across slots, and ``256 * R1 == k * R2`` not flagged. Copies of its
         clusters with the side sums of one axis differing by -1, 0 or 1 (the window is turned only when the
@@ -47,7 +47,7 @@ diff -ruN --no-dereference a/doc/verification.rst b/doc/verification.rst
       - DR-5
     * - ``physics_edges``
       - 3.137 ns
-@@ -185,6 +185,42 @@
+@@ -193,6 +193,42 @@
         the idle block.
       - DR-6
  
@@ -90,7 +90,7 @@ diff -ruN --no-dereference a/doc/verification.rst b/doc/verification.rst
  Review findings and new cases
  -----------------------------
  
-@@ -347,6 +383,8 @@
+@@ -368,6 +404,8 @@
    looks the same as one that acts a cycle later, so the run checks only that ``COUNT_DROP`` after a clear during
    drops lies between the drops after the acknowledge and those after the request.
  - Scan ports are held at 0 and ``scan_out`` is not checked.
@@ -141,7 +141,7 @@ diff -ruN --no-dereference a/model/generate.py b/model/generate.py
  from .arithmetic import Cluster, Config, Template
  from .shower import shower
  from .words import CLUSTER_BITS, DECISION_BITS, LINE_BITS, hex_line, memory_line, pack_cluster, pack_template
-@@ -52,7 +52,7 @@
+@@ -53,7 +53,7 @@
      def group(self, energies):
          return clusters.group_of(energies, self.config)
  
@@ -150,7 +150,7 @@ diff -ruN --no-dereference a/model/generate.py b/model/generate.py
          lookup = template_lookup(self.templates, lanes)
          return arithmetic.decide(Cluster(tuple(energies)), lookup, self.config, lanes, tie_rule, flips)
  
-@@ -876,7 +876,7 @@
+@@ -877,7 +877,7 @@
      parser = argparse.ArgumentParser(description="Write the test vector sets.")
      parser.add_argument("--out", required=True, type=pathlib.Path)
      parser.add_argument("--lanes", type=int, default=3)
@@ -242,7 +242,7 @@ diff -ruN --no-dereference a/rtl/residual_compare.sv b/rtl/residual_compare.sv
 diff -ruN --no-dereference a/tb/pi0_rejector_bench_pkg.sv b/tb/pi0_rejector_bench_pkg.sv
 --- a/tb/pi0_rejector_bench_pkg.sv
 +++ b/tb/pi0_rejector_bench_pkg.sv
-@@ -446,12 +446,14 @@
+@@ -472,12 +472,14 @@
          product = (correlation * correlation) >> 11;
          scaled = (product * longint'(words[hyp][127:112])) >> 15;
          residual = (squares > scaled) ? ((longint'(squares) - scaled) >> residual_shift) : 0;
@@ -261,7 +261,7 @@ diff -ruN --no-dereference a/tb/pi0_rejector_bench_pkg.sv b/tb/pi0_rejector_benc
 diff -ruN --no-dereference a/tb/pi0_rejector_runs.svh b/tb/pi0_rejector_runs.svh
 --- a/tb/pi0_rejector_runs.svh
 +++ b/tb/pi0_rejector_runs.svh
-@@ -683,6 +683,7 @@
+@@ -766,6 +766,7 @@
    orientation_ties();
    run_vector_set("rounding");
    run_vector_set("sides");
@@ -431,7 +431,7 @@ diff -ruN --no-dereference a/tb/pi0_rejector_separation_ties.svh b/tb/pi0_reject
 diff -ruN --no-dereference a/tb/pi0_rejector_tb.sv b/tb/pi0_rejector_tb.sv
 --- a/tb/pi0_rejector_tb.sv
 +++ b/tb/pi0_rejector_tb.sv
-@@ -598,6 +598,7 @@
+@@ -652,6 +652,7 @@
      reg_block_until = bench.reg_cycle + 2;
    endtask
  

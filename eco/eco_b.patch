@@ -45,7 +45,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
    when nothing leaves the FIFO in the meantime.
  - Clusters leave the block in the order they were taken. One decision word leaves for every cluster taken.
  
-@@ -226,11 +226,11 @@
+@@ -230,11 +230,11 @@
         counters, and ``[1]`` reads 0
     * - 0x01
       - ``STATUS``
@@ -60,9 +60,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x02
       - ``RATIO``
       - ``[15:0]``
-@@ -310,6 +310,14 @@
- since the latest core reset. A clearing write that was open across a core reset, and is executed again after it,
- therefore leaves the new flag set.
+@@ -314,6 +314,14 @@
+ since the latest core reset. A read that a register-port reset dropped counts once the core has run it. A clearing
+ write that was open across a core reset, and is executed again after it, therefore leaves the new flag set.
  
 +High-water flag
 +~~~~~~~~~~~~~~~
@@ -75,7 +75,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Concurrent events
  -----------------
  
-@@ -338,6 +346,11 @@
+@@ -342,6 +350,11 @@
       - the counter reads 1 after the cycle (the clear acts first, then the event counts)
     * - core-reset flag set and cleared in one cycle
       - cannot happen: no access runs while the core is in reset
@@ -85,12 +85,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +   * - clearing write of the high-water flag executed twice (open across a register-port reset)
 +     - each execution clears the flag, so a fall of ``clu_ready`` between the two is not kept
     * - core reset in mid-access
-      - the access may already have run. After the reset it runs again if the request is still open, and is then
-        acknowledged
+      - the access may already have run. A write runs again after the reset if its request is still open when the
+        reset ends, and is then acknowledged. A read that the core had answered before the reset is acknowledged
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -262,10 +262,12 @@
+@@ -264,10 +264,12 @@
  - The free count is kept at the handshake: the port register, the write stage and the stored words all count as used,
    and a transfer on the pins counts in the cycle in which it happens. A cluster that reaches the read-ahead, through the
    bypass or from a read, frees its entry. There are 256 entries.
@@ -106,7 +106,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Admission, credits and the decision queue
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -308,9 +310,9 @@
+@@ -323,9 +325,9 @@
  not others at the edge it arrives, for example the write enable of a template macro and not its address.
  
  - ``rst_core_n`` alone: the core domain returns to its reset state. Stored clusters, clusters in flight and queued
@@ -119,7 +119,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  - ``rst_reg_n`` alone: the reg side returns to its reset state and drops an open access without acknowledging it.
    The core keeps running, and may still execute the dropped access.
  
-@@ -359,7 +361,7 @@
+@@ -374,7 +376,7 @@
     * - always
       - ``u_gate_always``
       - synchronizers, handshake with the core copy of the request and the read-data holding register, ready, FIFO
@@ -128,7 +128,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
       - functionally always (the inverted ``scan_en``)
     * - register port
       - ``u_gate_reg_port``
-@@ -370,6 +372,11 @@
+@@ -385,6 +387,11 @@
    treats an integrated clock gate with its enable tied high as a stopped clock.
  - The reset term lets the synchronous reset reach every flop of an idle block. The port gate opens on ``clu_valid``,
    so the first cluster after idle is captured.
@@ -168,10 +168,10 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
    block.
 -- ``clu_ready`` is high while fewer than 252 clusters are between the ports.
 +- ``clu_ready`` is high while fewer than 250 clusters are between the ports.
- - ``rp_ack`` is high for one cycle, only for an open access, within 8 cycles on an idle port and 12 after another
-   access or a release (with ``clk_reg`` at 10 ns). ``rp_rdata`` is 0 with a write's acknowledge, holds between
-   acknowledges and is 0 after ``rst_reg_n``.
-@@ -120,12 +121,16 @@
+ - ``rp_ack`` is high for one cycle, only for an open access, within the bound of the interface specification
+   (section Register port) with ``clk_reg`` at 10 ns. The bench allows 12 cycles to every access that starts within
+   12 cycles of the previous acknowledge or 14 of a register-port release, and 8 to the rest. ``rp_rdata`` is 0 with a
+@@ -123,12 +124,16 @@
         the pin low for 5 cycles and for 1, each command checked by a fetch or a staging read.
       - DR-3, DR-7, DR-11
     * - ``turnaround``
@@ -194,7 +194,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
     * - ``dec_backpressure``
       - 3.137 ns
       - ``dec_ready`` low for stretches of 40 to 100 cycles and at random, then for 450 cycles under a dense stream
-@@ -218,8 +223,8 @@
+@@ -226,8 +231,8 @@
       - long bursts
       - ``long_burst``, steady stream of ``burst_empty``, ``cycles_per_cluster`` of ``workload``
     * - DR-12
@@ -205,7 +205,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
     * - DR-13
       - norm scaling
       - ``physics_edges``, ``workload``
-@@ -252,6 +257,20 @@
+@@ -260,6 +265,20 @@
  
  The idle run prints ``idle_start_ns`` and ``idle_end_ns`` around its idle window.
  
@@ -226,7 +226,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  Netlist simulation
  ------------------
  
-@@ -329,6 +348,8 @@
+@@ -350,6 +369,8 @@
    drops lies between the drops after the acknowledge and those after the request.
  - Scan ports are held at 0 and ``scan_out`` is not checked.
  - The 4- and 5-lane builds are not simulated. The bench reads ``PARAMS`` and expects 3 lanes.
@@ -312,7 +312,7 @@ diff -ruN a/rtl/pi0_rejector.sv b/rtl/pi0_rejector.sv
    );
  
    assign clu_ready = clu_ready_q & ~core_reset;
-@@ -211,11 +215,13 @@
+@@ -212,11 +216,13 @@
      .tpl_read_data     (tpl_read_data),
      .fifo_level        (fifo_level),
      .fifo_busy         (fifo_busy),
@@ -374,7 +374,7 @@ diff -ruN a/tb/pi0_rejector_bench_pkg.sv b/tb/pi0_rejector_bench_pkg.sv
    localparam int READ_AHEAD = 2;
    localparam int CREDITS = 5;
    localparam int LATENCY_LIMIT = 19 + SLOTS;   // 25 at 6 slots, one cycle per slot more or less
-@@ -31,6 +31,7 @@
+@@ -41,6 +41,7 @@
    localparam logic [31:0] PARAMS_VALUE = 32'(SLOTS * 16 + LANES);
    localparam logic [31:0] STATUS_FLAG = 32'h400;
    localparam logic [31:0] STATUS_BUSY = 32'h200;
@@ -632,7 +632,7 @@ diff -ruN a/tb/pi0_rejector_high_water.svh b/tb/pi0_rejector_high_water.svh
 diff -ruN a/tb/pi0_rejector_runs.svh b/tb/pi0_rejector_runs.svh
 --- a/tb/pi0_rejector_runs.svh
 +++ b/tb/pi0_rejector_runs.svh
-@@ -256,21 +256,23 @@
+@@ -325,21 +325,23 @@
    if (bench.count_in != FIFO_ENTRIES + READ_AHEAD)
      bench.fail($sformatf("bench: %0d clusters sent into a full block, expected %0d", bench.count_in,
                           FIFO_ENTRIES + READ_AHEAD));
@@ -659,7 +659,7 @@ diff -ruN a/tb/pi0_rejector_runs.svh b/tb/pi0_rejector_runs.svh
      drops_before = bench.count_drop;
      for (int i = 0; i < 100; i++)
        bench.queue_cluster(bench.pool_cluster(), 0, 0);
-@@ -278,7 +280,8 @@
+@@ -347,7 +349,8 @@
      bench.source_queue.delete();
      if (bench.count_drop - drops_before != ((turnaround > TURNAROUND) ? 1 : 0))
        bench.fail($sformatf("bench: turnaround %0d gave %0d drops", turnaround, bench.count_drop - drops_before));
@@ -669,7 +669,7 @@ diff -ruN a/tb/pi0_rejector_runs.svh b/tb/pi0_rejector_runs.svh
      bench.op_counters($sformatf("turnaround %0d", turnaround));
      reg_run();
    end
-@@ -288,11 +291,12 @@
+@@ -357,11 +360,12 @@
    reg_run();
    drain(20000);
    bench.op_counters("turnaround, drained");
@@ -686,7 +686,7 @@ diff -ruN a/tb/pi0_rejector_runs.svh b/tb/pi0_rejector_runs.svh
 diff -ruN a/tb/pi0_rejector_tb.sv b/tb/pi0_rejector_tb.sv
 --- a/tb/pi0_rejector_tb.sv
 +++ b/tb/pi0_rejector_tb.sv
-@@ -599,6 +599,7 @@
+@@ -653,6 +653,7 @@
    endtask
  
    `include "pi0_rejector_runs.svh"

@@ -29,6 +29,12 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken by a two-flop synchronizer of its own clock for assertion and release"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reg_reset_sync.u_sync.data_out"]
+modes = ["func"]
+reason = "the reg side's synchronized reset also holds the request level low, into the core's request synchronizer"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]

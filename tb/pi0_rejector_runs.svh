@@ -5,6 +5,7 @@
 localparam real REG_NS = 10.0;
 localparam real REG_FAST_NS = 3.137;
 localparam int CORE_RESET_DELAYS = 24;
+localparam int READ_RESET_CYCLES = 48;
 
 task automatic wait_until_ready_low(input int cycles, input int max_cycles);
   longint start;
@@ -41,6 +42,17 @@ endtask
 task automatic wait_access_open(input logic [7:0] addr);
   while (!(reg_active && rp_addr == addr))
     @(reg_tick);
+endtask
+
+// Every register with a reset value, read before any other access.
+task automatic check_reset_values(input string what);
+  bench.op_expect(ADDR_CTRL, 32'h1, {what, ", CTRL"});
+  bench.op_expect(ADDR_STATUS, STATUS_FLAG, {what, ", STATUS"});
+  bench.op_config(what);
+  bench.op_expect(ADDR_PARAMS, PARAMS_VALUE, {what, ", PARAMS"});
+  bench.op_expect(ADDR_TPL_CMD, 32'h0, {what, ", TPL_CMD"});
+  bench.op_counters(what);
+  reg_run();
 endtask
 
 task automatic wait_sink_idle();
@@ -828,7 +840,12 @@ task automatic run_reset_core();
   int word;
   int index;
   logic [191:0] data;
-  start_run(REG_NS, 3.0e6);
+  logic [31:0] written;
+  logic [31:0] value;
+  int before_reset;
+  int after_reset;
+  start_power_up(REG_NS, 3.0e6, 0);
+  check_reset_values("power-up with both pins released together");
   prepare("workload", 1);
   turnaround = -1;
 
@@ -934,6 +951,38 @@ task automatic run_reset_core();
   bench.op_expect(ADDR_STATUS, STATUS_FLAG, "flag after the threshold writes");
   reg_run();
 
+  // CORE RESET ACROSS A READ'S ACKNOWLEDGE
+  // The reset falls in each core cycle from the request to beyond the acknowledge. The read returns the ratio
+  // written before the reset or its default, read again after it. reg_port asserts that read_hold_q holds while
+  // the reg side copies it.
+  before_reset = 0;
+  after_reset = 0;
+  for (int k = 0; k < READ_RESET_CYCLES; k++) begin
+    written = 32'h1000 + 32'(k * 37);
+    bench.op_cfg_write(0, written, 0);
+    reg_run();
+    bench.op_read(ADDR_RATIO);
+    fork
+      reg_run();
+      core_reset_during_access(ADDR_RATIO, k);
+    join
+    bench.rebase();
+    value = bench.read_value();
+    if (value === written)
+      before_reset++;
+    else if (value === bench.cfg_default(0))
+      after_reset++;
+    else
+      bench.fail($sformatf("read of RATIO across a core reset %0d cycles in returned %h, not %h or %h", k, value,
+                           written, bench.cfg_default(0)));
+  end
+  $display("core reset across a read: %0d returned the word before the reset, %0d the word after it", before_reset,
+           after_reset);
+  if (before_reset == 0 || after_reset == 0)
+    bench.fail("bench: the core resets did not reach both sides of the read's acknowledge");
+  bench.op_expect(ADDR_STATUS, STATUS_FLAG, "flag after the resets across a read");
+  reg_run();
+
   // CORE RESET WHILE IDLE
   bench.op_load_config();
   reg_run();
@@ -990,7 +1039,8 @@ task automatic run_reset_reg();
   int lane;
   int word;
   logic [191:0] data;
-  start_run(REG_NS, 3.0e6);
+  start_power_up(REG_NS, 3.0e6, 1);
+  check_reset_values("power-up with the core pin released first");
   prepare("workload", 1);
 
   // MID-ACCESS

@@ -562,7 +562,8 @@ module pi0_rejector_tb;
     join_none
   endtask
 
-  task automatic start_run(input real reg_period, input real watchdog);
+  // Both pins low from time 0, with the clocks running.
+  task automatic begin_power_up(input real reg_period, input real watchdog);
     reg_period_ns = reg_period;
     watchdog_ns = watchdog;
     reg_check_bound = reg_period >= 9.99 && reg_period <= 10.01;
@@ -571,6 +572,10 @@ module pi0_rejector_tb;
     core_fall_cycle = 0;
     reg_fall_cycle = 0;
     start_clocks();
+  endtask
+
+  task automatic start_run(input real reg_period, input real watchdog);
+    begin_power_up(reg_period, watchdog);
     wait_reg(6);
     while (bench.core_cycle < 24)
       wait_core(1);
@@ -584,6 +589,34 @@ module pi0_rejector_tb;
     core_rise_cycle = bench.core_cycle;
     core_monitor_on = 1;
     wait_core(4);
+    $asserton;
+  endtask
+
+  // Power-up in the other orders that the integration notes allow: the core pin released after 3 core cycles and
+  // the reg pin after 6 reg cycles, or both pins released together after 2 reg cycles.
+  task automatic start_power_up(input real reg_period, input real watchdog, input bit core_first);
+    begin_power_up(reg_period, watchdog);
+    if (core_first) begin
+      wait_core(3);
+      rst_core_n = 1;
+      core_rise_cycle = bench.core_cycle;
+      core_monitor_on = 1;
+      while (bench.reg_cycle < 6)
+        @(reg_tick);
+      rst_reg_n = 1;
+    end else begin
+      wait_reg(2);
+      rst_reg_n = 1;
+      rst_core_n = 1;
+      core_rise_cycle = bench.core_cycle;
+      core_monitor_on = 1;
+    end
+    reg_rise_cycle = bench.reg_cycle;
+    reg_block_until = bench.reg_cycle + 2;
+    reg_monitor_on = 1;
+    wait_core(4);
+    wait_reg(2);
+    $asserton;
   endtask
 
   // Drives rst_core_n low in the current core cycle, so edge 1 follows, and releases it after low_cycles.
@@ -624,6 +657,8 @@ module pi0_rejector_tb;
   // MAIN
   initial begin : main
     string test_name;
+    // The design's assertions hold once each domain has been reset, and a run may start from random flops.
+    $assertoff;
     clk_core = 0;
     clk_reg = 0;
     rst_core_n = 0;

@@ -93,11 +93,11 @@ def models(work, top):
     return [ram, CLOCK_GATES, probe]
 
 
-def build(work, sources, includes, defines):
-    binary = work / "obj" / "gating"
+def build(work, sources, includes, defines, top=TOP, output="gating"):
+    binary = work / "obj" / output
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j",
-               str(THREADS), "--Mdir", str(work / "obj"), "--top-module", TOP, "-o", "gating"]
+               str(THREADS), "--Mdir", str(work / "obj"), "--top-module", top, "-o", output]
     command += [f"-I{path}" for path in includes]
     command += [f"-D{define}" for define in defines]
     command += [str(path) for path in sources]
@@ -124,6 +124,35 @@ def build(work, sources, includes, defines):
     return binary
 
 
+# DESIGN
+def read_design(name, overrides, fail):
+    """The RTL, with overrides in place, and the bench of a design description named from the checkout's root."""
+    try:
+        design = json.loads((ROOT / name).read_text())
+        description = {
+            "top": design["top"],
+            "bench_top": design["bench"]["top"],
+            "files": [ROOT / path for path in design["files"]],
+            "defines": [f"{key}={value}" for key, value in design.get("defines", {}).items()],
+            "bench_files": [ROOT / path for path in design["bench"]["files"]],
+            "includes": [ROOT / path for path in design.get("inc", []) + design["bench"]["inc"]],
+            "runs": {" ".join(entry.split()).replace(" +", ",").lstrip("+"): entry.split()
+                     for entry in design["bench"]["plusargs"]},
+            "period_ns": design["clocks"][0]["period_ns"],
+        }
+    except (OSError, KeyError, IndexError, AttributeError, TypeError, ValueError) as error:
+        fail(f"cannot read {name}: {error}")
+    replaced = {pathlib.Path(path).name: pathlib.Path(path).resolve() for path in overrides}
+    unmatched = set(replaced) - {path.name for path in description["files"]}
+    if unmatched:
+        fail(f"override names no RTL file: {', '.join(sorted(unmatched))}")
+    description["rtl"] = [replaced.get(path.name, path) for path in description["files"]]
+    for path in description["rtl"] + description["bench_files"]:
+        if not path.is_file():
+            fail(f"missing source {path}")
+    return description
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default=str(ROOT / "build/targets/clock_gating"))
@@ -137,26 +166,12 @@ def main():
     work = pathlib.Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    try:
-        design = json.loads((ROOT / arguments.design).read_text())
-        top = design["top"]
-        files = [ROOT / name for name in design["files"]]
-        defines = [f"{name}={value}" for name, value in design.get("defines", {}).items()]
-        bench = design["bench"]
-        bench_files = [ROOT / name for name in bench["files"]]
-        includes = [ROOT / name for name in design.get("inc", []) + bench["inc"]]
-        runs = {" ".join(entry.split()).replace(" +", ",").lstrip("+"): entry.split() for entry in bench["plusargs"]}
-        period_ns = design["clocks"][0]["period_ns"]
-    except (OSError, KeyError, IndexError, AttributeError, TypeError, ValueError) as error:
-        fail(f"cannot read {arguments.design}: {error}")
-    overrides = {pathlib.Path(path).name: pathlib.Path(path).resolve() for path in arguments.override}
-    unmatched = set(overrides) - {path.name for path in files}
-    if unmatched:
-        fail(f"override names no RTL file: {', '.join(sorted(unmatched))}")
-    rtl = [overrides.get(path.name, path) for path in files]
-    for path in rtl + bench_files + [MONITOR]:
-        if not path.is_file():
-            fail(f"missing source {path}")
+    description = read_design(arguments.design, arguments.override, fail)
+    top, rtl, bench_files = description["top"], description["rtl"], description["bench_files"]
+    includes, defines, runs = description["includes"], description["defines"], description["runs"]
+    period_ns = description["period_ns"]
+    if not MONITOR.is_file():
+        fail(f"missing source {MONITOR}")
     chosen, unknown = [], []
     for name in arguments.run or list(runs):
         matches = [run for run in runs if run == name or run.startswith(name + ",")]
