@@ -176,8 +176,8 @@ module reg_port (
   // read_hold_q holds at the copying edge and at the edge after it, when the
   // request has fallen.
   always_ff @(posedge clk_reg_port) begin
-    if (!reg_reset && ($past(end_access) || end_access)) begin
-      assert (read_hold_q == $past(read_hold_q));
+    if (!reg_reset) begin
+      assert (!(end_access || $past(end_access)) || read_hold_q == $past(read_hold_q));
     end
   end
 
