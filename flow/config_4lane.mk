@@ -38,5 +38,13 @@ export PDN_RAIL_END_STRIPES = 1
 # hold margin of its own. In run 18 such hops lost at most 12.4 ps of hold at FF from global route to extraction,
 # against 17.5 ps on the input port paths and 17.4 ps on hops between gates, which keep HOLD_SLACK_MARGIN.
 export SCAN_HOLD_MARGIN = 14
+
+# CLOCK TREE
+# The tree builder's branch buffers that fall on the FIFO slices 3 and 4 were moved up to 36 um away, and one branch
+# of the FIFO's tree reached its top-left registers 52 ps after the rest: register skew 86 ps at SS after the tree.
+# Without obstruction awareness the buffers are placed on the tree's own points and the cells legalized beside the
+# macros. Each macro clock copy is an ICGx8DC (flow/cts_gates.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_scan_hops.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_scan_hold.tcl

@@ -54,7 +54,16 @@ foreach inst [$block getInsts] {
   dict lappend macro_pins $net $clock_pin
 }
 
-set macro_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+# MACRO_CLOCK_GATE (the four-lane derivative) names a stronger copy. There a lane's three macros spread over 50 um,
+# and ICGx4 took 37 ps at FF to drive the wire, so the macros led their registers by only 20 to 29 ps.
+set macro_gate_name ICGx4_ASAP7_75t_R
+if {[info exists ::env(MACRO_CLOCK_GATE)] && $::env(MACRO_CLOCK_GATE) ne ""} {
+  set macro_gate_name $::env(MACRO_CLOCK_GATE)
+}
+set macro_gate [[ord::get_db] findMaster $macro_gate_name]
+if {$macro_gate eq "NULL"} {
+  utl::error FLW 939 "no clock gate cell $macro_gate_name"
+}
 dict for {net pins} $macro_pins {
   set gate [[$net getFirstOutput] getInst]
   set copy [odb::dbInst_create $block $macro_gate "[$gate getName]_macro"]
