@@ -243,6 +243,9 @@ ECO_ROUTE_ITERATIONS ?= 12
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(BLOCK)/$(ECO_VARIANT)
 ECO_INPUTS = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
+ECO_LOGS = $(FLOW_DIR)/logs/asap7/$(BLOCK)/$(ECO_VARIANT)
+# A pin without access point stops the route, and the stage runs again with the nets it lists (FLW-0938).
+ECO_RELEASE = $(FLOW_DIR)/objects/asap7/$(BLOCK)/$(ECO_VARIANT)/eco_route_release.txt
 
 # The stage is redone only when the content of its inputs changes: their digest, with the scripts and settings of the
 # stage, is kept beside the results, and a later call with the same digest keeps them as they are.
@@ -269,9 +272,19 @@ eco-timing-run:
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(RESULTS)/,$(ECO_INPUTS)) $(ECO_RESULTS)/
-	flock $(ROUTE_LOCK) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
-		ECO_ROUTE_MARKERS=$$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) \
-		DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS)
+	rm -f $(ECO_RELEASE)
+	mkdir -p $(dir $(ECO_RELEASE))
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+		if flock $(ROUTE_LOCK) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
+			ECO_ROUTE_MARKERS=$$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) \
+			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) ECO_RELEASE_FILE=$(abspath $(ECO_RELEASE)); then \
+			echo "eco-timing: routed at attempt $$attempt"; break; \
+		fi; \
+		cp $(ECO_LOGS)/6_0_eco_timing.log $(ECO_LOGS)/6_0_eco_timing_attempt$$attempt.log; \
+		grep -q 'FLW-0938' $(ECO_LOGS)/6_0_eco_timing.log || exit 1; \
+		echo "eco-timing: attempt $$attempt stopped at FLW-0938, the guard routes again"; \
+		test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-timing: no route in $$attempt attempts"; exit 1; }; \
+	done
 	if test -e $(ECO_RESULTS)/eco_unchanged; then \
 		cp $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(ECO_RESULTS)/; \
 	else \

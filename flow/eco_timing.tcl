@@ -137,6 +137,25 @@ foreach name [dict keys $touched] {
   }
   dict set reroute $name 1
 }
+# A pin without access point stops the router (DRT-1231), on a net that the ECO did not touch. The route stage then
+# lists the nets in ECO_RELEASE_FILE and make runs the ECO again, and they lose their wires here with the touched nets
+# (flow/eco_detailed_route.tcl).
+if {[info exists ::env(ECO_RELEASE_FILE)] && [file exists $::env(ECO_RELEASE_FILE)]} {
+  set file [open $::env(ECO_RELEASE_FILE)]
+  set released [lsort -unique [lsearch -all -inline -not [split [read $file] "\n"] ""]]
+  close $file
+  foreach name $released {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 907 "$name, listed to be routed again, is not a net of the block"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set reroute $name 1
+  }
+  utl::info FLW 908 "[llength $released] nets of earlier attempts routed again with the touched nets"
+}
 utl::info FLW 953 "$added cells added, $hold_cells of them hold buffers, $resized resized, $removed removed"
 utl::info FLW 954 "[dict size $reroute] nets to route"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
