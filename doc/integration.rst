@@ -7,11 +7,11 @@ clocks (``clk_core`` at 943 ps, ``clk_reg`` at 10 ns, asynchronous to each other
 the block. The supply pins are the block's M9 straps, which the chip feeds from its flip-chip bumps. The ports and
 registers are specified in the interface specification, and the floorplan, grid and clocking in the design plan.
 
-The layout figures below come from run 09, the signed-off base (section Sign-off state), which carries neither change
-of the ECO revision. The tables of pins, supply pins, feed points and clock arrivals are generated from a run's final
-database, clock reports and feed points, and every table names its run::
+The layout figures below come from run 23, the signed-off base of release 1.3 (section Sign-off state), which
+carries neither change of the ECO revision. The tables of pins, supply pins, feed points and clock arrivals are
+generated from a run's final database, clock reports and feed points, and every table names its run::
 
-    openroad -python -no_init -no_splash -exit scripts/integration_tables.py RESULTS REPORTS --run "run 09" \
+    openroad -python -no_init -no_splash -exit scripts/integration_tables.py RESULTS REPORTS --run "run 23" \
         --sources FEED_POINTS.toml
 
 ``RESULTS`` holds ``6_final.odb``, and ``REPORTS`` holds ``final_skew_slow.txt`` and ``final_skew_fast.txt`` from
@@ -64,7 +64,7 @@ an unmatched name and a missing clock.
 
 Note that OpenSTA passes no clock edge through a clock gate whose ``ENA`` or ``SE`` is held at 1. Read that way, the
 ``func`` file leaves the 201 register clock pins behind the two always-enabled gates untimed, and the ``shift`` file
-leaves all 6,600 untimed. A chip-level run must therefore be checked for untimed registers of the block in both
+leaves all 6,601 untimed. A chip-level run must therefore be checked for untimed registers of the block in both
 modes.
 
 Because the abstract blocks every routing layer over the block, the chip routes around it and reaches each pin
@@ -106,7 +106,7 @@ The drop analysis assumes the chip's bump plan over the block.
 - ``scripts/power_sources.py`` derives these points from a placed database and writes them into
   ``signoff/pi0_rejector.sources.toml``, which the sign-off reads.
 
-The sign-off run on run 09 was fed at these points, each on a strap of its rail:
+The sign-off run on run 23 was fed at these points, each on a strap of its rail:
 
 .. include:: integration_pins.rst
    :start-after: .. begin feed-points
@@ -114,10 +114,10 @@ The sign-off run on run 09 was fed at these points, each on a strap of its rail:
 
 The block is judged on its own at 2% static drop per rail (14 mV at 0.7 V), from these points to the cells, with every
 macro counted at 1.2 mW as if read in every cycle. The chip's own drop down to the bumps is not part of that 2%, so
-the chip must keep it within its remaining budget at 122 mA per rail (85.7 mW at full load in run 09's sign-off,
-58.8 mW of it in the macros). Run 09 drops 1.76% on ``VDD`` (12.4 mV) and 1.75% on ``VSS`` (12.2 mV). The worst
-``VDD`` point is a FIFO clock leaf buffer at (32.1, 79.7) um, and the worst ``VSS`` point is the clock buffer beside
-the macro of FIFO slice 3 at (32.7, 101.0) um. Both sit in the channel between the two FIFO columns.
+the chip must keep it within its remaining budget at 123 mA per rail (85.8 mW at full load in run 23's sign-off,
+58.8 mW of it in the macros). Run 23 drops 1.58% on ``VDD`` (11.1 mV) and 1.60% on ``VSS`` (11.2 mV). The worst
+points are two branch buffers of the FIFO's clock tree, at (31.9, 79.7) um on ``VDD`` and (32.3, 121.0) um on
+``VSS``. Both sit in the channel between the two FIFO columns.
 
 Clocks
 ------
@@ -131,7 +131,7 @@ parasitics, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the port and the
 The port budgets count from the clock arrival that the sign-off's constraints compute, which the chip balances its own
 clock against:
 
-.. list-table:: Clock arrival at the registers, sign-off on run 09, ``func``
+.. list-table:: Mean clock arrival at the port registers, sign-off on run 23, ``func``
    :header-rows: 1
 
    * - clock
@@ -139,16 +139,17 @@ clock against:
      - TT
      - FF
    * - ``clk_core``
-     - 321.1 ps
-     - 238.8 ps
-     - 192.5 ps
+     - 308.7 ps
+     - 230.6 ps
+     - 186.9 ps
    * - ``clk_reg``
-     - 117.7 ps
-     - 84.9 ps
-     - 66.9 ps
+     - 111.7 ps
+     - 80.0 ps
+     - 62.5 ps
 
-The skew script's register means lie 11 to 25 ps above these figures. The two are taken over different conditions
-(late arrivals only in the script), and the difference was not traced further.
+These are the means that the sign-off's ``clocks`` check reports for the 533 ``clk_core`` and 76 ``clk_reg`` port
+registers. The skew script's mean over all registers lies 24 ps above at SS (332.5 ps) and 14 ps above at FF
+(201.1 ps). The two are taken over different registers, and the difference was not traced further.
 
 .. include:: integration_pins.rst
    :start-after: .. begin clock-ports
@@ -161,7 +162,7 @@ The skew script's register means lie 11 to 25 ps above these figures. The two ar
 The timing models carry clock tree paths of their own, which a chip-level timer reads. They are written without a
 driving cell on the clock ports. In run 08's models these paths lay below the arrivals that the skew script measured on
 the same run, and the difference was not traced. The models are written again from the final database by
-``make views``. Run 09's were built, but their clock paths have not yet been compared with the table above.
+``make views``. Run 23's were built, but their clock paths have not been compared with the table above.
 
 Port budgets
 ------------
@@ -260,7 +261,7 @@ flops only. The first flops of the synchronizers are not on any chain, and the t
   time them. The lockup latch also covers ``clk_core`` rising after ``clk_reg``.
 - Capture: ``scan_en`` at 0, timed by the ``func`` constraints.
 
-In run 09 chains 0 to 4 hold 412 flops and chains 5 to 15 hold 411, and chains 5 to 15 come out inverted at
+In run 23 chains 0 to 5 hold 412 flops and chains 6 to 15 hold 411, and chains 6 to 15 come out inverted at
 ``scan_out``. Every chain shifts its own pattern through the final netlist (``scripts/targets/scan_shift.py``). The
 chains are stitched in placement order, so their order and polarity change with every run and must be read from the
 final netlist. No test patterns or fault coverage exist for the block yet.
@@ -268,7 +269,7 @@ final netlist. No test patterns or fault coverage exist for the block yet.
 ECO revision
 ------------
 
-The ECO revision starts from run 09's routed database and changes the function only. It keeps every pin, macro and
+The ECO revision starts from run 23's routed database and changes the function only. It keeps every pin, macro and
 grid shape of the layout it starts from, which ``scripts/eco_check.py`` checks, so the abstract, the supply pins and
 the bump plan stay as they are. The GDS, netlist, parasitics and timing models must be taken again from the ECO's own
 run.
@@ -325,34 +326,12 @@ The SRAM has one Liberty view, typical at 0.7 V and 25 C, which every corner use
 Sign-off state
 --------------
 
-Release 1.0 is built from commit 0ffcfe2; commit cc991be holds its records (ECO A's figures in
-``runs/signoff.csv`` and the notes) and a change to the model's float sums that writes the same vectors and that
-no build or sign-off step uses. One ``make signoff`` in a clean checkout of it (run 14, ``runs/flow_14_release.rst``)
-built the base and the ECO revision and signed off both: ``SIGNOFF PASS pi0_rejector`` (28 passed), ``SIGNOFF PASS
-pi0_rejector-eco_b`` (28 passed) and ``SIGNOFF PASS pi0_rejector-eco_a`` (28 passed), with every project script
-passing on each and an empty pending list (Sign-off runs of release 1.0). The checks that do not apply are antenna,
-rebuilt, levels, faults and record, frozen for the base, and lock for the revisions' runs, whose lock is checked from
-the checkout in a separate run. Its revision, ``pi0_rejector-eco_a``, carries both ECOs; release 1.1 below replaces it.
-
-Release 1.1, whose ECOs keep the clock tree's wires, is built from commit 3352870 and is the release to integrate;
-its revision to integrate is ``pi0_rejector-eco_a``. Run 16 (``runs/flow_16_release.rst``), one ``make signoff`` in a
-clean checkout beside the locked limits, signed off the base (28 passed) and both revisions (``pi0_rejector-eco_b``
-and ``pi0_rejector-eco_a``, 29 passed each, lock passed inside each run), and ``signoff run --release`` passed on
-each configuration. Run 17 (``runs/flow_17_nolock.rst``), the same call in a clean checkout with no locked limits
-beside it, signed off all three with lock not applicable (27, 28 and 28 passed) and the same figures. ECO A
-changes no clock net's wire and ECO B only adds the new flop's branch to ``clknet_4_12__leaf_clk_always``; the clock
-insertion delays of the tables above hold for the revision to 1.5 ps (register skew 59.7 ps at SS and 54.3 ps at
-FF). Two builds of 1.1 give ECO A the same netlist, wires and GDS, but its database and SPEF hold 34 filler cells in
-another order (run 17); commit 39ba242, after the release, sorts the order that causes it, and two builds of ECO A
-with it from release 1.1's ECO B are the same bytes (run 22), with release 1.1's netlist, wires and GDS.
-
-Release 1.2 adds the four-lane derivative ``pi0_rejector_4lane`` (section Four-lane derivative), built from commit
-fd20458, and carries the three-lane block as release 1.1 left it. ``make signoff-4lane`` in a clean checkout beside the
-locked limits signed the derivative off in run 21 (``SIGNOFF PASS pi0_rejector_4lane``, 28 passed, die area
-included; ``--release`` 29 passed), and run 22 (``runs/flow_22_release.rst``) built the same sources again in another
-clean checkout to the same bytes: netlists, databases, GDS but for its time stamps, SPEF but for its date, and all
-nine views. In run 22 the three-lane base, rebuilt from the same checkout, equalled release 1.1's byte for byte after
-detailed routing and signed off again (28 passed).
+Releases 1.0 to 1.2 carry the register port's two faults that the sources from 124c4a8 mend (design review, DR-30
+and DR-31), so their layouts are not to be integrated. Release 1.3 is the three-lane block and the derivative built
+again from the mended RTL. Run 23 (``runs/flow_23_release.rst``) built the three-lane block from a clean clone of
+124c4a8, and its base is signed off (``SIGNOFF PASS pi0_rejector``, 27 passed, lock not applicable in that run), with
+every project script passing. ECO B and ECO A are being built on that base (run 23 goes on), so the revision column
+is open at this commit.
 
 .. list-table::
    :header-rows: 1
@@ -361,79 +340,80 @@ detailed routing and signed off again (28 passed).
      - base
      - ECO revision (ECO B and ECO A)
      - run
-   * - function (bench 12 of 12, gate-level simulation 24 of 24, coverage 100%, mutants 29 of 30 and 18 of 20)
+   * - function (bench 12 of 12, gate-level simulation 24 of 24, coverage 100%, mutants 28 of 30 and 18 of 20)
      - pass
-     - pass, on the patched bench
-     - sign-off runs of run 14
-   * - logic (equivalence, structure, crossings 8 of 8)
-     - pass, with 3 of 21,277 compare points against the RTL resting on random cycles
-     - pass against the patched RTL, with 3 of 21,280 compare points on random cycles
-     - sign-off runs of run 14
+     - open, not yet built
+     - sign-off runs of run 23
+   * - logic (equivalence, structure, crossings 9 items)
+     - pass, with 3 of 21,280 compare points against the RTL resting on random cycles
+     - open, not yet built
+     - sign-off runs of run 23
    * - clocks, constraints, exceptions, SDC, in both modes at SS, TT and FF
      - pass
-     - pass
-     - sign-off runs of run 14
+     - open, not yet built
+     - sign-off runs of run 23
    * - setup at SS in ``func``
-     - pass, +41.5 ps
-     - pass, +23.7 ps; ECO A's compare and select +69.3 ps at one cycle
-     - sign-off runs of run 14; the compare and select from a report in the run's record
+     - pass, +39.0 ps
+     - open, not yet built
+     - sign-off runs of run 23
    * - hold at FF
-     - pass, +9.9 ps (``func``) and +11.2 ps (``shift``)
-     - pass, +7.9 ps (``func``) and +11.6 ps (``shift``)
-     - sign-off runs of run 14
+     - pass, +7.8 ps (``func``) and +8.0 ps (``shift``)
+     - open, not yet built
+     - sign-off runs of run 23
    * - slew, capacitance, port buffers
-     - pass, worst slew 299 ps against 320 ps, every port behind a buffer
-     - pass, worst slew 299 ps
-     - sign-off runs of run 14
+     - pass, worst slew 270 ps against 320 ps, every port behind a buffer
+     - open, not yet built
+     - sign-off runs of run 23
    * - static drop
-     - pass, 1.76% ``VDD``, 1.75% ``VSS``
-     - pass, 1.76% ``VDD``, 1.75% ``VSS``
-     - sign-off runs of run 14
+     - pass, 1.58% ``VDD``, 1.60% ``VSS``
+     - open, not yet built
+     - sign-off runs of run 23
    * - routing
      - pass, no marker, open or short, and no signal above M7
-     - pass, no marker, open or short
-     - sign-off runs of run 14
+     - open, not yet built
+     - sign-off runs of run 23
    * - DRC
      - pass on 89 of 441 windows. The placed grid over the whole die has no marker outside the via array rules
        that stock grids also break
-     - pass on the same 89 windows
-     - sign-off runs of run 14; ``make grid-drc`` on run 09's placed grid
+     - open, not yet built
+     - sign-off runs of run 23; ``make grid-drc`` on run 23's placed grid
    * - LVS (SRAM as black boxes), placement, macros, grid, power
      - pass
-     - pass
-     - sign-off runs of run 14
+     - open, not yet built
+     - sign-off runs of run 23
    * - frozen layout (ports, pins, pin order, outline, clock tree, grid-only layers)
      - n/a
-     - pass; ECO B 30 cells added and 0 moved, ECO A 186 added and 0 moved
-     - sign-off runs and ``scripts/eco_check.py`` in run 14
+     - open, not yet built
+     - sign-off runs and ``scripts/eco_check.py`` in run 23
    * - cycles per cluster and latency
      - 8 and 26 cycles, which meet the goals of 8 and 27
-     - 8 and 26 cycles
-     - bench ``workload`` in the sign-off runs of run 14
-   * - clock skew and macro lead, scan shift, gated flops, idle power, clock gating, four-state
+     - open, not yet built
+     - bench ``workload`` in the sign-off runs of run 23
+   * - clock skew and macro lead, scan shift, gated flops, idle power, clock gating, four-state, power-up
      - pass
-     - pass
-     - project scripts in run 14
+     - open, not yet built
+     - project scripts in run 23
    * - hand-off views
      - written, every SDC read back cleanly
-     - written, every SDC read back cleanly
-     - ``make views`` and ``make views-eco-a`` in run 14
+     - open, not yet built
+     - ``make views`` and ``make views-eco-a`` in run 23
    * - release runs (``signoff run --release``)
-     - ``SIGNOFF PASS pi0_rejector``, 29 passed
-     - ``SIGNOFF PASS pi0_rejector-eco_b`` and ``SIGNOFF PASS pi0_rejector-eco_a``, 29 passed each
-     - run 14's results
+     - not run at this commit
+     - open, not yet built
+     - run 23's results
 
-Note that the sign-off runs the DRC deck on a sample of windows, and 53,864 markers (base; 53,958 in the ECO
-revision) in 16 rules that stock blocks also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and
-vias were traced to the cell pins and no device was extracted. The SRAM timing and power rest on a typical-only view
-(section Estimates resting on the SRAM model).
+Note that the sign-off runs the DRC deck on a sample of windows, and 53,102 markers (base) in 16 rules that stock
+blocks also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cell pins and
+no device was extracted. The SRAM timing and power rest on a typical-only view (section Estimates resting on the SRAM
+model).
 
 Four-lane derivative
 --------------------
 
 ``pi0_rejector_4lane`` is a separate hard block of 221.40 x 221.40 um with the ECO revision's function at four lanes
 and 17 SRAM macros. Its ports, registers, clocks, modes, resets and scan ports are the block's (sections Pins to
-Scan), and so are its supply pins, grid pitch and bump plan. The figures below come from run 21
+Scan), and so are its supply pins, grid pitch and bump plan. Release 1.2's derivative carries the register port's
+faults (section Sign-off state), and run 24 builds it again. The figures below are release 1.2's, from run 21
 (``runs/flow_21_4lane_clone.rst``, ``make signoff-4lane`` in a clean clone of fd20458), which signed it off beside its
 own limits; its release state is in the README.
 

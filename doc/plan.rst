@@ -385,7 +385,8 @@ some registers of a group and not to others, so no further gating is inferred.
   treats an integrated clock gate with its enable tied high as a stopped clock.
 - The reset term lets the synchronous reset reach every flop of an idle block. The port gate opens on ``clu_valid``,
   so the first cluster after idle is captured.
-- Each group with macros has a second root gate, a copy of its own gate (ICGx4) with the same clock, enable and test
+- Each group with macros has a second root gate, a copy of its own gate (ICGx4, an ICGx8DC in the four-lane
+  derivative) with the same clock, enable and test
   enable, placed beside its macros. The copy is a sink of the top tree like the group's gate, so it sees the same
   edge, and the macro clock pins are taken off before clock tree synthesis and reattached on its output afterwards,
   each through a buffer of its own beside the pin (a clock pin loads 25 fF). The macros then skip the group's subtree
@@ -703,8 +704,9 @@ With the hierarchy kept, the split by unit is:
 Outline
 ~~~~~~~
 
-The first full pass called for no RTL change, so the derivative's RTL is frozen at the sources of commit 380594c (the
-RTL of the checkout and of both ECO patches), and the outline was fixed from that netlist's synthesized area
+The first full pass called for no RTL change, so the derivative's RTL was frozen at the sources of commit 380594c (the
+RTL of the checkout and of both ECO patches). It has since taken the register port's mend of DR-30 and DR-31 with the
+block. The outline was fixed from 380594c's synthesized area
 (``scripts/targets/utilization.py --side``):
 
 .. list-table::
@@ -748,6 +750,18 @@ placement density, so the normalizer keeps the ground between the FIFO and the l
 the unfenced slack after the tree and global route, but with 2.8% more wire and 59.0 ps of register skew at SS
 against 44.8, and the register file has no fence of its own, since one stops global placement (RSZ-2008). The
 derivative is therefore placed without fences, and its lanes are not yet whole.
+
+Clock tree
+~~~~~~~~~~
+
+The derivative's tree is built with two settings of its own (``flow/config_4lane.mk``). The tree builder places its
+branch buffers without regard to the macros, and the detailed placer then moves them beside the macros. With the
+macros as obstructions, the branch buffers of the FIFO's tree that fell on slices 3 and 4 were moved up to 36 um away,
+and the top-left FIFO registers came 52 ps after the rest of their group (86 ps of register skew at SS after the
+tree). The macro clock copies are ICGx8DC, because a lane's three macros spread over 50 um, and an ICGx4 took 37 ps at
+FF to drive that wire, which left the lane macros 20 to 29 ps ahead of their registers against the window's 30. On
+run 24's placement (``runs/flow_24_4lane.rst``) the two settings gave 38.2 ps of register skew at SS and leads of 51.3
+to 64.5 ps at FF.
 
 Power grid
 ~~~~~~~~~~

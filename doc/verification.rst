@@ -278,10 +278,11 @@ the bench with Verilator as the sign-off does and runs ``reset_reg`` and ``reset
 pins in the other two orders, from all ones and from random flops, memories and bench variables
 (``+verilator+rand+reset+2``) with seeds 1 to 300. ``make targets`` runs it, and CI runs seeds 1 to 100. A fault
 of this kind shows only where a start leaves the request high, the holding registers on a write and the address on
-a writable register, so each seed catches it rarely. With the request level ungated, seeds 44, 280, 356 and 400 of
-the first 400 fail ``reset_reg`` (a bin edge, ``CTRL`` or ``RATIO`` away from its reset value), and the unit test
-(``scripts/targets/test_power_up.py``) checks that seeds 1 to 50 fail. With the acknowledge cleared by a core reset,
-every start fails ``reset_core`` on the assertion on ``read_hold_q``.
+a writable register, so each seed catches it rarely. In run 23, with the request level ungated, seeds 44, 280, 356
+and 400 of the first 400 fail ``reset_reg`` (a bin edge or ``CTRL`` away from its reset value), and the unit test
+(``scripts/targets/test_power_up.py``) checks that the run of seeds 1 to 50 fails. With the acknowledge cleared by a
+core reset, every start fails ``reset_core`` on the assertion on ``read_hold_q``. On the mended RTL all 301 starts of
+each run passed (run 23, ``make signoff-base``).
 
 Scan chains are checked by ``scripts/targets/scan_shift.py`` on a netlist written by the flow. It traces the 16 chains
 from ``scan_in`` to ``scan_out`` through the scan flops, buffers, inverters and the lockup latch, builds the netlist
@@ -362,10 +363,9 @@ Mutants that no run catches
 The mutation check of the sign-off leaves these mutants alive. No port-level test can tell them from the design
 within the specification, for the reasons given.
 
-The mutation run on da66180 with the monitor (``--only mutants``, default draw) catches 29 of 30 mutants over all
-modules and 18 of 20 in control logic, with 2 more proved equivalent and one (a minimum track's ``slot_first`` stuck
-at 0) set aside by the sign-off's rule without proof. These are the same counts as before the monitor, because the
-sign-off's mutation check runs only the testbench. Its three survivors are:
+The mutation check of run 23's recorded sign-off of the base (default draw, RTL and testbench of 320ee01) catches 28 of
+30 mutants over all modules and 18 of 20 in control logic, with 3 more proved equivalent. The register port's mend
+changed the draw. Its four survivors are:
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +374,12 @@ sign-off's mutation check runs only the testbench. Its three survivors are:
    * - mutant
      - change
      - reason
+   * - 0
+     - ``access_start`` inverted in the register file's ``access_done`` of a register access
+     - the access completes one cycle after it starts instead of in its start cycle, and ``read_hold_q`` then loads
+       in every idle cycle until the next access. The word that the reg side copies is the register's value at a
+       point between the request and the acknowledge either way (last bullet of the limits above), and the
+       acknowledge moves by one core cycle (the bullet before it)
    * - 12
      - ``g_lane[0].u_gate_lane`` test enable inverted
      - only power changes (last bullet below). The gating monitor fails it in all 12 runs with ``g_lane[0].u_gate_lane

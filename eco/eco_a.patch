@@ -90,7 +90,7 @@ diff -ruN --no-dereference a/doc/verification.rst b/doc/verification.rst
  Review findings and new cases
  -----------------------------
  
-@@ -368,6 +404,8 @@
+@@ -369,6 +405,8 @@
    looks the same as one that acts a cycle later, so the run checks only that ``COUNT_DROP`` after a clear during
    drops lies between the drops after the acknowledge and those after the request.
  - Scan ports are held at 0 and ``scan_out`` is not checked.

@@ -137,9 +137,9 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +  new term. In the FIFO group a clearing write on an idle block would find the gate closed. In the register group a
 +  fall of ready caused by a cluster that follows an idle cycle would be lost, because a taken cluster opens that
 +  gate only in the cycle after its transfer.
- - Each group with macros has a second root gate, a copy of its own gate (ICGx4) with the same clock, enable and test
+ - Each group with macros has a second root gate, a copy of its own gate (ICGx4, an ICGx8DC in the four-lane
+   derivative) with the same clock, enable and test
    enable, placed beside its macros. The copy is a sink of the top tree like the group's gate, so it sees the same
-   edge, and the macro clock pins are taken off before clock tree synthesis and reattached on its output afterwards,
 diff -ruN a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
@@ -226,7 +226,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  Netlist simulation
  ------------------
  
-@@ -350,6 +369,8 @@
+@@ -351,6 +370,8 @@
    drops lies between the drops after the acknowledge and those after the request.
  - Scan ports are held at 0 and ``scan_out`` is not checked.
  - The 4- and 5-lane builds are not simulated. The bench reads ``PARAMS`` and expects 3 lanes.

@@ -5,19 +5,19 @@ pi0_rejector,bench_idle_start_ns,8227.4
 pi0_rejector,bench_latency_cycles,26
 pi0_rejector,bench_steady_end_ns,187868
 pi0_rejector,bench_steady_start_ns,185846
-pi0_rejector,cell_area_um2,9640.12
+pi0_rejector,cell_area_um2,9666.5
 pi0_rejector,core_area_um2,39920
 pi0_rejector,die_area_um2,40787.8
-pi0_rejector,excepted_endpoints,156
-pi0_rejector,exceptions,16
-pi0_rejector,hold_slack_ns,0.009931
+pi0_rejector,excepted_endpoints,158
+pi0_rejector,exceptions,18
+pi0_rejector,hold_slack_ns,0.007818
 pi0_rejector,max_delays_ns,10.943
 pi0_rejector,period_ns,0.943
-pi0_rejector,power_mw,85.7013
-pi0_rejector,setup_slack_ns,0.041457
-pi0_rejector,synth_cells,64818
+pi0_rejector,power_mw,85.8
+pi0_rejector,setup_slack_ns,0.039012
+pi0_rejector,synth_cells,65310
 pi0_rejector,timed_endpoints,28055
-pi0_rejector,wire_length_um,452585
+pi0_rejector,wire_length_um,456421
 pi0_rejector-eco_a,bench_cycles_per_cluster,8
 pi0_rejector-eco_a,bench_idle_end_ns,11056.4
 pi0_rejector-eco_a,bench_idle_start_ns,8227.4

@@ -1,7 +1,17 @@
-Sign-off runs of releases 1.0, 1.1 and 1.2
-==========================================
+Sign-off runs of releases 1.0 to 1.3
+====================================
 
-Release 1.2's derivative is signed off by runs 21 and 22. Run 22 (``runs/flow_22_release.rst``), ``make
+Release 1.3 (register port mended, DR-30 and DR-31). Run 23's recorded sign-off of the three-lane base, from a clone
+of 124c4a8 brought to 320ee01 for the testbench and scripts, on the timing ECO's results (which are the routed base),
+with no locked limits beside the clone::
+
+    SIGNOFF PASS pi0_rejector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the base's rows of ``runs/signoff.csv``. ``make signoff-base`` ended with status 0: every project script
+passed, the power-up runs from random flops among them.
+
+
+Release 1.2's derivative was signed off by runs 21 and 22. Run 22 (``runs/flow_22_release.rst``), ``make
 signoff-4lane`` in a second clean clone, at dd19a0b, whose build inputs are fd20458's, ended with status 0 with the same
 verdicts, the same 103 figures but the RTL simulation's run time, and ``runs/signoff.csv`` unchanged by its
 ``--record``::

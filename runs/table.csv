@@ -50,3 +50,5 @@ flow_20_4lane_clone,f5ef281,final,34.0,0.0,11.0,n/a,0,11336,82945,"make signoff-
 flow_21_4lane_clone,fd20458,final,39.0,0.0,10.5,n/a,0,11280,82429,"make signoff-4lane in a clean clone beside the locked limits: status 0 in 171.4 min; timing ECO added 4 hold buffers; SIGNOFF PASS 28, --release 29; targets-4lane and grid rules pass; 2,285 hold buffers"
 flow_22_4lane_release,dd19a0b,final,39.0,0.0,10.5,n/a,0,11280,82429,"make signoff-4lane in a second clean clone beside the locked limits, route lock shared with two builds: status 0 in 202 min; every database, netlist, SDC, SPEF but its date, GDS but its time stamps and all nine views equal run 21's; SIGNOFF PASS 28, --release 29; release 1.2"
 flow_22_base_rebuild,dd19a0b,final,41.5,0.0,9.9,n/a,0,9640,72007,"three-lane base rebuilt in a clean clone through the timing ECO: equal to release 1.1 (run 16) after detailed route, 5_1_grt.odb aside; SIGNOFF PASS 28; make signoff-base status 0"
+flow_23_base,124c4a8,final,39.0,0.0,7.8,n/a,0,9667,72741,"release 1.3 base, register port mended (DR-30, DR-31); clean clone, steps of make signoff one by one; 6059 hold buffers; DRT 40.4 min 28.1 GB 0 markers; timing ECO added nothing; SIGNOFF PASS 27 (lock n/a, no limits beside the clone) with the testbench of 320ee01; every project script passed"
+flow_24_4lane_cts,ddab78c,cts,26.9,0.0,14.1,n/a,n/a,11413,88155,"derivative on 124c4a8 netlist: stock tree failed skew (86.2 ps SS) and FF macro lead (20 to 29 ps); with -no_obstruction_aware and ICGx8DC copies 38.2 ps SS, leads 51.3 to 64.5 ps FF; 1996 hold buffers"
