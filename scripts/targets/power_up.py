@@ -57,10 +57,13 @@ def main():
     work = pathlib.Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     description = read_design(arguments.design, arguments.override, fail)
-    runs = description["runs"]
-    missing = [run for run in RUNS if run not in runs]
-    if missing:
-        fail(f"no run named {', '.join(missing)} in {arguments.design}")
+    # A run's name may go on with more plusargs (the derivative's vector folder).
+    runs = {}
+    for name in RUNS:
+        matches = [run for run in description["runs"] if run == name or run.startswith(name + ",")]
+        if len(matches) != 1:
+            fail(f"{len(matches)} runs named {name} in {arguments.design}")
+        runs[name] = description["runs"][matches[0]]
 
     # The kit's RAM model, corrected, and the clock gate cell, as the clock gating check builds them.
     ram, gates = models(work, description["top"])[:2]

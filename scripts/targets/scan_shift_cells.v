@@ -18,3 +18,11 @@ module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   ICGx2_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
+
+// The four-lane derivative's macro clock gate.
+module ICGx8DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  ICGx2_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
