@@ -330,8 +330,11 @@ Releases 1.0 to 1.2 carry the register port's two faults that the sources from 1
 and DR-31), so their layouts are not to be integrated. Release 1.3 is the three-lane block and the derivative built
 again from the mended RTL. Run 23 (``runs/flow_23_release.rst``) built the three-lane block from a clean clone of
 124c4a8, and its base is signed off (``SIGNOFF PASS pi0_rejector``, 27 passed, lock not applicable in that run), with
-every project script passing. ECO B and ECO A are being built on that base (run 23 goes on), so the revision column
-is open at this commit.
+every project script passing. ECO B did not complete on it: after its route, three check rounds each left a new
+corner-spacing marker beside a clock wire (17, 1, 5 and 1 in rounds 0 to 3), and the stage stopped as it must. ECO A,
+which starts from ECO B, was not built. No three-lane revision of release 1.3 is therefore signed off, and the
+revision column is open. The four-lane derivative of release 1.3 carries both ECOs and is signed off (section
+Four-lane derivative).
 
 .. list-table::
    :header-rows: 1
@@ -342,64 +345,64 @@ is open at this commit.
      - run
    * - function (bench 12 of 12, gate-level simulation 24 of 24, coverage 100%, mutants 28 of 30 and 18 of 20)
      - pass
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - logic (equivalence, structure, crossings 9 items)
      - pass, with 3 of 21,280 compare points against the RTL resting on random cycles
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - clocks, constraints, exceptions, SDC, in both modes at SS, TT and FF
      - pass
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - setup at SS in ``func``
      - pass, +39.0 ps
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - hold at FF
      - pass, +7.8 ps (``func``) and +8.0 ps (``shift``)
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - slew, capacitance, port buffers
      - pass, worst slew 270 ps against 320 ps, every port behind a buffer
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - static drop
      - pass, 1.58% ``VDD``, 1.60% ``VSS``
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - routing
      - pass, no marker, open or short, and no signal above M7
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - DRC
      - pass on 89 of 441 windows. The placed grid over the whole die has no marker outside the via array rules
        that stock grids also break
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23; ``make grid-drc`` on run 23's placed grid
    * - LVS (SRAM as black boxes), placement, macros, grid, power
      - pass
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs of run 23
    * - frozen layout (ports, pins, pin order, outline, clock tree, grid-only layers)
      - n/a
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - sign-off runs and ``scripts/eco_check.py`` in run 23
    * - cycles per cluster and latency
      - 8 and 26 cycles, which meet the goals of 8 and 27
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - bench ``workload`` in the sign-off runs of run 23
    * - clock skew and macro lead, scan shift, gated flops, idle power, clock gating, four-state, power-up
      - pass
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - project scripts in run 23
    * - hand-off views
      - written, every SDC read back cleanly
-     - open, not yet built
+     - open, ECO B not completed (run 23)
      - ``make views`` and ``make views-eco-a`` in run 23
    * - release runs (``signoff run --release``)
-     - not run at this commit
-     - open, not yet built
+     - not run: the base's release run waited for the revisions
+     - open, ECO B not completed (run 23)
      - run 23's results
 
 Note that the sign-off runs the DRC deck on a sample of windows, and 53,102 markers (base) in 16 rules that stock
@@ -412,15 +415,15 @@ Four-lane derivative
 
 ``pi0_rejector_4lane`` is a separate hard block of 221.40 x 221.40 um with the ECO revision's function at four lanes
 and 17 SRAM macros. Its ports, registers, clocks, modes, resets and scan ports are the block's (sections Pins to
-Scan), and so are its supply pins, grid pitch and bump plan. Release 1.2's derivative carries the register port's
-faults (section Sign-off state), and run 24 builds it again. The figures below are release 1.2's, from run 21
-(``runs/flow_21_4lane_clone.rst``, ``make signoff-4lane`` in a clean clone of fd20458), which signed it off beside its
-own limits; its release state is in the README.
+Scan), and so are its supply pins, grid pitch and bump plan, and it carries the mended register port. The figures
+below come from run 24 (``runs/flow_24_4lane.rst``), which built it from the mended RTL and signed it off beside its
+own limits (``SIGNOFF PASS pi0_rejector_4lane``, 28 passed recorded and 29 with ``--release``). Its macro clock copies
+are ICGx8DC cells (section Clocks below).
 
 ``make BLOCK=pi0_rejector_4lane views`` writes its views into ``build/views/pi0_rejector_4lane`` under the same file
 names as the block's (section Views), from the derivative's timing-ECO results. Each Liberty model is written in an
 OpenROAD session with only its own corner loaded, and each mode's SDC is read back on its own against the netlist.
-Run 21 wrote all nine files.
+Run 24 wrote all nine files.
 
 Pins by edge. The cluster pins stay on M6 along the west edge, the decision pins on M4 along the east edge, and
 the register, scan, clock and reset pins on M5 along the south edge. Positions are taken from the routed database:
@@ -429,32 +432,33 @@ the register, scan, clock and reset pins on M5 along the south edge. Positions a
    :start-after: .. begin ports
    :end-before: .. end ports
 
-Supply. The supply pins are the M9 straps at the block's pitch, 44 in all. The drop analysis feeds the block from
-a 5 x 5 bump grid at 40 um from (20, 20) um, 13 ``VDD`` and 12 ``VSS`` bumps, three points on each strap of the
-bump's rail under its 16 um pad (78 ``VDD`` and 72 ``VSS`` points, ``signoff/pi0_rejector_4lane.sources.toml``).
-Run 21 drops 1.09% on ``VDD`` at a normalizer clock buffer (51.9, 120.2) um and 1.67% on ``VSS`` at lane 1's part 2
-macro (194.6, 199.5) um, at 103.5 mW on the workload. The derivative's grid adds an M5 stripe pair at each rail end
-beside a macro.
+Supply. The supply pins are the M9 straps at the block's pitch, 44 in all. The drop analysis feeds the block from a 5 x
+5 bump grid at 40 um from (20, 20) um, 13 ``VDD`` and 12 ``VSS`` bumps, three points on each strap of the bump's rail
+under its 16 um pad (78 ``VDD`` and 72 ``VSS`` points, ``signoff/pi0_rejector_4lane.sources.toml``). Run 24 drops 1.07%
+on ``VDD`` at the clock buffer of FIFO slice 1's macro (18.9, 131.5) um and 1.67% on ``VSS`` at lane 1's part 2 macro
+(194.6, 199.5) um, at 103.3 mW on the workload. The derivative's grid adds an M5 stripe pair at each rail end beside a
+macro.
 
 .. include:: integration_pins_4lane.rst
    :start-after: .. begin supply-pins
    :end-before: .. end supply-pins
 
 Clocks. The clock roots and groups are the block's with a gate for each of the four lanes, 11 root gates in
-all. Arrivals on the extracted wires:
+all. The macro clock copies are ICGx8DC cells, and a model of the block's netlist needs one for them. Arrivals on the
+extracted wires:
 
 .. include:: integration_pins_4lane.rst
    :start-after: .. begin clock-ports
    :end-before: .. end clock-ports
 
-Scan. The 16 chains hold 493 flops each (7,888), chain 0 starting on the ``clk_reg`` flops and crossing into
+Scan. The 16 chains hold 493 or 494 flops (7,889), chain 0 starting on the ``clk_reg`` flops and crossing into
 ``clk_core`` through ``scan_lockup``. As in the block, the order and polarity change with every build and must be
 read from the final netlist. From commit f5ef281 the derivative's chains are stitched again by clock leaf after the
-clock tree, as in run 21.
+clock tree, as in run 24.
 
 Estimates on the SRAM's typical view. At four lanes the same estimates rest on the typical-only view as in the
 block (section Estimates resting on the SRAM model): setup and hold on the macro pins, the macro clock lead window,
-and the power and drop, of which 71.3 of 103.5 mW are the 17 macros (run 21).
+and the power and drop, of which 71.3 of 103.3 mW are the 17 macros (run 24).
 
 Pin list
 --------

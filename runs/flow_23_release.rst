@@ -87,5 +87,20 @@ ECO B and ECO A
 ---------------
 
 ECO B's route stopped at a pin without access point (DRT-1231) in its first attempt, and the guard routed it again:
-``routed at attempt 2``. Its first two clock check rounds found 17 and then 1 new corner-spacing marker at a clock
-net, and the stage repaired them in turn. The ECOs are still being built at this record's commit.
+``routed at attempt 2``. The clock check then compares the markers beside the clock wires with the base's, and each
+round routes the signal nets of the new ones again:
+
+.. code-block:: text
+
+   round 0: 556 markers at the start, 573 in the result, 21 new off the tiles' edges, 17 of them at a clock net
+   round 1: 556 markers at the start, 557 in the result, 5 new off the tiles' edges, 1 of them at a clock net
+   round 2: 556 markers at the start, 561 in the result, 9 new off the tiles' edges, 5 of them at a clock net
+   round 3: 556 markers at the start, 557 in the result, 5 new off the tiles' edges, 1 of them at a clock net
+   eco-functional: new markers at clock nets after 3 check rounds
+
+The remaining markers are M3 corner-spacing markers between a lane's clock leaf and a signal net. The one of round 1
+(``clknet_leaf_3_g_lane[0]`` against ``net8591``) came back in round 3 after round 2's repair had moved the trouble to
+five others (among them ``clknet_leaf_4_g_lane[0]`` against ``_058720_``). Release 1.1's ECO B needed one round. ECO B
+therefore did not complete, ECO A, which starts from it, was not built, and neither was signed off. The base's views,
+which the sequence writes beside ECO A, and the base's release run were not made either. The session's time did not
+allow a fourth attempt with another cause found; the ECO scripts are unchanged.

@@ -71,4 +71,79 @@ Route and timing ECO
 
 The timing ECO had no guard for a pin without access point, which the functional ECOs have. From 7dc47b5 it lists
 the nets of such pins and of the last pass's markers, and make runs the stage again with their wires removed. The
-second attempt stopped at another scan-enable pin (``g_lane[1].u_lane.tag_next[55]``), and the run goes on.
+second attempt stopped at another scan-enable pin (``g_lane[1].u_lane.tag_next[55]``), and the third routed:
+
+.. code-block:: text
+
+   [INFO FLW-0908] 10 nets of earlier attempts routed again with the touched nets
+   [INFO FLW-0944] 12 nets routed in 1787 s, 0 markers left
+   [INFO FLW-0951] after    fast setup WNS   229.9 ps TNS       0.0 ps, hold WNS     5.4 ps TNS       0.0 ps
+   eco-timing: routed at attempt 3
+
+Each attempt reran the router over the whole die (about 30 min and 34 GB for the third).
+
+Sign-off
+--------
+
+The clone was then brought to 54d482f for the sign-off (testbench and scripts; the RTL files kept their dates, and
+their synthesized netlist is the same bytes, ``runs/flow_23_release.rst``), its sources copy made again, and the
+steps of ``make signoff-4lane`` after the flow were called: the placed grid check, the views, the recorded sign-off,
+the release run beside the targets, and the grid check on the final database. The locked limits stood beside the
+clone.
+
+.. code-block:: text
+
+   grid-drc on the placed database: GRID DRC PASSED
+   views: nine files written, each SDC read back
+   SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release,
+     record 21 of 21)
+   grid-drc on the final database: GRID DRC PASSED
+   targets-4lane: ended with status 1
+     scan_shift: no model for 1 cells, first: ICGx8DC_ASAP7_75t_R
+     power_up: no run named test=reset_reg, test=reset_core in design_4lane.json
+
+The two target checks could not run: the scan model file had no ICGx8DC, and the power-up check looked runs up by
+their whole name, which in ``design_4lane.json`` goes on with the vector folder. Commit 643d7eb mends both, and the
+two were run again alone on the same results: 16 of 16 chains of 493 and 494 flops shift, and 301 of 301 starts of
+each power-up run pass. Every other target check passed in the target run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 21)
+     - run 24
+   * - cells at synthesis
+     - 79,641
+     - 79,646
+   * - setup at SS, ``func``
+     - +39.0 ps
+     - +39.0 ps
+   * - hold at FF, ``func`` and ``shift``
+     - +10.5 ps, +10.8 ps
+     - +5.8 ps, +5.2 ps
+   * - register skew at SS, FF
+     - 41.5, 35.3 ps
+     - 47.1, 40.0 ps
+   * - macro lead at SS, FF
+     - 31.9 to 77.5 ps at SS
+     - 81.7 to 101.8 ps, 46.6 to 67.5 ps
+   * - drop VDD, VSS
+     - 1.09%, 1.67%
+     - 1.07%, 1.67%
+   * - power on the workload
+     - 103.48 mW
+     - 103.32 mW
+   * - hold buffers after the tree
+     - 2,285 (final)
+     - 1,996 after the tree, 2,125 after global route
+   * - SLVT share
+     - 4.9%
+     - 5.6%
+   * - mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+Not done: ``make signoff-4lane`` as one call at the final commit, and a second build to compare bytes. The hold at FF
+is half of release 1.2's, because the timing ECO repairs to a 5 ps margin.

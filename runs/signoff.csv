@@ -62,16 +62,16 @@ pi0_rejector_4lane,bench_idle_start_ns,8217.1
 pi0_rejector_4lane,bench_latency_cycles,24
 pi0_rejector_4lane,bench_steady_end_ns,166754
 pi0_rejector_4lane,bench_steady_start_ns,165244
-pi0_rejector_4lane,cell_area_um2,11280.4
+pi0_rejector_4lane,cell_area_um2,11253.5
 pi0_rejector_4lane,core_area_um2,48066.2
 pi0_rejector_4lane,die_area_um2,49018
-pi0_rejector_4lane,excepted_endpoints,156
-pi0_rejector_4lane,exceptions,16
-pi0_rejector_4lane,hold_slack_ns,0.010464
+pi0_rejector_4lane,excepted_endpoints,158
+pi0_rejector_4lane,exceptions,18
+pi0_rejector_4lane,hold_slack_ns,0.005187
 pi0_rejector_4lane,max_delays_ns,10.943
 pi0_rejector_4lane,period_ns,0.943
-pi0_rejector_4lane,power_mw,103.479
-pi0_rejector_4lane,setup_slack_ns,0.039034
-pi0_rejector_4lane,synth_cells,79641
-pi0_rejector_4lane,timed_endpoints,33764
-pi0_rejector_4lane,wire_length_um,549570
+pi0_rejector_4lane,power_mw,103.32
+pi0_rejector_4lane,setup_slack_ns,0.038983
+pi0_rejector_4lane,synth_cells,79646
+pi0_rejector_4lane,timed_endpoints,33766
+pi0_rejector_4lane,wire_length_um,550098

@@ -10,6 +10,16 @@ with no locked limits beside the clone::
 It wrote the base's rows of ``runs/signoff.csv``. ``make signoff-base`` ended with status 0: every project script
 passed, the power-up runs from random flops among them.
 
+ECO B did not complete on that base (``runs/flow_23_release.rst``), so no revision of release 1.3 was signed off.
+
+Run 24's recorded sign-off of the four-lane derivative, on its timing ECO's results, beside its locked limits, with
+the testbench and scripts of 54d482f, and its release run, which compared the new rows (``record`` 21 of 21)::
+
+    SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+It wrote the ``pi0_rejector_4lane`` rows of ``runs/signoff.csv``.
+
 
 Release 1.2's derivative was signed off by runs 21 and 22. Run 22 (``runs/flow_22_release.rst``), ``make
 signoff-4lane`` in a second clean clone, at dd19a0b, whose build inputs are fd20458's, ended with status 0 with the same

@@ -52,3 +52,5 @@ flow_22_4lane_release,dd19a0b,final,39.0,0.0,10.5,n/a,0,11280,82429,"make signof
 flow_22_base_rebuild,dd19a0b,final,41.5,0.0,9.9,n/a,0,9640,72007,"three-lane base rebuilt in a clean clone through the timing ECO: equal to release 1.1 (run 16) after detailed route, 5_1_grt.odb aside; SIGNOFF PASS 28; make signoff-base status 0"
 flow_23_base,124c4a8,final,39.0,0.0,7.8,n/a,0,9667,72741,"release 1.3 base, register port mended (DR-30, DR-31); clean clone, steps of make signoff one by one; 6059 hold buffers; DRT 40.4 min 28.1 GB 0 markers; timing ECO added nothing; SIGNOFF PASS 27 (lock n/a, no limits beside the clone) with the testbench of 320ee01; every project script passed"
 flow_24_4lane_cts,ddab78c,cts,26.9,0.0,14.1,n/a,n/a,11413,88155,"derivative on 124c4a8 netlist: stock tree failed skew (86.2 ps SS) and FF macro lead (20 to 29 ps); with -no_obstruction_aware and ICGx8DC copies 38.2 ps SS, leads 51.3 to 64.5 ps FF; 1996 hold buffers"
+flow_23_eco_b,124c4a8,eco,n/a,n/a,n/a,n/a,1,n/a,n/a,"ECO B on run 23 base: routed at attempt 2 (DRT-1231 guard); clock check rounds 0-3 left 17, 1, 5, 1 new markers at clock nets; stage stopped, ECO A not built"
+flow_24_4lane,643d7eb,final,39.0,0.0,5.2,n/a,0,11253,82183,"release 1.3 derivative: netlist of 124c4a8, tree settings of ddab78c, timing ECO guard of 7dc47b5 routed at attempt 3 (1 hold buffer); DRT 43.7 min 33.1 GB 0 markers; SIGNOFF PASS 28, --release 29; skew 47.1/40.0 ps; targets pass (scan_shift and power_up run again after 643d7eb)"

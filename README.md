@@ -13,6 +13,7 @@ derivative with 17 SRAMs stands beside it (section Four-lane derivative).
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
 | 1.1 | 3352870 | the commit that adds `runs/flow_17_nolock.rst` | runs 16 and 17 (`runs/flow_16_release.rst`, `runs/flow_17_nolock.rst`) | base, ECO B and ECO A signed off |
 | 1.2 | fd20458 | the commit that adds `runs/flow_22_release.rst` | runs 21 and 22 (`runs/flow_21_4lane_clone.rst`, `runs/flow_22_release.rst`) | four-lane derivative added and signed off; the three-lane block as in 1.1 |
+| 1.3 (derivative) | 643d7eb (layout from 124c4a8's netlist and ddab78c's tree settings, 7dc47b5's timing ECO) | the commit that adds run 24's finished record | run 24 (`runs/flow_24_4lane.rst`) | register port mended; the four-lane derivative signed off beside its limits, `--release` passed; the three-lane revisions open |
 
 Releases 1.0 to 1.2 carry two faults of the register port, which the sources from 124c4a8 mend (design review,
 DR-30 and DR-31). At power-up, with the core's reset released before the register side's had acted, the core could
@@ -31,8 +32,11 @@ signed off:
     SIGNOFF PASS pi0_rejector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone stood apart from the locked limits when the base's run was made, so lock was not compared in it; a
-separate `signoff lock` from the clone passed. ECO B and ECO A are being built on this base in run 23, and are not
-signed off at this commit.
+separate `signoff lock` from the clone passed. ECO B did not complete on this base: after its route, three check
+rounds each left a new corner-spacing marker beside a clock wire (17, 1, 5 and 1 new markers at clock nets in rounds
+0 to 3), and the stage stopped, as it must. ECO A, which starts from ECO B, was not built. The three-lane block
+therefore has no signed-off revision with both ECOs and the mended register port; the revision to integrate at
+release 1.3 is the four-lane derivative, which carries both ECOs.
 
 | target | limit | base (run 23) | run | state |
 |---|---|---|---|---|
@@ -65,22 +69,35 @@ The timing ECO found nothing to repair, so the signed base is the routed base. T
 register port's read-data holding register, whose load waits for a read. The verdicts and items of the sign-off runs
 are in `runs/signoff.rst`, and their figures in `runs/signoff.csv`.
 
+Closed:
+- The register port's faults (DR-30, DR-31) are mended in the RTL, with tests that fail on the old RTL: the power-up
+  starts of `reset_reg` and `reset_core` with every register read against its reset value, run from random flops by
+  `scripts/targets/power_up.py` (seed 44 fails the ungated request), and the core reset in each of 48 cycles across a
+  read's acknowledge, with `reg_port`'s assertion on `read_hold_q`, which fails on the old acknowledge in every start.
+- The specification's open points: the entry edge, `rp_rdata` and `dec_data` around a reset, the access bound, the
+  core-reset flag's dropped reads, and the latency figure, in the interface specification and the design plan.
+- The four-lane derivative of release 1.3 is signed off (section Four-lane derivative).
+
 Open:
-- ECO B and ECO A of release 1.3 are not yet built and signed off (run 23 goes on), nor their views; until they are,
-  no three-lane revision with both ECOs and the mended register port is signed off.
-- The four-lane derivative of release 1.3 is not yet signed off (run 24, below).
+- ECO B on run 23's base: the route stage's clock check found a new corner-spacing marker beside a clock wire after
+  each of three repair rounds (round 3 brought back round 1's marker), so ECO B and ECO A
+  of release 1.3 are not built, signed off or viewed. The base's views were not written either (`make views` runs
+  after ECO B in the sequence). Releases 1.0 to 1.2's three-lane revisions carry the register port's faults.
+- The base's release run (`signoff run --release`) was not made; it waited for the revisions.
 - The base's recorded sign-off run was made where no locked limits stood beside the checkout, so its lock check was
   not applicable; `signoff lock` from the same clone passed.
 - Neither `make signoff` nor `make signoff-4lane` has been run as one call at this commit: run 23 called the steps of
-  `make signoff` one by one, and run 24 went on from its own placed database after the tree settings changed.
+  `make signoff` one by one, and run 24 went on from its own placed database after the tree settings changed, and
+  from its routed database after the timing ECO's guard was added; its `targets-4lane` failed two checks that could
+  not run (643d7eb mends both), which were then run alone and passed.
 - The mutation draw changed with the mend, and mutant 0 (a register access acknowledged one cycle late) survives, for
   the reason given in `doc/verification.rst`; the counts stay above the bars.
 - The SRAM timing and power rest on a typical-only view; the views and corners that rest on it are listed in
   `doc/integration.rst` (section Estimates resting on the SRAM model).
 - DRC runs the deck on 89 of 441 windows, and 53,102 markers (base) in 16 rules that stock blocks also break are not
   judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
-- `.ci/run` passed on 320ee01 in 19.9 min (clean clone, empty HOME, beside two builds); later commits change the
-  derivative's tree settings and the timing ECO's route guard, which CI does not run, and records and documents.
+- `.ci/run` passed on 643d7eb in 14.3 min (clean clone, empty HOME), against the aim of 20, and on 54d482f in 17.1
+  min beside the builds; later commits change only records and documents.
 
 ## Four-lane derivative
 
@@ -92,20 +109,52 @@ area is a goal in its locked limits. `make signoff-4lane` builds it from synthes
 writes its views, signs it off with `--record` and `--release`, and runs `make targets-4lane` and the whole-die grid
 check on the placed and the final database.
 
-Release 1.2's derivative carries the register port's faults. Run 24 (`runs/flow_24_4lane.rst`) builds it again
-from a clean clone of 124c4a8. Its first clock tree failed the project's skew check (86.2 ps at SS against 80, and the
-lane macros 20 to 29 ps ahead of their registers at FF against the window's 30), so from ddab78c the derivative's
-tree is built without obstruction awareness and with ICGx8DC macro clock copies (design plan, section Four-lane
-derivative, Clock tree): 38.2 ps of skew at SS, and leads of 51.3 to 64.5 ps at FF. Its route has no marker (43.7
-min, 33.1 GB), and its timing ECO, which adds one hold buffer, stopped its route at a pin without access point. From
-7dc47b5 the timing ECO routes again with such pins' nets, as the functional ECOs do, and run 24 goes on. The
-derivative is not signed off at this commit.
+Release 1.3's derivative carries the mended register port. Run 24 (`runs/flow_24_4lane.rst`) built it from a clean
+clone of 124c4a8 with the route lock shared with run 23. Its first clock tree failed the project's skew check (86.2 ps
+at SS against 80, and the lane macros 20 to 29 ps ahead of their registers at FF against the window's 30), so from
+ddab78c the derivative's tree is built without obstruction awareness and with ICGx8DC macro clock copies (design
+plan, section Four-lane derivative, Clock tree). Its timing ECO added one hold buffer, and its route stopped twice at
+a pin without access point; from 7dc47b5 the stage routes again with those pins' nets, and it routed at the third
+attempt with no marker. Signed off beside its locked limits, die area included, with the testbench and scripts of
+54d482f:
+
+    SIGNOFF PASS pi0_rejector_4lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+![derivative, routed, cells by unit](runs/flow_24_4lane_routed_units.png)
+
+Figures are run 24's.
+
+| target | limit | derivative | run | state |
+|---|---|---|---|---|
+| cells at synthesis | 100,000 planned, 150,000 at most | 79,646 (74,746 logic) | signoff `size` | met |
+| die area | 49,017 to 49,018 um2 | 49,018 um2 (221.40 um square, 219.24 um core) | signoff `goals` | met |
+| cycles per cluster | 6 | 6 | bench `workload` at four lanes | met |
+| latency | 25 | 24 | bench `workload` | met |
+| bench runs, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 12 of 12; 100% of 552 lines and 236 branches; 29 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` | met |
+| power-up from random flops | every register at its reset value | 301 of 301 starts of each of two runs | scripts/targets/power_up.py | met |
+| starting utilization | 46% | 46.08% | scripts/targets/utilization.py | met |
+| setup, SS, `func`, extracted | 0 ps | +39.0 ps | signoff `slack` | met |
+| hold, FF, both modes | 0 ps | +5.8 ps (`func`), +5.2 ps (`shift`) | signoff `slack` | met |
+| static IR drop per rail | 2% | VDD 1.07%, VSS 1.67% at 103.3 mW | signoff `ir` | met |
+| clock skew over registers | 80 ps | 47.1 ps at SS, 40.0 ps at FF (extracted); macros lead by 81.7 to 101.8 ps at SS and 46.6 to 67.5 ps at FF | scripts/targets/clock_skew.tcl | met |
+| idle power against full load | 15% | 2.6% (0.844 mW idle, 32.02 mW at full load) | scripts/targets/idle_power.py | met |
+| flops behind a functional gate | 85% | 97.4% (7,690 of 7,893) | scripts/targets/gated_flops.py | met |
+| clock gates shut and macros off when idle | every gate and macro | 12 of 12 runs at four lanes | scripts/targets/clock_gating.py | met |
+| SLVT share | 28% | 5.6% of 82,183 cells | scripts/targets/slvt_share.py | met |
+| scan chains through the final netlist | 16 | 16 of 16, 493 and 494 flops | scripts/targets/scan_shift.py | met |
+| four-state reset | no unknown | 0 of 840 samples | scripts/targets/four_state.py | met |
+| routing, DRC, LVS | clean | 0 markers; DRC clean on 106 of 529 windows; LVS 7 of 7 | signoff `routing`, `drc`, `lvs` | met |
+| grid rules over the whole die | clean | 0 markers on the placed and the final database | `make BLOCK=pi0_rejector_4lane grid-drc` | met |
+| hand-off views | written, SDC read back | GDS, LEF, netlist, SPEF, `func` and `shift` SDC, Liberty at SS, TT and FF | `make BLOCK=pi0_rejector_4lane views` | met |
 
 Open on the derivative:
-- Release 1.3's derivative: routing, sign-off, views and release run (run 24).
+- The hold slack at FF is +5.2 ps (`shift`) and +5.8 ps (`func`), against +10.5 ps in release 1.2; the timing ECO
+  repaired to a 5 ps margin.
+- The macros lead their registers by up to 101.8 ps at SS, 28 ps inside the window's upper edge of 130 ps.
 - Lanes whole (DR-24, kept open): the derivative stays unfenced (two fence attempts, design plan).
-- As for the block, DRC runs the deck on a sample of windows, and the SRAM's timing and power rest on its
-  typical-only view.
+- As for the block, DRC runs the deck on a sample of windows (106 of 529), and the SRAM's timing and power rest on
+  its typical-only view.
 
 ## Documents
 
