@@ -13,7 +13,7 @@ derivative with 17 SRAMs stands beside it (section Four-lane derivative).
 | 1.0 | 0ffcfe2 | cc991be | run 14 (`runs/flow_14_release.rst`) | base and second revision signed off |
 | 1.1 | 3352870 | the commit that adds `runs/flow_17_nolock.rst` | runs 16 and 17 (`runs/flow_16_release.rst`, `runs/flow_17_nolock.rst`) | base, ECO B and ECO A signed off |
 | 1.2 | fd20458 | the commit that adds `runs/flow_22_release.rst` | runs 21 and 22 (`runs/flow_21_4lane_clone.rst`, `runs/flow_22_release.rst`) | four-lane derivative added and signed off; the three-lane block as in 1.1 |
-| 1.3 (derivative) | 643d7eb (layout from 124c4a8's netlist and ddab78c's tree settings, 7dc47b5's timing ECO) | the commit that adds run 24's finished record | run 24 (`runs/flow_24_4lane.rst`) | register port mended; the four-lane derivative signed off beside its limits, `--release` passed; the three-lane revisions open |
+| 1.3 (derivative) | 643d7eb (layout from 124c4a8's netlist and ddab78c's tree settings, 7dc47b5's timing ECO) | f0df94f | run 24 (`runs/flow_24_4lane.rst`) | register port mended; the four-lane derivative signed off beside its limits, `--release` passed; the three-lane revisions open |
 
 Releases 1.0 to 1.2 carry two faults of the register port, which the sources from 124c4a8 mend (design review,
 DR-30 and DR-31). At power-up, with the core's reset released before the register side's had acted, the core could
@@ -26,8 +26,8 @@ again from the mended RTL, and run 24 (`runs/flow_24_4lane.rst`) the derivative.
 
 The sources at HEAD are the mended RTL. Its layout figures come from run 23, which built the block from a clean
 clone of 124c4a8, whose RTL differs from HEAD's only in the form of one assertion (the synthesized netlist is the
-same bytes), and signed it off with the testbench and scripts of 320ee01, which HEAD carries unchanged. The base is
-signed off:
+same bytes), and signed it off with the testbench and scripts of 320ee01 (HEAD has since amended two target scripts
+for the derivative, 643d7eb). The base is signed off:
 
     SIGNOFF PASS pi0_rejector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
