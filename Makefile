@@ -327,6 +327,10 @@ FUNCTIONAL_OBJECTS = $(FUNCTIONAL_WORK)/objects/asap7/pi0_rejector/$(FUNCTIONAL_
 FUNCTIONAL_RELEASE = $(FUNCTIONAL_OBJECTS)/eco_route_release.txt
 FUNCTIONAL_ATTEMPTS = $(FUNCTIONAL_REPORTS)/eco_route_attempts.txt
 ECO_ROUTE_ATTEMPTS ?= 4
+# The clock check compares the markers beside the clock wires with the start's, and each check round routes the
+# signal nets at new ones again, with every marker so far kept out (flow/eco_route_repair.tcl), up to
+# ECO_CHECK_ROUNDS rounds.
+ECO_CHECK_ROUNDS ?= 5
 FUNCTIONAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FUNCTIONAL_WORK)) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	FLOW_VARIANT=$(FUNCTIONAL_VARIANT)
@@ -368,8 +372,8 @@ eco-functional:
 			| tee -a $(FUNCTIONAL_ATTEMPTS); \
 		test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-functional: no route in $$attempt attempts"; exit 1; }; \
 	done
-	rm -rf $(FUNCTIONAL_OBJECTS)/eco_check_start_tiles
-	for round in 0 1 2 3; do \
+	rm -rf $(FUNCTIONAL_OBJECTS)/eco_check_start_tiles $(FUNCTIONAL_OBJECTS)/eco_repair_nets*.txt
+	for round in $$(seq 0 $(ECO_CHECK_ROUNDS)); do \
 		openroad -python -no_init -no_splash -exit scripts/eco_changed_tiles.py $(FUNCTIONAL_START)/6_final.odb \
 			$(FUNCTIONAL_RESULTS)/$(FUNCTIONAL_VARIANT)/6_1_fill.odb $(FUNCTIONAL_OBJECTS)/eco_route_tiles.txt \
 			| grep '^eco_changed_tiles' || exit 1; \
@@ -387,11 +391,14 @@ eco-functional:
 			$(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.rpt --repair $(FUNCTIONAL_OBJECTS)/eco_repair_nets.txt \
 			| tee $(FUNCTIONAL_REPORTS)/eco_clock_check.txt; \
 		test $${PIPESTATUS[0]} -ne 0 || break; \
-		test $$round -lt 3 || { echo "eco-functional: new markers at clock nets after $$round check rounds"; exit 1; }; \
+		test $$round -lt $(ECO_CHECK_ROUNDS) \
+			|| { echo "eco-functional: new markers at clock nets after $$round check rounds"; exit 1; }; \
 		cp $(FUNCTIONAL_REPORTS)/eco_clock_check.txt $(FUNCTIONAL_REPORTS)/eco_clock_check_round$$round.txt; \
+		cp $(FUNCTIONAL_OBJECTS)/eco_repair_nets.txt $(FUNCTIONAL_OBJECTS)/eco_repair_nets_round$$round.txt; \
 		flock $(ROUTE_LOCK) $(FUNCTIONAL_ORFS) run RUN_SCRIPT=flow/eco_route_repair.tcl \
 			RUN_LOG_NAME_STEM=6_0_eco_route_check$$((round + 1)) ECO_REPAIR_ROUND=check$$((round + 1)) \
 			ECO_REPAIR_NETS=$(abspath $(FUNCTIONAL_OBJECTS))/eco_repair_nets.txt \
+			ECO_REPAIR_KEEPOUTS="$$(ls $(abspath $(FUNCTIONAL_OBJECTS))/eco_repair_nets_round*.txt)" \
 			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) || exit 1; \
 	done
 	time $(FUNCTIONAL_ORFS) do-6_report

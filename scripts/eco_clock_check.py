@@ -4,7 +4,8 @@
 against which the router does not apply every rule. Other new markers are listed and not judged here, since the
 router checked them against regular wires and passed them, and sign-off's routing check judges the whole die.
 Markers on a tile's edge are left out, since the checker cuts the wires there. With --repair, the nets of the failing
-markers are written to FILE, as signal and clock lines, for the route stage's next check round.
+markers are written to FILE, as signal and clock lines, and each failing marker's layer and box as a keepout line, for
+the route stage's next check round (flow/eco_route_repair.tcl).
 
     python3 scripts/eco_clock_check.py START_REPORT RESULT_REPORT [--repair FILE]
 """
@@ -109,6 +110,8 @@ def main():
         with open(arguments.repair, "w") as out:
             for name in names:
                 out.write(f"{'clock' if name in clocks else 'signal'} {name}\n")
+            for kind, layer, sources, edges in at_clock:
+                out.write(f"keepout {layer} {' '.join(f'{edge:.4f}' for edge in edges)}\n")
     if at_clock:
         print(f"{NAME}: FAIL")
         sys.exit(1)
