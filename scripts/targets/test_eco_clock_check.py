@@ -55,7 +55,8 @@ class EcoClockCheck(unittest.TestCase):
         rail = CLOCK_MARKER.replace("net:_000201_", "net:VDD")
         done = self.run_check(START, START + CLOCK_MARKER + rail, extra=["--repair", str(repair)])
         self.assertEqual(done.returncode, 1, done.stdout)
-        self.assertEqual(repair.read_text(), "signal _000201_\nclock clknet_leaf_1_clk_core\n")
+        self.assertEqual(repair.read_text(), "signal _000201_\nclock clknet_leaf_1_clk_core\n"
+                         "keepout M3 30.0000 60.0000 30.0150 60.0150\n")
 
     def test_new_signal_marker_is_listed_not_judged(self):
         signal = CLOCK_MARKER.replace("net:clknet_leaf_1_clk_core", "net:_000202_")
