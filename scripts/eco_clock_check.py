@@ -110,7 +110,7 @@ def main():
         with open(arguments.repair, "w") as out:
             for name in names:
                 out.write(f"{'clock' if name in clocks else 'signal'} {name}\n")
-            for layer, edges in sorted({(marker[1], marker[3]) for marker in at_clock}):
+            for layer, edges in dict.fromkeys((marker[1], marker[3]) for marker in at_clock):
                 out.write(f"keepout {layer} {' '.join(f'{edge:.4f}' for edge in edges)}\n")
     if at_clock:
         print(f"{NAME}: FAIL")
