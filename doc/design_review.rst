@@ -298,8 +298,8 @@ building release 1.2 (run 22).
      - bench runs ``reset_reg`` (core pin first) and ``reset_core`` (both together), each starting with a power-up
        and reading every register against its reset value; ``scripts/targets/power_up.py`` runs both from all ones
        and 300 random starts, and its unit test fails the ungated request
-     - RTL and tests closed (bench and power-up runs pass at 320ee01); the three-lane base signed off in run 23 and the
-       four-lane derivative in run 24. The three-lane ECO revision open: ECO B did not complete in run 23
+     - RTL and tests closed (bench and power-up runs pass at 320ee01); the three-lane base, ECO B and ECO A signed
+       off in runs 23 and 25, and the four-lane derivative in run 24
    * - DR-31
      - serious
      - A read is acknowledged by the core, the reg side samples the acknowledge, and a core reset then clears it. The
@@ -312,5 +312,5 @@ building release 1.2 (run 22).
      - bench run ``reset_core``: a core reset in each of 48 cycles across a read's acknowledge, the word checked as
        the one before or after the reset, and ``reg_port``'s assertion that ``read_hold_q`` holds at the copying
        edge and the edge after it, which fails on the old acknowledge in every start
-     - RTL and tests closed (bench passes at 320ee01); the three-lane base signed off in run 23 and the four-lane
-       derivative in run 24. The three-lane ECO revision open: ECO B did not complete in run 23
+     - RTL and tests closed (bench passes at 320ee01); the three-lane base, ECO B and ECO A signed off in runs 23
+       and 25, and the four-lane derivative in run 24

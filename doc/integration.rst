@@ -7,9 +7,10 @@ clocks (``clk_core`` at 943 ps, ``clk_reg`` at 10 ns, asynchronous to each other
 the block. The supply pins are the block's M9 straps, which the chip feeds from its flip-chip bumps. The ports and
 registers are specified in the interface specification, and the floorplan, grid and clocking in the design plan.
 
-The layout figures below come from run 23, the signed-off base of release 1.3 (section Sign-off state), which
-carries neither change of the ECO revision. The tables of pins, supply pins, feed points and clock arrivals are
-generated from a run's final database, clock reports and feed points, and every table names its run::
+The layout figures below come from run 23, the base of release 1.3, whose database run 25 signed off again
+(section Sign-off state), which carries neither change of the ECO revision. The tables of pins, supply pins, feed
+points and clock arrivals are generated from a run's final database, clock reports and feed points, and every table
+names its run::
 
     openroad -python -no_init -no_splash -exit scripts/integration_tables.py RESULTS REPORTS --run "run 23" \
         --sources FEED_POINTS.toml
@@ -269,7 +270,7 @@ final netlist. No test patterns or fault coverage exist for the block yet.
 ECO revision
 ------------
 
-The ECO revision starts from run 23's routed database and changes the function only. It keeps every pin, macro and
+The ECO revision starts from the routed database of runs 23 and 25 and changes the function only. It keeps every pin, macro and
 grid shape of the layout it starts from, which ``scripts/eco_check.py`` checks, so the abstract, the supply pins and
 the bump plan stay as they are. The GDS, netlist, parasitics and timing models must be taken again from the ECO's own
 run.
@@ -328,13 +329,11 @@ Sign-off state
 
 Releases 1.0 to 1.2 carry the register port's two faults that the sources from 124c4a8 mend (design review, DR-30
 and DR-31), so their layouts are not to be integrated. Release 1.3 is the three-lane block and the derivative built
-again from the mended RTL. Run 23 (``runs/flow_23_release.rst``) built the three-lane block from a clean clone of
-124c4a8, and its base is signed off (``SIGNOFF PASS pi0_rejector``, 27 passed, lock not applicable in that run), with
-every project script passing. ECO B did not complete on it: after its route, three check rounds each left a new
-corner-spacing marker beside a clock wire (17, 1, 5 and 1 in rounds 0 to 3), and the stage stopped as it must. ECO A,
-which starts from ECO B, was not built. No three-lane revision of release 1.3 is therefore signed off, and the
-revision column is open. The four-lane derivative of release 1.3 carries both ECOs and is signed off (section
-Four-lane derivative).
+again from the mended RTL. Run 23 (``runs/flow_23_release.rst``) built the three-lane base from a clean clone of
+124c4a8 and signed it off. Run 25 (``runs/flow_25_release.rst``), ``make signoff`` as one call at 6381e04 in the same
+clone, beside the locked limits, signed the same base database off again, built ECO B and ECO A on it, and signed
+both off: ``SIGNOFF PASS`` with 28 passed for the base and 29 for each revision, every project script passing. The
+four-lane derivative of release 1.3 carries both ECOs and is signed off (section Four-lane derivative).
 
 .. list-table::
    :header-rows: 1
@@ -343,72 +342,72 @@ Four-lane derivative).
      - base
      - ECO revision (ECO B and ECO A)
      - run
-   * - function (bench 12 of 12, gate-level simulation 24 of 24, coverage 100%, mutants 28 of 30 and 18 of 20)
-     - pass
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+   * - function (bench 12 of 12, gate-level simulation 24 of 24, coverage 100%, mutants above the bars)
+     - pass (mutants 28 of 30 and 18 of 20)
+     - pass in ECO B and ECO A (mutants 29 of 30 and 18 of 20)
+     - sign-off runs of run 25
    * - logic (equivalence, structure, crossings 9 items)
-     - pass, with 3 of 21,280 compare points against the RTL resting on random cycles
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass, with 3 of 6,981 registers against the RTL resting on random cycles
+     - pass, with 3 of 6,982 registers resting on random cycles
+     - sign-off runs of run 25
    * - clocks, constraints, exceptions, SDC, in both modes at SS, TT and FF
      - pass
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass
+     - sign-off runs of run 25
    * - setup at SS in ``func``
      - pass, +39.0 ps
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass, +19.3 ps (ECO B and ECO A)
+     - sign-off runs of run 25
    * - hold at FF
      - pass, +7.8 ps (``func``) and +8.0 ps (``shift``)
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass, +7.8 ps (``func``) and +8.1 ps (``shift``); ECO B +8.2 and +7.9 ps
+     - sign-off runs of run 25
    * - slew, capacitance, port buffers
      - pass, worst slew 270 ps against 320 ps, every port behind a buffer
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass, the same worst slew
+     - sign-off runs of run 25
    * - static drop
      - pass, 1.58% ``VDD``, 1.60% ``VSS``
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass, 1.58% ``VDD``, 1.60% ``VSS``
+     - sign-off runs of run 25
    * - routing
      - pass, no marker, open or short, and no signal above M7
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass, the same
+     - sign-off runs of run 25
    * - DRC
      - pass on 89 of 441 windows. The placed grid over the whole die has no marker outside the via array rules
        that stock grids also break
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23; ``make grid-drc`` on run 23's placed grid
+     - pass on 89 of 441 windows
+     - sign-off runs of run 25; ``make grid-drc`` in run 25
    * - LVS (SRAM as black boxes), placement, macros, grid, power
      - pass
-     - open, ECO B not completed (run 23)
-     - sign-off runs of run 23
+     - pass
+     - sign-off runs of run 25
    * - frozen layout (ports, pins, pin order, outline, clock tree, grid-only layers)
      - n/a
-     - open, ECO B not completed (run 23)
-     - sign-off runs and ``scripts/eco_check.py`` in run 23
+     - pass, 0 changes; ECO B's new flop on a clock leaf is listed
+     - sign-off runs and ``scripts/eco_check.py`` in run 25
    * - cycles per cluster and latency
      - 8 and 26 cycles, which meet the goals of 8 and 27
-     - open, ECO B not completed (run 23)
-     - bench ``workload`` in the sign-off runs of run 23
+     - 8 and 26 cycles
+     - bench ``workload`` in the sign-off runs of run 25
    * - clock skew and macro lead, scan shift, gated flops, idle power, clock gating, four-state, power-up
      - pass
-     - open, ECO B not completed (run 23)
-     - project scripts in run 23
+     - pass in ECO B and ECO A
+     - project scripts in run 25
    * - hand-off views
      - written, every SDC read back cleanly
-     - open, ECO B not completed (run 23)
-     - ``make views`` and ``make views-eco-a`` in run 23
+     - written for ECO A, every SDC read back cleanly
+     - ``make views`` and ``make views-eco-a`` in run 25
    * - release runs (``signoff run --release``)
-     - not run: the base's release run waited for the revisions
-     - open, ECO B not completed (run 23)
-     - run 23's results
+     - pass, 29 passed, ``record`` 21 of 21
+     - pass, 30 passed each (ECO B, ECO A), ``record`` 21 of 21
+     - run 25's results
 
-Note that the sign-off runs the DRC deck on a sample of windows, and 53,102 markers (base) in 16 rules that stock
-blocks also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cell pins and
-no device was extracted. The SRAM timing and power rest on a typical-only view (section Estimates resting on the SRAM
-model).
+Note that the sign-off runs the DRC deck on a sample of windows, and 53,102 markers (base) and 53,191 (ECO A) in 16
+rules that stock blocks also break are not judged. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to
+the cell pins and no device was extracted. The SRAM timing and power rest on a typical-only view (section Estimates
+resting on the SRAM model).
 
 Four-lane derivative
 --------------------

@@ -104,3 +104,6 @@ five others (among them ``clknet_leaf_4_g_lane[0]`` against ``_058720_``). Relea
 therefore did not complete, ECO A, which starts from it, was not built, and neither was signed off. The base's views,
 which the sequence writes beside ECO A, and the base's release run were not made either. The session's time did not
 allow a fourth attempt with another cause found; the ECO scripts are unchanged.
+
+Run 25 (``runs/flow_25_release.rst``) found why the markers came back, mended the check rounds, and built and signed
+off ECO B and ECO A on this base, with its views and release runs.

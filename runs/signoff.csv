@@ -24,38 +24,38 @@ pi0_rejector-eco_a,bench_idle_start_ns,8227.4
 pi0_rejector-eco_a,bench_latency_cycles,26
 pi0_rejector-eco_a,bench_steady_end_ns,187868
 pi0_rejector-eco_a,bench_steady_start_ns,185846
-pi0_rejector-eco_a,cell_area_um2,9658.67
+pi0_rejector-eco_a,cell_area_um2,9686.37
 pi0_rejector-eco_a,core_area_um2,39920
 pi0_rejector-eco_a,die_area_um2,40787.8
-pi0_rejector-eco_a,excepted_endpoints,156
-pi0_rejector-eco_a,exceptions,16
-pi0_rejector-eco_a,hold_slack_ns,0.008122
+pi0_rejector-eco_a,excepted_endpoints,158
+pi0_rejector-eco_a,exceptions,18
+pi0_rejector-eco_a,hold_slack_ns,0.007807
 pi0_rejector-eco_a,max_delays_ns,10.943
 pi0_rejector-eco_a,period_ns,0.943
-pi0_rejector-eco_a,power_mw,85.7682
-pi0_rejector-eco_a,setup_slack_ns,0.023875
-pi0_rejector-eco_a,synth_cells,64923
+pi0_rejector-eco_a,power_mw,85.8706
+pi0_rejector-eco_a,setup_slack_ns,0.019292
+pi0_rejector-eco_a,synth_cells,64762
 pi0_rejector-eco_a,timed_endpoints,28056
-pi0_rejector-eco_a,wire_length_um,453828
+pi0_rejector-eco_a,wire_length_um,457870
 pi0_rejector-eco_b,bench_cycles_per_cluster,8
 pi0_rejector-eco_b,bench_idle_end_ns,11056.4
 pi0_rejector-eco_b,bench_idle_start_ns,8227.4
 pi0_rejector-eco_b,bench_latency_cycles,26
 pi0_rejector-eco_b,bench_steady_end_ns,187868
 pi0_rejector-eco_b,bench_steady_start_ns,185846
-pi0_rejector-eco_b,cell_area_um2,9641.17
+pi0_rejector-eco_b,cell_area_um2,9667.66
 pi0_rejector-eco_b,core_area_um2,39920
 pi0_rejector-eco_b,die_area_um2,40787.8
-pi0_rejector-eco_b,excepted_endpoints,156
-pi0_rejector-eco_b,exceptions,16
-pi0_rejector-eco_b,hold_slack_ns,0.008125
+pi0_rejector-eco_b,excepted_endpoints,158
+pi0_rejector-eco_b,exceptions,18
+pi0_rejector-eco_b,hold_slack_ns,0.007877
 pi0_rejector-eco_b,max_delays_ns,10.943
 pi0_rejector-eco_b,period_ns,0.943
-pi0_rejector-eco_b,power_mw,85.7034
-pi0_rejector-eco_b,setup_slack_ns,0.023347
-pi0_rejector-eco_b,synth_cells,64914
+pi0_rejector-eco_b,power_mw,85.8033
+pi0_rejector-eco_b,setup_slack_ns,0.019336
+pi0_rejector-eco_b,synth_cells,65105
 pi0_rejector-eco_b,timed_endpoints,28056
-pi0_rejector-eco_b,wire_length_um,453080
+pi0_rejector-eco_b,wire_length_um,457033
 pi0_rejector_4lane,bench_cycles_per_cluster,6
 pi0_rejector_4lane,bench_idle_end_ns,11046.1
 pi0_rejector_4lane,bench_idle_start_ns,8217.1

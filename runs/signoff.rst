@@ -1,6 +1,21 @@
 Sign-off runs of releases 1.0 to 1.3
 ====================================
 
+Release 1.3's three-lane block (run 25, ``runs/flow_25_release.rst``): ``make signoff`` as one call at 6381e04 in run
+23's clone, beside the locked limits, on the same base database as run 23's, then the release runs from the same
+clone on its results::
+
+    SIGNOFF PASS pi0_rejector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pi0_rejector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS pi0_rejector-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS pi0_rejector-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+
+The base's recorded run wrote the same rows of ``runs/signoff.csv`` as run 23's; the revisions' runs wrote the
+``pi0_rejector-eco_b`` and ``pi0_rejector-eco_a`` rows, which had been release 1.1's. Every project script passed in
+``make signoff-base``, ``signoff-eco-b`` and ``signoff-eco-a``.
+
 Release 1.3 (register port mended, DR-30 and DR-31). Run 23's recorded sign-off of the three-lane base, from a clone
 of 124c4a8 brought to 320ee01 for the testbench and scripts, on the timing ECO's results (which are the routed base),
 with no locked limits beside the clone::
@@ -10,7 +25,8 @@ with no locked limits beside the clone::
 It wrote the base's rows of ``runs/signoff.csv``. ``make signoff-base`` ended with status 0: every project script
 passed, the power-up runs from random flops among them.
 
-ECO B did not complete on that base (``runs/flow_23_release.rst``), so no revision of release 1.3 was signed off.
+ECO B did not complete on that base in run 23 (``runs/flow_23_release.rst``); run 25 built and signed off both
+revisions.
 
 Run 24's recorded sign-off of the four-lane derivative, on its timing ECO's results, beside its locked limits, with
 the testbench and scripts of 54d482f, and its release run, which compared the new rows (``record`` 21 of 21)::

@@ -54,3 +54,6 @@ flow_23_base,124c4a8,final,39.0,0.0,7.8,n/a,0,9667,72741,"release 1.3 base, regi
 flow_24_4lane_cts,ddab78c,cts,26.9,0.0,14.1,n/a,n/a,11413,88155,"derivative on 124c4a8 netlist: stock tree failed skew (86.2 ps SS) and FF macro lead (20 to 29 ps); with -no_obstruction_aware and ICGx8DC copies 38.2 ps SS, leads 51.3 to 64.5 ps FF; 1996 hold buffers"
 flow_23_eco_b,124c4a8,eco,n/a,n/a,n/a,n/a,1,n/a,n/a,"ECO B on run 23 base: routed at attempt 2 (DRT-1231 guard); clock check rounds 0-3 left 17, 1, 5, 1 new markers at clock nets; stage stopped, ECO A not built"
 flow_24_4lane,643d7eb,final,39.0,0.0,5.2,n/a,0,11253,82183,"release 1.3 derivative: netlist of 124c4a8, tree settings of ddab78c, timing ECO guard of 7dc47b5 routed at attempt 3 (1 hold buffer); DRT 43.7 min 33.1 GB 0 markers; SIGNOFF PASS 28, --release 29; skew 47.1/40.0 ps; targets pass (scan_shift and power_up run again after 643d7eb)"
+flow_25_base,6381e04,final,39.0,0.0,7.8,n/a,0,9667,72741,"release 1.3 base: run 23's database (timing ECO run again, same bytes) signed off again in make signoff as one call beside the locked limits; SIGNOFF PASS 28"
+flow_25_eco_b,6381e04,eco,19.3,0.0,7.9,n/a,0,9668,72751,"ECO B with check-round keep-outs: routed at attempt 2 (DRT-1231 guard); round 0 17 new markers at clock nets, round 1 with 17 keep-outs 0; SIGNOFF PASS 29"
+flow_25_eco_a,6381e04,eco,19.3,0.0,7.8,n/a,0,9686,72922,"ECO A on run 25's ECO B: routed at attempt 1, 197 cells added, 26 removed; round 0 0 new markers at clock nets; SIGNOFF PASS 29; views written"
