@@ -26,8 +26,9 @@ Views
 ``make views`` writes the hand-off views of the signed-off base into ``build/views/base``, and ``make views-eco-a``
 writes those of the ECO revision, which carries both ECOs, into ``build/views/eco_a``. Release 1.0's views of both
 revisions were written by run 14 (``make signoff`` at 0ffcfe2, ``runs/flow_14_release.rst``), and release 1.1's by
-runs 16 and 17 (``make signoff`` at 3352870), each from its own final database, and each mode's SDC was read back on
-its own against its netlist without a warning. None of them is committed.
+runs 16 and 17 (``make signoff`` at 3352870), and release 1.3's by run 25 (``make signoff`` at 6381e04,
+``runs/flow_25_release.rst``), each from its own final database, and each mode's SDC was read back on its own against
+its netlist without a warning. None of them is committed.
 
 .. list-table::
    :header-rows: 1

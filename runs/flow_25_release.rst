@@ -12,7 +12,8 @@ In run 23's round 1 to 3, the signal nets at the new markers were routed again w
 left free. ``net8591`` was routed in rounds 1, 2 and 3 to the same M3 corner, 18 nm in x and 2 nm in y from a corner
 of ``clknet_leaf_3_g_lane[0].clk_lane`` (the rule asks 20 nm). The router ended each round with no marker. The
 checker, read on run 23's round-3 database over boxes around the corner, found it on boxes of 10 um and more and not
-on one of 1.5 um, so the router, which judges its work in small windows, does not see it. Freeing the clock nets did
+on one of 1.5 um. The router checks its work in windows of a few um, which would explain why it does not see the
+corner; that reading rests on the checker's behavior, and the router's code was not read. Freeing the clock nets did
 not help, and it let the router move other nets: in round 2, with only ``net8591`` routed, four of round 0's markers
 came back, on nets that the held route of that round had rerouted.
 

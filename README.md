@@ -29,8 +29,9 @@ ECO A's, which carries both ECOs.
 
 The sources at HEAD are the mended RTL. Run 23 built the three-lane base from a clean clone of 124c4a8, whose RTL
 differs from HEAD's only in the form of one assertion (the synthesized netlist is the same bytes). Its ECO B stopped
-there: three check rounds each left a new corner-spacing marker beside a clock wire. The router, which judges small
-windows, does not see such a corner, and freeing the clock net at a marker did not help. From 6381e04 each check
+there: three check rounds each left a new corner-spacing marker beside a clock wire. The router reported no marker
+at such a corner, which the checker finds on a box of 10 um and not on one of 1.5 um, and freeing the clock net at a
+marker did not help. From 6381e04 each check
 round holds every clock wire and keeps each marker so far out with an obstruction while it routes
 (`runs/flow_25_release.rst`). Run 25 is `make signoff` as one call at 6381e04 in run 23's clone, beside the locked
 limits. It signed the same base database off again, built ECO B (one check round) and ECO A (none needed), signed both
