@@ -370,9 +370,9 @@ the pin is sampled at its new level.
   is high from edge 3, and a register access that is waiting runs. For the register port, ``rp_req`` high in that
   cycle is sampled at edge 3 and the access starts, unless the core is still completing an access that the reset
   dropped. The request then starts once the core has seen the dropped request fall, within the 12-cycle bound.
-- During a core reset the reg side keeps an open request, so the access runs after the core leaves reset, unless the
-  core had already answered it (section Concurrent events). During a register-port reset the core keeps running, and
-  ``rp_ack`` is low until an access taken after the reset completes.
+- During a core reset the reg side keeps an open request, so the access runs after the core leaves reset, unless it
+  is a read that the core had already answered (section Concurrent events). During a register-port reset the core
+  keeps running, and ``rp_ack`` is low until an access taken after the reset completes.
 - At power-up every flop of the register port holds a random value until its domain's reset acts. The core sees no
   request until the reg side's reset has ended, so the core runs no access that the master did not make, in any
   release order.

@@ -324,8 +324,9 @@ not others at the edge it arrives, for example the write enable of a template ma
 
 - ``rst_core_n`` alone: the core domain returns to its reset state. Stored clusters, clusters in flight and queued
   decisions are lost, the counters read 0, the thresholds return to their defaults and the core-reset flag is set.
-  Template macros and the staging register keep their contents. The reg side keeps its state, and an access that is
-  open across the reset is executed after it, possibly a second time.
+  Template macros and the staging register keep their contents. The reg side keeps its state. An access that is open
+  across the reset is executed after it, possibly a second time, except a read that the core had already answered
+  (section Register port).
 - ``rst_reg_n`` alone: the reg side returns to its reset state and drops an open access without acknowledging it.
   The core keeps running, and may still execute the dropped access.
 

@@ -106,20 +106,22 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Admission, credits and the decision queue
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -323,9 +325,9 @@
+@@ -323,10 +325,10 @@
  not others at the edge it arrives, for example the write enable of a template macro and not its address.
  
  - ``rst_core_n`` alone: the core domain returns to its reset state. Stored clusters, clusters in flight and queued
 -  decisions are lost, the counters read 0, the thresholds return to their defaults and the core-reset flag is set.
--  Template macros and the staging register keep their contents. The reg side keeps its state, and an access that is
--  open across the reset is executed after it, possibly a second time.
+-  Template macros and the staging register keep their contents. The reg side keeps its state. An access that is open
+-  across the reset is executed after it, possibly a second time, except a read that the core had already answered
+-  (section Register port).
 +  decisions are lost, the counters read 0, the thresholds return to their defaults, the high-water flag is cleared
 +  and the core-reset flag is set. Template macros and the staging register keep their contents. The reg side keeps
-+  its state, and an access that is open across the reset is executed after it, possibly a second time.
++  its state. An access that is open across the reset is executed after it, possibly a second time, except a read
++  that the core had already answered (section Register port).
  - ``rst_reg_n`` alone: the reg side returns to its reset state and drops an open access without acknowledging it.
    The core keeps running, and may still execute the dropped access.
  
-@@ -374,7 +376,7 @@
+@@ -375,7 +377,7 @@
     * - always
       - ``u_gate_always``
       - synchronizers, handshake with the core copy of the request and the read-data holding register, ready, FIFO
@@ -128,7 +130,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
       - functionally always (the inverted ``scan_en``)
     * - register port
       - ``u_gate_reg_port``
-@@ -385,6 +387,11 @@
+@@ -386,6 +388,11 @@
    treats an integrated clock gate with its enable tied high as a stopped clock.
  - The reset term lets the synchronous reset reach every flop of an idle block. The port gate opens on ``clu_valid``,
    so the first cluster after idle is captured.
