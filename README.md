@@ -105,9 +105,9 @@ Open:
 - DRC runs the deck on 89 of 441 windows, and 53,102 markers (base; 53,191 in ECO A) in 16 rules that stock blocks also
   break are not judged by the sign-off. ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cell pins.
 - The revisions' hold slack at FF is +7.8 ps, and their setup slack +19.3 ps, against +23.3 ps in release 1.1.
-- `.ci/run` passed on 2539c8b in 18.2 min (clean clone, empty HOME) with nothing beside it, against the aim of 20,
-  and on 5d9ac36 in 21.1 min beside run 25; on 6381e04 it failed the unit test of the clock check's repair list, which
-  5d9ac36 mends. Later commits change only documents.
+- `.ci/run` passed on 83cff08 in 19.8 min and on 2539c8b in 18.2 min (clean clone, empty HOME) with nothing beside
+  it, against the aim of 20, and on 5d9ac36 in 21.1 min beside run 25; on 6381e04 it failed the unit test of the clock
+  check's repair list, which 5d9ac36 mends. Commits after 2539c8b change only documents and the ECO B patch's text.
 
 ## Four-lane derivative
 
